@@ -1,0 +1,149 @@
+Floorplan
+=========
+
+Partition
+---------
+
+The partition is drawn in its own frame with its pin edge at the bottom.
+The four delay-line macros (``fakeram_256x64``, 16.72 x 42.0 um) stand upright in a row along the far edge at a pitch of about 30 um.
+Each macro's pins lie on M4 on its west side in R0, so every pin edge faces a routing gap.
+The SRS macro (``fakeram_256x128``, 16.72 x 84.0 um) stands R0 on the east side with its pins facing inward, and the Kalman macro (``fakeram7_64x28``, 14.63 x 6.0 um) stands beside it.
+Ingress and lanes occupy the band between the delay lines and the pin edge, and the SRS path its east part.
+Every macro keeps a halo, and the channels between macros get soft placement blockages.
+
+Every partition port lies on the bottom edge, which faces the spine of the top.
+The clock pin is placed at the middle of that edge.
+
+The macro area is derived as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - 2,809.0
+   * - ``fakeram_256x128``
+     - 1
+     - 16.72 x 84.0
+     - 1,404.5
+   * - ``fakeram7_64x28``
+     - 1
+     - 14.63 x 6.0
+     - 87.8
+   * - total
+     - 6
+     -
+     - 4,301.2
+
+Utilization counts standard cells, taps and macros (fill and decap excluded) over the core area, as OpenROAD counts it.
+For the planned 4,100 um2 of cells after scan, tree and repair, the 53% target gives a core of (4,100 + 4,301) / 0.53 = 15,850 um2.
+The first cut is 146 x 109 um (15,914 um2).
+The outline is fixed at RTL freeze from the measured cell area.
+
+Top
+---
+
+The die is a rectangle of 2.5 to 1 with its long side east-west, first cut 632 x 253 um.
+Two rows of four partitions sit either side of a central east-west spine 24 um high.
+Columns are separated by plain channels of 12 um, and the north and south edges keep 6 um margins, so the width is 4 x 146 + 3 x 12 + 2 x 6 = 632 um.
+The north row is placed R0 and the south row MX, so every partition's pin edge faces the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - spine
+     - ``top_dl_dist``, ``top_bcast`` at the centre, ``top_srs_ingress``, ``top_ru_egress``, ``top_cfg``, ``top_tracker``, ``top_blend``, ``top_timebase``, reset distribution
+   * - channel 1 (x about 158 um)
+     - downlink input register, crossing-bus stage 1
+   * - channel 2 (die centre)
+     - clock and south-edge signals rising to the spine
+   * - channel 3 (x about 474 um)
+     - crossing-bus stage 2
+
+Top pins are placed by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Ports
+   * - west
+     - ``dl_*``, ``ub_in_*``
+   * - east
+     - ``ub_out_*``
+   * - north
+     - ``ruN_*``
+   * - south
+     - ``srs_*``, ``cfg_*``, clocks, resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+Routing layers
+--------------
+
+Partitions route on M1 to M5.
+The top routes on M1 to M7, with the crossing bus and the beat distribution on M6 and M7 over the partitions and in the spine.
+M8 and M9 carry power only.
+
+Power
+=====
+
+Partitions have M1/M2 rails joined directly to M5 straps.
+M3 and M5 are both vertical, so M3 straps would never meet the M5 supply pins, and none are drawn.
+The M5 straps are the partition's supply pins and also strap the macros' M4 rails.
+
+The top runs M6 straps over every partition at a pitch of 15 um or less, so that the drop along a partition's M5 pins between two feeds stays near 0.1%.
+M7 straps and a full M8/M9 mesh follow, and the bump positions on M9 are given to sign-off as sources.
+
+The static drop limit of 3% per rail is shared as 1.0% inside a partition and 2.0% in the top, because the drops of the two levels add.
+Macro power is taken as 2.5 mW per ``fakeram_256x64``, 4.0 mW per ``fakeram_256x128`` and 0.8 mW per ``fakeram7_64x28``.
+
+Clocking
+========
+
+``clk_core`` enters at the south edge in channel 2, rises to the spine centre and runs as a balanced trunk along the spine to the partitions' clock pins and to the top's registers.
+The top tree is balanced against each partition's insertion delay, so that the broadcast, distribution, RU and crossing-bus registers meet skew at the port registers and hold at the fast corner in flat timing.
+``clk_cfg`` clocks only the control port and its synchronizers in the south part of the spine.
+
+Partition port budgets split each top-to-partition cycle as 0.60 ns for the top and 0.40 ns for the partition, and the reverse for partition outputs.
+Every partition port is registered, so both shares are far above the register-to-pin delay.
+
+Timing targets
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - ``clk_core``
+     - 1.0 GHz at SS, 0.63 V, 100 C; hold also at FF
+   * - ``clk_cfg``
+     - 100 MHz, asynchronous
+   * - scan shift
+     - 200 MHz
+   * - uncertainty
+     - 30 ps setup, 10 ps hold
+   * - on-chip variation
+     - 5% early and late on cells and nets, 10% on macros that have only a typical view
+   * - downlink input and output delay
+     - 400 ps
+   * - RU outputs
+     - 400 ps
+   * - SRS input
+     - 550 ps
+   * - crossing bus
+     - 500 ps each way
+   * - control port
+     - 4.5 ns
+   * - SLVT share
+     - at most 35% of instances, no SLVT sequential cell
+   * - scan chains
+     - at most 400 flops each, one clock each
+   * - setup margin of the frozen design
+     - 30 ps at SS in the flow's own timing, kept for the kit update
