@@ -1,0 +1,39 @@
+# Kizomba-DPC: RTL to GDS for the partition dpc_mast and the top dpc_top
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+THREADS ?= 4
+
+include flow/dpc_mast.mk
+-include flow/dpc_top.mk
+
+.PHONY: help model-test bench bench-dpc_mast bench-dpc_top early early-dpc_mast early-dpc_top \
+  fourstate ci signoff
+
+help:
+	@echo "make ci          checks that CI runs (model, benches, placement of dpc_mast, early sign-off)"
+	@echo "make bench       signoff lock, design and bench at both levels"
+	@echo "make dpc_mast-place / dpc_top-place   the flow through detailed placement"
+	@echo "make signoff     every level from a clean checkout, then the sign-off command"
+
+# reference model
+model-test:
+	python3 -m pytest -q tests
+
+# benches through the sign-off command
+bench: bench-dpc_mast bench-dpc_top
+bench-%:
+	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out build/signoff/$*.bench
+
+# four-state reset simulations
+fourstate:
+	bash scripts/fourstate_mast.sh
+	bash scripts/fourstate_top.sh
+
+# constraints and taps before routing
+early: early-dpc_mast early-dpc_top
+early-dpc_mast: $(MAST_B)/7_scan_stitch.odb
+	signoff run signoff/dpc_mast.toml -j $(THREADS) --early $(MAST_DIR)/7_scan_stitch.odb --out build/signoff/dpc_mast.early
+
+ci:
+	bash scripts/ci_steps.sh

@@ -1,0 +1,114 @@
+Partition testbench
+===================
+
+``tb/dpc_mast_tb.sv`` drives one ``dpc_mast`` (instance ``dut``) the way the top does and compares its ports with the reference models ``dpc_model.mast_downlink`` and ``dpc_model.mast_srs``.
+It runs under Verilator (``--binary --timing``) from the project root, one run per ``+test=NAME``, and reads the case file ``tests/cases/mast_NAME.txt``.
+A run passes when its last line is ``BENCH PASS``.
+
+Case files
+----------
+
+``tests/gen_mast_cases.py`` writes the case files.
+For each run it steps a cycle mirror of the testbench's own drivers together with the cycle-exact downlink model, so the expected output of every cycle is known, and records the commands that the testbench then replays.
+The SRS model receives the same SRS words, slot starts, configuration writes, resets and active increments, and gives the sequence of predictions of each user.
+Beat data and most SRS occasions are produced from seeds by the same xorshift generator on both sides, and only the occasions that need a real channel (Doppler estimation and aliasing) are listed word by word.
+Long stretches in which every output sample is zero at the plain latency are stored as ranges of ticks.
+The files must be written again whenever a model changes: ``python3 tests/gen_mast_cases.py`` (about 20 s).
+
+Drivers
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - Behaviour
+   * - clock and reset
+     - ``clk_core`` from ``+period_ns``. ``rst_n`` low for the listed number of cycles, and optionally every transfer offered in the first and last cycle of the reset
+   * - time base
+     - the top's accumulator, phase plus 384 modulo 3125, tick on the wrap, air index from the ``start`` command, ``bc_slot_start`` at air index 0 and ``bc_inc_load`` at 30,720 when increments are armed; ``bc_index`` and ``bc_inc`` carry random values between their strobes
+   * - top ingress
+     - input register, check stage and distribution register as in the top, two credits after reset, credits returned through one register (a beat can follow ``dl_credit`` after 3 cycles), at least 8 cycles between beats taken. A beat is taken at the earliest cycle of its window, at a given number of ticks ahead, or exactly at the first or the last cycle of the window (6 to 48 ticks ahead). A beat that misses its window fails the run
+   * - other partitions
+     - random ``dl_data``, ``dl_stream``, ``dl_index``, ``srs_data``, ``pcfg_*`` fields and ``scan_in`` while the partition's own strobe is low
+   * - SRS
+     - occasions of any length with ``srs_first`` on the first word, stray words without it, two idle cycles between occasions unless set otherwise
+   * - configuration
+     - one-cycle ``pcfg_req`` with write or read
+   * - top egress
+     - 8-entry FIFO and pin register, one ``ru_credit`` per pop through one register, ``ruN_tready`` low for programmed stalls. A sample sent with the FIFO full fails the run
+
+Checks
+------
+
+Every cycle from the second after the first reset, the testbench compares ``ru_valid``, ``ru_data``, ``ru_layer``, ``ru_last``, ``dl_credit``, ``pcfg_ack`` and ``pcfg_rdata`` with the model.
+``ru_data`` is compared once the first sample has been expected, because it is not reset.
+Each user's ``{pred_valid, pred_doppler}`` must step through exactly the model's sequence of values, in any timing, and ``predsync`` points check that every value expected by then has been shown.
+These points lie at least 600 cycles after an occasion or a slot start, which is more than the specification's 512 cycles per occasion.
+After a reset ``pred_valid`` must be 0 from the second cycle and ``pred_doppler`` 0 from the third, as the partition interface states.
+The status counters are read through ``pcfg`` in every run and compared with the model.
+
+The workload run prints ``FIGURE ru_msps``: the output samples that matched the model and whose four user samples came from accepted beats, times four, over a window of two times 3,125 cycles.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 36 16
+
+   * - Run
+     - Drives
+     - Checks
+     - Review finding
+   * - ``workload``
+     - eight streams at 122.88 Msps, beats at the earliest cycle of the window with the two layers of a user back to back, ``delay_r`` 96, two SRS occasions
+     - every output, ``FIGURE ru_msps`` (bound 983), counters
+     - R1, R14
+   * - ``resets``
+     - resets of 1 to 16 cycles in mid-traffic (beats buffered, occasion half sent), one at the minimum length at a random cycle, transfers offered in reset, a tick, a beat, an SRS word and a read in the first cycle after reset, a configuration request in flight when the reset starts 1 to 4 cycles after it
+     - every output, register reset values, first occasion after reset only stores
+     - R7
+   * - ``window``
+     - ``delay_r`` 0, then 192 from the slot switch, and for each beat index one stream at the first and one at the last cycle of the window
+     - every output, ``DL_STATUS`` before and after the switch
+     - R5
+   * - ``long``
+     - about 800 samples per stream, four occasions with drifting channel estimates, changed Kalman noise terms
+     - every output and prediction
+     - R3
+   * - ``slot``
+     - ``delay_r`` 100 made active by a first switch, increments with large steps loaded at 30,720 and switched at read index 0, a ``DL_DELAY`` write at cycle t + 4 of the switch tick, an occasion whose updates just precede the slot start predict, a doubled ``SRS_RECIP``, a 268,000-cycle RU stall that saturates ``DL_DROPS``
+     - every output, predictions across the slot start, counter saturation and clear
+     - R4
+   * - ``slot0``
+     - ``delay_r`` 0 with the same beats around sample 0 as ``slot``, a ``DL_DELAY`` write at t + 5, an occasion one cycle too late for the predict order, 3.5 GHz and 100 m/s in both directions with and without an unwrap reference, 65,537 one-word occasions
+     - every output, alias resolution through the predictions, ``SRS_SHORT`` saturation
+     - S2, S3
+   * - ``stall``
+     - RU stalls of 32, 33, 40, 41, 48, 64, 72, 120 and 300 cycles at full load, ``DL_DROPS`` cleared alone and in the cycle of a drop
+     - no loss for the short stalls, exactly the model's drops for the others
+     - R8
+   * - ``unaligned``
+     - full traffic, then a reset and new beats starting off a half-buffer boundary and on four streams only
+     - every unwritten beat reads zero although the memories hold old samples
+     - R7, S5
+   * - ``short``
+     - stray words, a 300-word occasion, a 520-word occasion, a 2-word occasion followed at once by a full one, a reset within an occasion, Kalman noise terms 0
+     - discarded occasions counted in ``SRS_SHORT``, the following occasion only stores
+     - R7
+
+Four-state run
+--------------
+
+``scripts/fourstate_mast.sh`` simulates ``tb/mast_fourstate_tb.sv`` with Icarus Verilog in four states, with the project's memory models and the kit's clock gate model.
+Data inputs are unknown whenever their strobe is low, and ``scan_in`` is unknown throughout.
+From the second cycle of the first reset, ``scan_out``, ``dl_credit``, ``pcfg_ack``, ``pred_valid``, ``ru_valid``, ``ru_layer`` and ``ru_last`` must be known, and ``ru_data``, ``pcfg_rdata`` and ``pred_doppler`` must be known while their valid is high.
+The run also needs RU samples, four acknowledges and all four predictions valid before it passes, and it exits with a non-zero code otherwise.
+An optional argument replaces ``rtl/mast``, so a patched copy of the partition can be checked.
+
+Not checked
+-----------
+
+``scan_out`` is not compared in the Verilator runs, because it is tied low in the RTL and carries the chains in the netlists.
+The gain limit of the Kalman divider (a numerator at least twice the divisor) is not reached by any run.

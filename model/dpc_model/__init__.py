@@ -1,0 +1,1 @@
+"""Bit-exact reference models of the Kizomba-DPC units."""

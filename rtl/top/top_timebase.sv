@@ -1,0 +1,66 @@
+module top_timebase (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        align,
+  input  logic [15:0] align_index,
+  output logic        aligned,
+  output logic        tick,
+  output logic [15:0] air,
+  output logic [31:0] slot_count
+);
+
+  localparam logic [11:0] PHASE_STEP = 12'd384;
+  localparam logic [11:0] PHASE_MODULO = 12'd3125;
+  localparam logic [15:0] ALIGN_OFFSET = 16'd27;
+  localparam logic [15:0] LAST_INDEX = 16'd61439;
+  localparam logic [15:0] SLOT_SAMPLES = 16'd61440;
+
+  logic [11:0] phase;
+  logic [11:0] phase_sum;
+  logic        wrap;
+  logic [15:0] align_air;
+  logic [15:0] air_next;
+
+  assign phase_sum = phase + PHASE_STEP;
+  assign wrap = phase_sum >= PHASE_MODULO;
+  assign air_next = (air == LAST_INDEX) ? 16'd0 : air + 16'd1;
+
+  always_comb begin
+    if (align_index >= ALIGN_OFFSET) begin
+      align_air = align_index - ALIGN_OFFSET;
+    end else begin
+      align_air = align_index + SLOT_SAMPLES - ALIGN_OFFSET;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aligned <= 1'b0;
+      phase <= '0;
+      air <= '0;
+      tick <= 1'b0;
+      slot_count <= '0;
+    end else if (!aligned) begin
+      tick <= align;
+      if (align) begin
+        aligned <= 1'b1;
+        phase <= '0;
+        air <= align_air;
+        if (align_air == 16'd0) begin
+          slot_count <= slot_count + 32'd1;
+        end
+      end
+    end else if (wrap) begin
+      phase <= phase_sum - PHASE_MODULO;
+      air <= air_next;
+      tick <= 1'b1;
+      if (air == LAST_INDEX) begin
+        slot_count <= slot_count + 32'd1;
+      end
+    end else begin
+      phase <= phase_sum;
+      tick <= 1'b0;
+    end
+  end
+
+endmodule
