@@ -21,7 +21,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 from dpc_model import mast_downlink as dl  # noqa: E402
 from dpc_model import mast_srs as srs  # noqa: E402
 
-LANES = 2
+LANES = 1
 SLOT = dl.SLOT_SAMPLES
 PHASE_STEP = 384
 PHASE_MODULUS = 3125

@@ -1,5 +1,5 @@
 module dpc_mast #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         clk_core,
   input  logic         rst_n,

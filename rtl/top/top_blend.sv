@@ -415,10 +415,6 @@ module top_blend (
   end
 
   // a pass lasts far less than a slot
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(slot_update && state != IDLE));
-    end
-  end
+  assert property (@(posedge clk) $past(rst_n, 16) && rst_n |-> !(slot_update && state != IDLE));
 
 endmodule

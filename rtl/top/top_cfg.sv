@@ -303,13 +303,12 @@ module top_cfg (
           default: begin
           end
         endcase
-        if (offset[11:4] == 8'h01) begin
-          if (!offset[3]) begin
-            mast_position[32 * offset[2:0] +: 32] <= access_wdata;
-          end else if (access_wdata[15:0] < MINIMUM_OFFSET) begin
-            mast_offset[16 * offset[2:0] +: 16] <= MINIMUM_OFFSET;
-          end else begin
-            mast_offset[16 * offset[2:0] +: 16] <= access_wdata[15:0];
+        for (int ru = 0; ru < 8; ru++) begin
+          if (offset[11:0] == 12'h010 + 12'(ru)) begin
+            mast_position[32 * ru +: 32] <= access_wdata;
+          end
+          if (offset[11:0] == 12'h018 + 12'(ru)) begin
+            mast_offset[16 * ru +: 16] <= (access_wdata[15:0] < MINIMUM_OFFSET) ? MINIMUM_OFFSET : access_wdata[15:0];
           end
         end
       end

@@ -210,12 +210,9 @@ module top_dl_ingress (
   assign send_stream = check_stream;
   assign send_index = check_index;
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      for (int ru = 0; ru < 8; ru++) begin
-        assert (credits[ru] <= CREDITS);
-      end
-    end
+  // checked from 16 cycles after reset was seen, because the reset registers down the tree start unknown
+  for (genvar ru = 0; ru < 8; ru++) begin : g_credit_check
+    assert property (@(posedge clk) $past(rst_n, 16) && rst_n |-> credits[ru] <= CREDITS);
   end
 
 endmodule

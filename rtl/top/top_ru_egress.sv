@@ -55,10 +55,6 @@ module top_ru_egress (
   end
 
   // the partition sends only with a credit, so a full FIFO is never written
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(ru_valid && count == 4'd8));
-    end
-  end
+  assert property (@(posedge clk) $past(rst_n, 16) && rst_n |-> !(ru_valid && count == 4'd8));
 
 endmodule

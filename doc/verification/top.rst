@@ -1,0 +1,125 @@
+Top-level testbench
+===================
+
+``tb/dpc_top_tb.sv`` drives ``dpc_top`` (instance ``dut``) at its pins only and compares every RU output sample, the crossing bus and the register reads with the reference model.
+It runs under Verilator (``--binary --timing``) from the project root, one run per ``+test=NAME +seed=N``, and reads the case files ``tests/cases/top_NAME.txt`` (commands), ``top_NAME_dl.hex`` (beats), ``top_NAME_ru.hex`` (expected samples) and ``top_NAME_srs.hex`` (SRS stream).
+The include files ``tb/top_*.sv`` hold the drivers, sinks, control port master and command interpreter.
+A run passes when its last line is ``BENCH PASS``, and every error prints a ``BENCH FAIL`` line with the time, the expected and the received value.
+
+Case files
+----------
+
+``tests/gen_top_cases.py`` writes the case files (``python3 tests/gen_top_cases.py [RUN ...]``, about 25 s for all runs).
+It steps a cycle mirror of the whole top: the testbench's own drivers, the cycle models of the time base, downlink ingress and distribution, SRS framing and RU egress from ``dpc_model.top``, eight partitions of ``dpc_model.mast_downlink``, the tracker and blend pass, and ``dpc_model.mast_srs`` for the predictions that the pass samples.
+The connections between these models follow the latencies of the Top level chapter of the specification: a beat taken in cycle t is at the partitions in t + 3, the broadcast register repeats the time base one cycle later, an egress pop returns a credit through one register, and the resets release as given in its Clocks and resets section.
+The mirror therefore knows the cycle of every handshake, so beats, resets, SRS words and RU stalls are scheduled in absolute ``clk_core`` cycles, and the expected sequence of each RU includes the effect of back-pressure, dropped beats, late writes and FIFO overflow.
+
+Control port accesses cross between asynchronous clocks, so their core cycle is not known in advance.
+The generator places each write in a stretch in which its exact cycle does not change any output, and the command file checks with ``before`` that the write has finished in time.
+Reads are compared with the model's register values at a point where they are stable.
+
+Beat data and the SRS estimates are made by a 32-bit hash from the run's salt on both sides, so the beat file holds one line per beat or per block of 64 beats, and each SRS occasion is a header, two phasor lines and a length.
+The expected file stores one 32-bit word per sample, with the layer alternating, and marks zero runs, layer breaks, ``tlast`` and the weight used by the throughput figure separately.
+All case files together take about 320 KB.
+
+Drivers and checks
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Part
+     - Behaviour
+   * - clocks
+     - ``clk_core`` from ``+period_ns``. ``clk_cfg`` at 10.004 to 10.012 ns with a start offset of 3.37 to 4.41 ns chosen by ``+seed``, so the phase between the clocks drifts through a whole ``clk_core`` period in a few hundred ``clk_cfg`` cycles
+   * - resets
+     - ``rst_core_n`` and ``rst_cfg_n`` fall 0.31 ns after a ``clk_core`` edge and rise 0.43 of a period after an edge of their own clock, held for a given number of that clock's edges. Both are asserted together at the start of every run
+   * - downlink source
+     - beats in file order, each from its offer cycle on, ``dl_tvalid`` and the beat held until ``dl_tready``. The round-robin rule is checked on every beat taken unless the run breaks it on purpose. A block line stands for the 64 beats of one index, either in the worst order the rule allows (every RU once in eight beats, the two layers of a user back to back) or grouped by RU
+   * - crossing bus
+     - random ``ub_in_*`` in every cycle. ``ub_out_data`` must equal ``ub_in_data`` of two cycles earlier in every cycle, and ``ub_out_valid`` and ``ub_out_last`` likewise except that they are 0 behind the edges at which the top's registers are in reset
+   * - SRS source
+     - header word with the RU in bits [2:0], then the data words back to back, each user's estimate rotated by a Q15 phasor per occasion, and at least one idle cycle before the next header. Occasions can be cut short or run past 512 words
+   * - control port
+     - four-phase master in ``clk_cfg`` that drives a tenth of a period after its edge. ``cfg_ack`` may rise only with a request, must not fall while the request is high, and ``cfg_ack`` and ``cfg_rdata`` must be 0 while the port side is in reset. ``cfg_rdata`` must be 0 with the acknowledge of a write. A master reset ends its transfer
+   * - RU sinks
+     - ``ruN_tready`` low for programmed stalls. Every sample taken is compared with the next expected one (data, ``tuser``, ``tlast``), a sample held while ``ruN_tready`` is low must not change, and listed samples must be taken in exactly the cycle the model gives
+   * - reset checks
+     - ``dl_tready`` and every ``ruN_tvalid`` must be low from the third edge after ``rst_core_n`` falls to the seventh edge after it rises
+   * - watchdog
+     - each run stops with ``BENCH FAIL`` after a cycle limit set in its command file
+
+The workload run prints ``FIGURE ru_msps``, the lowest over the eight RUs of four times the number of output samples that matched the model and were made entirely from accepted beats, over one window of 3,125 cycles in the steady state.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 37 32 18
+
+   * - Run
+     - Drives
+     - Checks
+     - Review finding
+   * - ``workload``, seed 1
+     - eight streams of all eight RUs at 122.88 Msps in the worst order the rule allows, each block of 64 beats offered back to back 40 ticks ahead, across a slot boundary, two SRS occasions, reads during traffic
+     - every sample, ``FIGURE ru_msps`` (bound 983), counters and ``DL_DROPS`` of all RUs, ``SLOT_COUNT`` after the slot start
+     - R1, R14
+   * - ``rule_break``, seed 2
+     - the same rate with eight beats to each RU in turn
+     - the exact number of cycles with ``dl_tvalid`` high and ``dl_tready`` low, every sample including those of beats that arrive after their read, ``WINDOW_DROPS`` for the beats taken outside the window
+     - R1
+   * - ``reset_core``, seed 3
+     - traffic aligned near index 29,760, then a 24-cycle ``rst_core_n`` in the middle of a block while the source keeps its own schedule near index 30,000. The held beat is at the pins in the first cycle after the release, and a register write is requested right after it
+     - every sample before and after the reset, realignment to the first beat taken, written register after the reset, counters
+     - alignment after a core reset while the source is in mid-slot
+   * - ``reset_cfg``, seed 4
+     - traffic, an SRS occasion cut by a ``rst_cfg_n`` of 4 ``clk_cfg`` cycles, an access in the first ``clk_cfg`` cycle after it, the next occasion after a gap
+     - every sample unchanged by the reset, top and partition registers kept, ``SRS_SHORT`` of the partition, counters
+     - R6
+   * - ``reset_min``, seed 5 and random initial state
+     - ``rst_core_n`` of 16 and ``rst_cfg_n`` of 4 cycles together at power-up, then each alone and both together in mid-traffic and mid-occasion
+     - every sample, counters and ``SRS_SHORT`` after the last reset
+     - R7
+   * - ``cfg_sweep``, seed 6
+     - a register write interrupted by ``rst_core_n`` alone, ``rst_cfg_n`` alone and both, at each ``clk_core`` cycle from 0 to 95 after ``cfg_req`` rises, each reset at its minimum length, then a write and read back; reads of the empty spaces and of a partition register with ``cfg_addr[11]`` set
+     - outcome of the interrupted write as the interface chapter states (core reset: written value if the request was not yet taken, reset value if ``cfg_ack`` was seen, else either; configuration reset: old value if not taken, new value if acknowledged, else either; both: reset value), every transfer completes afterwards
+     - access against each reset
+   * - ``trains``, seed 7
+     - masts 1.5 km apart with offsets of 10 to 40 m and one below the 1 m minimum, four trains (two at 83.3 m/s in opposite directions between masts 3 and 4, one at 27.8 m/s exactly at mast 3, one at -27.8 m/s past mast 6), predictions on RUs 1 and 6 from two SRS occasions each, one slot start
+     - ``STATUS`` with the pending reports, all 32 ``INCREMENT`` values after the pass, tracked positions and refined speeds, ``MAST_OFFSET`` clamp
+     - R2
+   * - ``delays``, seed 8
+     - ``delay_r`` 0, 5, 13, 26, 40, 57, 75 and 96 on RUs 0 to 7, written before alignment, traffic across the slot boundary
+     - every sample, so each RU repeats the end of the old slot for its own delay and steps to sample 0, ``DL_STATUS`` pending before and active after the switch
+     - R4
+   * - ``window``, seed 9
+     - ``delay_r`` 0 on RUs 0 to 3 and 192 on RUs 4 to 7, beats taken in the last cycle with n - a = 6 and the first with n - a = 48, beats one tick outside each edge, beats n + 256 at n - a = 48 over beats still read with delay 192, an index that is not a multiple of 16, one above 61424, and two wrong ``dl_tlast``
+     - every sample (late beats read, early beats overwrite nothing that is still read, dropped beats read as zero), ``WINDOW_DROPS``, ``LAST_DROPS``
+     - R5, index and ``dl_tlast`` checks, zero samples for unwritten beats
+   * - ``srs_reset``, seed 10
+     - a core reset released in the middle of an occasion while its words keep coming, then back-to-back occasions for RUs 2 and 6 with one idle cycle between them, one cut short and one of 520 words, all trains at the masts so that the blend passes the predictions on unchanged
+     - ``INCREMENT`` of RUs 2, 3 and 6 equal to the negated predictions, ``SRS_SHORT``, ``SRS_EXCESS_WORDS``
+     - R6
+   * - ``ru_stall``, seed 11
+     - full traffic with ``ruN_tready`` low for 32 cycles (RUs 0 and 3, twice on RU 3), 40 cycles (RUs 1 and 6), 66 and 90 cycles (RUs 5 and 2)
+     - every sample with the exact cycle of listed ones, held samples, ``DL_DROPS`` of every RU, clearing of ``DL_DROPS`` by a write
+     - R8, no sample lost or repeated between partition and egress
+
+Four-state run
+--------------
+
+``scripts/fourstate_top.sh [RTL_DIR]`` runs ``tb/top_fourstate_tb.sv`` under Icarus Verilog (``-g2012``) with the project's macro models and the kit's ``asap7sc7p5t_SEQ_RVT_TT_220101.v`` for the clock gate cell.
+Both resets are asserted for their minimum lengths from an unknown state, one beat aligns the time base, and a register is read.
+For 1,500 cycles every output except the data buses must be known from the release of its reset on, and ``ruN_tdata`` whenever ``ruN_tvalid`` is high.
+The script exits non-zero when a value is unknown, when no RU sample was seen, or when the compilation fails.
+With a copy of the RTL under ``build/`` in which the egress FIFO count is not reset, it reports unknown ``ruN_tvalid`` from 23 ns on and exits with 1.
+
+Not covered
+-----------
+
+The partitions take new increments only at air index 30,720 of a slot whose pass has ended, and apply them at their read index 0 of the next slot, which is 1.5 slots (about 380,000 cycles) after alignment.
+No run reaches that point, so the RU outputs of this testbench are derotated with increments of zero, and the slot switch of the increments is covered by the partition testbench.
+The increments themselves are checked through ``INCREMENT``.

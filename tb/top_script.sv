@@ -1,0 +1,205 @@
+  // resets, asserted and released away from either clock edge
+  task automatic assert_resets(input logic core, input logic control);
+    #(core_period * 0.31);
+    if (core) begin
+      rst_core_n = 1'b0;
+    end
+    if (control) begin
+      rst_cfg_n = 1'b0;
+      cfg_req = 1'b0;
+    end
+  endtask
+
+  task automatic release_core_after(input int edges);
+    repeat (edges) @(posedge clk_core);
+    #(core_period * 0.43);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic release_cfg_after(input int edges);
+    repeat (edges) @(posedge clk_cfg);
+    #(cfg_period * 0.43);
+    rst_cfg_n = 1'b1;
+  endtask
+
+  task automatic pulse_resets(input int core_edges, input int cfg_edges);
+    assert_resets(core_edges > 0, cfg_edges > 0);
+    fork
+      if (core_edges > 0) release_core_after(core_edges);
+      if (cfg_edges > 0) release_cfg_after(cfg_edges);
+    join
+  endtask
+
+  task automatic wait_cycle(input longint target);
+    while (cycle < target) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // a reset against a write in flight, offset core cycles after the request rose
+  localparam logic [15:0] SWEEP_ADDRESS = 16'h0010;
+  localparam logic [31:0] SWEEP_RESET_VALUE = 32'h0;
+
+  int sweep_outcomes [3];
+
+  task automatic sweep_point(input int kind, input int offset);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic done;
+    logic acknowledged;
+    logic early;
+    longint cfg_edge_at_request;
+    string name;
+
+    old_value = 32'h1000_0000 | (kind << 8) | offset;
+    new_value = 32'h5a00_0000 | (kind << 8) | offset;
+    name = kind == 0 ? "rst_core_n" : (kind == 1 ? "rst_cfg_n" : "both resets");
+    cfg_write(SWEEP_ADDRESS, old_value);
+
+    done = 1'b0;
+    fork
+      cfg_transfer(1'b1, SWEEP_ADDRESS, new_value, unused, done);
+    join_none
+    while (!cfg_req) begin
+      @(posedge clk_core);
+    end
+    cfg_edge_at_request = cfg_cycle;
+    repeat (offset) @(posedge clk_core);
+    acknowledged = cfg_ack_seen;
+    assert_resets(kind != 1, kind != 0);
+    early = cfg_cycle == cfg_edge_at_request;
+    sweep_outcomes[acknowledged ? 0 : (early ? 1 : 2)]++;
+    fork
+      if (kind != 1) release_core_after(16);
+      if (kind != 0) release_cfg_after(4);
+    join
+    cfg_wait_idle();
+    if (kind == 0 && !done) begin
+      fail($sformatf("%s at offset %0d: the write in flight was not acknowledged", name, offset));
+    end
+
+    cfg_transfer(1'b0, SWEEP_ADDRESS, 32'h0, value, done);
+    if (!done) begin
+      fail($sformatf("%s at offset %0d: read back did not complete", name, offset));
+    end else if (kind == 0) begin
+      if (acknowledged ? value != SWEEP_RESET_VALUE : (early ? value != new_value
+          : value != new_value && value != SWEEP_RESET_VALUE)) begin
+        fail($sformatf("%s at offset %0d (acknowledged %0d, early %0d): read %08h after a write of %08h",
+                       name, offset, acknowledged, early, value, new_value));
+      end
+    end else if (kind == 1) begin
+      if (acknowledged ? value != new_value : (early ? value != old_value
+          : value != new_value && value != old_value)) begin
+        fail($sformatf("%s at offset %0d (acknowledged %0d, early %0d): read %08h, old %08h, written %08h",
+                       name, offset, acknowledged, early, value, old_value, new_value));
+      end
+    end else if (value != SWEEP_RESET_VALUE) begin
+      fail($sformatf("%s at offset %0d: read %08h, expected the reset value", name, offset, value));
+    end
+
+    cfg_write(SWEEP_ADDRESS, ~old_value);
+    cfg_read_check(SWEEP_ADDRESS, ~old_value, 32'hffff_ffff);
+  endtask
+
+  // the run's script: one command per line with up to three decimal or 0x numbers
+  function automatic longint number(input string token);
+    if (token.len() > 2 && token.substr(0, 1) == "0x") begin
+      return longint'(token.substr(2, token.len() - 1).atohex());
+    end
+    return longint'(token.atoi());
+  endfunction
+
+  task automatic run_script(input string path);
+    int fd;
+    int line_number;
+    string line;
+    string op;
+    string token [3];
+    longint arg [3];
+
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", path});
+      return;
+    end
+    line_number = 0;
+    while ($fgets(line, fd) > 0) begin
+      line_number++;
+      op = "";
+      token[0] = "0";
+      token[1] = "0";
+      token[2] = "0";
+      void'($sscanf(line, "%s %s %s %s", op, token[0], token[1], token[2]));
+      if (op == "" || op.substr(0, 0) == "#") begin
+        continue;
+      end
+      for (int k = 0; k < 3; k++) begin
+        arg[k] = number(token[k]);
+      end
+
+      case (op)
+        "watchdog": watchdog_limit = arg[0];
+        "salt": payload_salt = 32'(arg[0]);
+        "beats": load_beats(int'(arg[0]));
+        "expect": load_expected(int'(arg[0]));
+        "srs": load_srs(int'(arg[0]));
+        "rule_check": dl_rule_check = arg[0] != 0;
+        "at": wait_cycle(arg[0]);
+        "before": begin
+          if (cycle > arg[0]) begin
+            fail($sformatf("scenario late: line %0d needed cycle %0d, now %0d", line_number, arg[0], cycle));
+          end
+        end
+        "cycles": repeat (arg[0]) @(posedge clk_core);
+        "write": cfg_write(16'(arg[0]), 32'(arg[1]));
+        "read": cfg_read_check(16'(arg[0]), 32'(arg[1]), 32'(arg[2]));
+        "reset_core": pulse_resets(int'(arg[0]), 0);
+        "reset_cfg": pulse_resets(0, int'(arg[0]));
+        "reset_both": pulse_resets(int'(arg[0]), int'(arg[1]));
+        "stall": begin
+          stall_start[arg[0]] = arg[1];
+          stall_end[arg[0]] = arg[1] + arg[2];
+        end
+        "taken": wait_beats_taken(int'(arg[0]));
+        "drain": wait_drained();
+        "measure": begin
+          measure_start = arg[0];
+          measure_end = arg[0] + arg[1] * 3125;
+        end
+        "backpressure": begin
+          if (tready_low_cycles < arg[0]) begin
+            fail($sformatf("dl_tready held the source for %0d cycles, expected at least %0d", tready_low_cycles,
+                           arg[0]));
+          end
+        end
+        "sample_at": check_handshake(int'(arg[0]), int'(arg[1]), arg[2]);
+        "sweep": begin
+          sweep_outcomes = '{0, 0, 0};
+          for (longint offset = arg[1]; offset <= arg[2]; offset++) begin
+            sweep_point(int'(arg[0]), int'(offset));
+          end
+          $display("reset kind %0d against a write: %0d after cfg_ack, %0d before the request was taken, %0d in between",
+                   arg[0], sweep_outcomes[0], sweep_outcomes[1], sweep_outcomes[2]);
+        end
+        "end": break;
+        default: fail($sformatf("%s line %0d: unknown command %s", path, line_number, op));
+      endcase
+    end
+    $fclose(fd);
+  endtask
+
+  // bench state starts defined, also under random initial values
+  initial begin
+    for (int r = 0; r < 8; r++) begin
+      received[r] = 0;
+      mismatches[r] = 0;
+      stall_start[r] = 0;
+      stall_end[r] = 0;
+      held_valid[r] = 1'b0;
+      measured_streams[r] = 0;
+    end
+    ub_stage[0] = '0;
+    ub_stage[1] = '0;
+  end

@@ -1,0 +1,1024 @@
+#!/usr/bin/env python3
+"""Writes the dpc_top testbench cases into tests/cases from the reference model.
+
+Usage: tests/gen_top_cases.py [RUN ...]   (default: every run)
+"""
+
+import math
+import random
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+from dpc_model import mast_downlink as downlink  # noqa: E402
+from dpc_model import mast_srs as srs_model  # noqa: E402
+from dpc_model import top as top_model  # noqa: E402
+
+GENERATOR = "tests/gen_top_cases.py"
+CASES = ROOT / "tests" / "cases"
+LANES = 1
+RU_COUNT = 8
+USERS = 4
+SLOT = top_model.SLOT_SAMPLES
+MASK32 = 0xFFFFFFFF
+CORE_RESET_MIN = 16
+CFG_RESET_MIN = 4
+PASS_CYCLES = 6386
+TRANSFER_CYCLES = 95
+FIRST_OFFER = 4
+
+STATUS = 0x000
+SLOT_COUNT = 0x001
+WINDOW_DROPS = 0x002
+LAST_DROPS = 0x003
+SRS_EXCESS_WORDS = 0x004
+DOPPLER_SCALE = 0x008
+SPEED_CONTROL = 0x009
+REPORT_POSITION = 0x00A
+REPORT_SPEED = 0x00B
+MAST_POSITION = 0x010
+MAST_OFFSET = 0x018
+USER_POSITION = 0x020
+USER_SPEED = 0x024
+INCREMENT = 0x040
+
+
+def partition_register(ru, register):
+    return top_model.partition_address(ru, register)
+
+
+# payload hash, mirrored by the testbench
+
+def mix32(value):
+    x = value & MASK32
+    x ^= x >> 16
+    x = (x * 0x7FEB352D) & MASK32
+    x ^= x >> 15
+    x = (x * 0x846CA68B) & MASK32
+    x ^= x >> 16
+    return x
+
+
+def scale_half(half, shift):
+    if shift == 15:
+        return 0
+    return downlink.signed(half, 16) >> shift
+
+
+def beat_samples(salt, dest, stream, index, variant, shift):
+    key = salt ^ ((dest << 29) | (stream << 26) | ((index & 0xFFFF) << 8))
+    base = mix32(key ^ mix32(variant))
+    samples = []
+    for j in range(16):
+        word = mix32(base + j * 0x9E3779B9)
+        samples.append((scale_half(word & 0xFFFF, shift), scale_half(word >> 16, shift)))
+    return samples
+
+
+# srs words are a base occasion rotated per user by a Q15 phasor, mirrored by the testbench
+
+def rotate(sample, phasor):
+    i_value, q_value = sample
+    cosine, sine = phasor
+    i_out = (i_value * cosine - q_value * sine + (1 << 14)) >> 15
+    q_out = (i_value * sine + q_value * cosine + (1 << 14)) >> 15
+    return srs_model.saturate(i_out, 16), srs_model.saturate(q_out, 16)
+
+
+def phasor(turns):
+    return (srs_model.clamp(round(32767 * math.cos(2 * math.pi * turns)), -32768, 32767),
+            srs_model.clamp(round(32767 * math.sin(2 * math.pi * turns)), -32768, 32767))
+
+
+def occasion_word(base, number, phasors):
+    word = base[number % 512]
+    users = []
+    for k in range(2):
+        user = 2 * (number % 2) + k
+        sample = srs_model.split_sample(word >> (32 * k))
+        users.append(srs_model.pack_user(*rotate(sample, phasors[user])))
+    return users[0] | (users[1] << 32)
+
+
+# clocks of the testbench, in ps
+
+class Clocks:
+    def __init__(self, seed):
+        self.cfg_offset = 3370 + 173 * (seed % 7)
+        self.cfg_half = (10000 + 4 * (1 + seed % 3)) // 2
+
+    @staticmethod
+    def core_edge(k):
+        return 500 + 1000 * k
+
+    def cfg_edge(self, j):
+        return self.cfg_offset + self.cfg_half * (2 * j + 1)
+
+    def cfg_release(self, assert_ps, edges):
+        j = 0
+        while self.cfg_edge(j) <= assert_ps:
+            j += 1
+        return self.cfg_edge(j + edges - 1) + round(2 * self.cfg_half * 0.43)
+
+    @staticmethod
+    def core_edges_before(time_ps):
+        # index of the last core edge before a time
+        return (time_ps - 500) // 1000
+
+
+@dataclass
+class Beat:
+    offer: int
+    dest: int
+    stream: int
+    index: int
+    last: int = None
+    shift: int = 2
+    variant: int = 0
+    wrap: bool = True
+    block: int = 0
+
+    def __post_init__(self):
+        if self.last is None:
+            self.last = int(self.index % SLOT == top_model.LAST_BEAT_INDEX)
+
+    @property
+    def pin_index(self):
+        return self.index % SLOT if self.wrap else self.index
+
+    def line(self):
+        if self.block:
+            return (self.offer << 40) | ((self.index % SLOT) << 18) | (1 << 12) | ((self.block == 2) << 11)
+        return ((self.offer << 40) | (self.dest << 37) | (self.stream << 34) | (self.pin_index << 18)
+                | (self.last << 17) | (self.shift << 13) | self.variant)
+
+
+# the whole top, one clock edge at a time
+
+class TopSim:
+    def __init__(self, case):
+        self.case = case
+        self.ingress = top_model.DownlinkIngress()
+        self.masts = [downlink.MastDownlink(LANES) for _ in range(RU_COUNT)]
+        self.egress = [top_model.RuEgress() for _ in range(RU_COUNT)]
+        self.srs = top_model.SrsIngress()
+        self.engine = top_model.SlotEngine()
+        self.registers = top_model.TopRegisters(self.engine)
+        self.timebase_out = (0, 0)
+        self.bc = (0, 0)
+        self.egress_credit = [0] * RU_COUNT
+        self.srs_out = (0, False, 0)
+        self.presenting = None
+        self.next_beat = 0
+        self.backpressure = 0
+        self.pending_meta = [[] for _ in range(RU_COUNT)]
+        self.fifo_meta = [[] for _ in range(RU_COUNT)]
+        self.dispatched = [dict() for _ in range(RU_COUNT)]
+        self.samples = [[] for _ in range(RU_COUNT)]
+        self.srs_events = [[] for _ in range(RU_COUNT)]
+        self.slot_updates = []
+        self.pass_results = []
+        self.snapshots = {}
+        self.align_cycles = []
+        self.tick_cycles = []
+        self.taken_cycles = []
+        self.pass_end = None
+        self.pass_done = False
+        self.predictions = None
+
+    def in_core_reset(self, edge, first, last):
+        return any(a + first <= edge <= release + last for a, release in self.case.core_resets)
+
+    def framing_reset(self, edge):
+        return any(first <= edge <= last for first, last in self.case.framing_resets)
+
+    def run(self, cycles):
+        case = self.case
+        beats = case.beats
+        for edge in range(cycles):
+            top_reset = self.in_core_reset(edge, 2, 6) or edge <= 1
+            partition_low = self.in_core_reset(edge, 2, 3) or edge <= 1
+
+            # partitions
+            dist_valid = self.ingress.dist_valid
+            dist_beat = self.ingress.dist_beat
+            outputs = []
+            for ru, mast in enumerate(self.masts):
+                port = downlink.PortInputs(rst_n=0 if partition_low else 1)
+                if dist_valid >> ru & 1:
+                    port.dl_valid = 1
+                if dist_beat is not None:
+                    port.dl_data = dist_beat.data
+                    port.dl_stream = dist_beat.stream
+                    port.dl_index = dist_beat.index
+                port.bc_tick, port.bc_index = self.bc
+                port.ru_credit = self.egress_credit[ru]
+                access = case.pcfg.get((edge, ru))
+                if access is not None:
+                    port.pcfg_req = 1
+                    port.pcfg_we, port.pcfg_addr, port.pcfg_wdata = access
+                self.follow_samples(ru, mast)
+                outputs.append(mast.step(port))
+                if port.dl_valid and mast.rst_q:
+                    self.dispatched[ru][(dist_beat.stream, dist_beat.index)] = dist_beat.data
+                if partition_low:
+                    self.srs_events[ru].append((edge + 1, "reset", None))
+                if self.bc[0] and self.bc[1] == 0 and not partition_low:
+                    self.srs_events[ru].append((edge + 1, "slot", None))
+
+            # egress and ru pins
+            for ru in range(RU_COUNT):
+                ready = case.ready(ru, edge)
+                egress = self.egress[ru]
+                if egress.valid and ready:
+                    self.samples[ru].append((edge,) + egress.sample)
+                out = outputs[ru]
+                if top_reset:
+                    egress.reset()
+                    self.fifo_meta[ru] = []
+                else:
+                    sample = None
+                    if out["ru_valid"]:
+                        meta = self.fifo_meta[ru].pop(0)
+                        sample = (out["ru_data"], out["ru_layer"], out["ru_last"], meta)
+                    egress.step(sample, ready)
+                self.egress_credit[ru] = int(egress.credit)
+
+            # downlink source and ingress
+            beat = beats[self.presenting] if self.presenting is not None else None
+            handshake = beat is not None and self.ingress.ready
+            if beat is not None and not handshake:
+                self.backpressure += 1
+            pin_beat = None
+            if beat is not None:
+                data = downlink.pack_beat(beat_samples(case.salt, beat.dest, beat.stream, beat.pin_index,
+                                                       beat.variant, beat.shift))
+                pin_beat = top_model.Beat(data, beat.dest, beat.stream, beat.pin_index, beat.last)
+            was_aligned = self.ingress.timebase.aligned
+            if top_reset:
+                self.ingress.reset()
+                self.engine = top_model.SlotEngine()
+                self.registers = top_model.TopRegisters(self.engine)
+                self.pass_end = None
+                self.pass_done = False
+                for ru in range(RU_COUNT):
+                    self.dispatched[ru] = dict()
+            else:
+                if not self.ingress.active:
+                    self.ingress.release()
+                taken = self.ingress.step(pin_beat, [out["dl_credit"] for out in outputs])
+                assert taken == handshake
+                if self.ingress.timebase.aligned and not was_aligned:
+                    self.align_cycles.append(edge)
+            if handshake:
+                self.taken_cycles.append(edge)
+                self.next_beat += 1
+                self.presenting = None
+            if self.presenting is None and self.next_beat < len(beats) and beats[self.next_beat].offer <= edge + 1:
+                self.presenting = self.next_beat
+
+            # broadcast register and slot update
+            if self.bc[0] and self.bc[1] == 0 and not top_reset:
+                self.slot_updates.append(edge + 1)
+                self.start_pass(edge)
+            if self.pass_end is not None and edge == self.pass_end:
+                self.engine.blend.increments_valid = True
+                self.pass_done = True
+            self.bc = (0, 0) if top_reset else self.timebase_out
+            timebase = self.ingress.timebase
+            self.timebase_out = (int(timebase.tick), timebase.air)
+            if timebase.tick:
+                self.tick_cycles.append((edge + 1, timebase.air))
+
+            # srs ingress
+            word = case.srs_words.get(edge)
+            valid = word is not None
+            data = word if valid else 0
+            if top_reset or self.framing_reset(edge):
+                self.srs.hold_reset(valid, data, core=top_reset)
+                out_valid, out_first, out_data = 0, False, 0
+            else:
+                out_valid, out_first, out_data = self.srs.step(valid, data)
+            for ru in range(RU_COUNT):
+                if out_valid >> ru & 1:
+                    self.srs_events[ru].append((edge + 3, "srs", (out_first, out_data)))
+
+            # top registers written over the control port
+            for address, value in case.top_writes.get(edge, []):
+                self.registers.write(address, value)
+            if edge in case.snapshot_cycles:
+                self.snapshots[edge] = self.snapshot(edge)
+
+    def start_pass(self, sample_cycle):
+        # predictions as the partitions show them in the slot start cycle
+        pred_valid = []
+        pred = []
+        for ru in range(RU_COUNT):
+            model = self.srs_state(ru, sample_cycle + 1)
+            for record in model.records:
+                assert record[0] < sample_cycle - 100 or record[1] == "predict", "srs update too close to the slot start"
+            pred_valid.append(list(model.pred_valid))
+            pred.append([value & MASK32 for value in model.pred_doppler])
+        self.predictions = (pred_valid, pred)
+        valid_before = self.engine.blend.increments_valid
+        self.engine.slot(pred_valid, pred)
+        self.engine.blend.increments_valid = valid_before
+        self.pass_done = False
+        self.pass_end = sample_cycle + 1 + PASS_CYCLES
+
+    def follow_samples(self, ru, mast):
+        # pairs each output sample with the read index of its tick
+        if not mast.rst_q:
+            self.pending_meta[ru] = []
+            self.fifo_meta[ru] = []
+            return
+        push = mast.m[2]
+        if push is not None:
+            meta = self.pending_meta[ru].pop(0)
+            pop = mast.count != 0 and mast.credits != 0
+            if not (mast.count == downlink.FIFO_DEPTH and not pop):
+                self.fifo_meta[ru].append(meta)
+        if mast.tick[6]:
+            ideal = self.ideal_weights(ru, mast.r_q)
+            self.pending_meta[ru] += [(mast.r_q, 0, ideal[0]), (mast.r_q, 1, ideal[1])]
+
+    def ideal_weights(self, ru, read_index):
+        # the derotated sum of the accepted beats covering this read index
+        samples = []
+        weights = [0, 0]
+        for user in range(USERS):
+            pair = []
+            for layer in range(2):
+                data = self.dispatched[ru].get(((user << 1) | layer, read_index - read_index % 16))
+                if data is None:
+                    pair.append((0, 0))
+                else:
+                    weights[layer] += 1
+                    pair.append(downlink.unpack_sample(data >> (32 * (read_index % 16))))
+            samples.append(pair)
+        ideal = downlink.derotate_tick(samples, [0] * USERS)
+        return [(downlink.pack_sample(*ideal[layer]), weights[layer]) for layer in range(2)]
+
+    def snapshot(self, cycle):
+        timebase = self.ingress.timebase
+        top = {address: self.registers.read(address) for address in range(0x060)}
+        return dict(cycle=cycle, aligned=int(timebase.aligned), slot_count=timebase.slot_count,
+                    window_drops=self.ingress.window_drops, last_drops=self.ingress.last_drops,
+                    excess=self.srs.excess_words, pending=[p is not None for p in self.engine.tracker.pending],
+                    increments_valid=int(self.engine.blend.increments_valid), pass_done=int(self.pass_done),
+                    dl_delay=[m.delay_requested for m in self.masts],
+                    dl_status=[m._read_register(downlink.ADDR_DL_STATUS) for m in self.masts],
+                    dl_drops=[m.drops for m in self.masts], top=top)
+
+    def srs_state(self, ru, before):
+        model = srs_model.MastSrs()
+        model.run([event for event in self.srs_events[ru] if event[0] < before])
+        return model
+
+
+# one run: its stimulus, its script and what the model expects
+
+class Case:
+    def __init__(self, name, seed=1, plusargs=""):
+        self.name = name
+        self.seed = seed
+        self.plusargs = plusargs
+        self.clocks = Clocks(seed)
+        self.salt = mix32(0x5EED0000 + len(name) * 977 + sum(map(ord, name)))
+        self.rng = random.Random(name)
+        self.beats = []
+        self.beat_lines = []
+        self.srs_words = {}
+        self.srs_entries = []
+        self.srs_base = None
+        self.stalls = [[] for _ in range(RU_COUNT)]
+        # both resets fall 0.31 ns into the run and are held for 16 and 4 edges
+        self.core_resets = [(-1, 15)]
+        self.framing_resets = [(0, self.clocks.core_edges_before(self.clocks.cfg_release(310, CFG_RESET_MIN)) + 2)]
+        self.pcfg = {}
+        self.top_writes = {}
+        self.snapshot_cycles = set()
+        self.script = []
+        self.last_at = None
+        self.script_end = 40
+        self.reads = []
+        self.rule_check = True
+        self.figure = None
+        self.sim = None
+
+    # stimulus
+    def ready(self, ru, edge):
+        return not any(start <= edge < start + length for start, length in self.stalls[ru])
+
+    def stall(self, ru, start, length):
+        self.stalls[ru].append((start, length))
+        self.script.append(("stall", ru, start, length))
+
+    def command(self, *words):
+        self.script.append(words)
+        if words[0] in ("write", "read"):
+            self.script_end += TRANSFER_CYCLES
+        elif words[0] == "reset_core":
+            self.script_end += words[1] + 10
+        elif words[0] in ("reset_cfg", "reset_both"):
+            self.script_end += 60
+
+    def at(self, cycle):
+        assert self.last_at is None or cycle >= self.last_at, f"script goes back to cycle {cycle}"
+        self.script.append(("at", cycle))
+        self.last_at = cycle
+        self.script_end = max(self.script_end, cycle)
+
+    def reset_core(self, cycle, length=CORE_RESET_MIN):
+        self.at(cycle)
+        self.command("reset_core", length)
+        self.core_resets.append((cycle, cycle + length))
+
+    def reset_cfg(self, cycle, length=CFG_RESET_MIN):
+        self.at(cycle)
+        self.command("reset_cfg", length)
+        self.add_framing_reset(cycle, length)
+
+    def reset_both(self, cycle, core_length=CORE_RESET_MIN, cfg_length=CFG_RESET_MIN):
+        self.at(cycle)
+        self.command("reset_both", core_length, cfg_length)
+        self.core_resets.append((cycle, cycle + core_length))
+        self.add_framing_reset(cycle, cfg_length)
+
+    def add_framing_reset(self, cycle, length):
+        assert_ps = self.clocks.core_edge(cycle) + 310
+        release_ps = self.clocks.cfg_release(assert_ps, length)
+        self.framing_resets.append((cycle + 1, self.clocks.core_edges_before(release_ps) + 2))
+
+    def partition_write(self, cycle, ru, register, value, done_by):
+        # the write lands somewhere between the script's request and its bound
+        self.at(cycle)
+        self.command("write", hex(partition_register(ru, register)), hex(value))
+        self.command("before", done_by)
+        self.pcfg[(done_by - 20, ru)] = (1, register, value)
+
+    def top_write(self, cycle, address, value, done_by):
+        self.at(cycle)
+        self.command("write", hex(address), hex(value & MASK32))
+        self.command("before", done_by)
+        self.top_writes.setdefault(done_by, []).append((address, value & MASK32))
+
+    def read(self, address, expected, mask=MASK32):
+        self.command("read", hex(address), hex(expected & MASK32), hex(mask))
+
+    def read_later(self, cycle, address, value_of, mask=MASK32):
+        # value_of(snapshot) gives the expected value from the model at that cycle
+        self.snapshot_cycles.add(cycle)
+        if self.last_at != cycle:
+            self.at(cycle)
+        index = len(self.script)
+        self.script.append(None)
+        self.script_end += TRANSFER_CYCLES
+        self.reads.append((index, cycle, address, value_of, mask))
+
+    def add_beat(self, offer, dest, stream, index, **options):
+        beat = Beat(max(offer, FIRST_OFFER), dest, stream, index, **options)
+        self.beats.append(beat)
+        self.beat_lines.append(beat)
+        return beat
+
+    def srs_from(self, cycle):
+        self.srs_entries.append((2, cycle))
+        return cycle
+
+    def srs_word(self, cycle, data):
+        self.srs_entries.append((1, data))
+        self.srs_words[cycle] = data
+        return cycle + 1
+
+    def srs_occasion(self, cycle, ru, phasors, words=512):
+        # a header, then words rotated from the base occasion, then at least one idle cycle
+        if self.srs_base is None:
+            self.srs_base = srs_base_words(self.salt)
+        if not self.srs_entries or self.srs_entries[-1][0] != 2:
+            self.srs_from(cycle)
+        header = (self.rng.getrandbits(61) << 3) | ru
+        cycle = self.srs_word(cycle, header)
+        self.srs_entries.append((4, pack_phasors(phasors[0:2])))
+        self.srs_entries.append((5, pack_phasors(phasors[2:4])))
+        self.srs_entries.append((3, words))
+        for number in range(words):
+            self.srs_words[cycle] = occasion_word(self.srs_base, number, phasors)
+            cycle += 1
+        return cycle
+
+    # model
+    def simulate(self, cycles):
+        # the expected samples must reach past the last access of the script
+        cycles = max(cycles, self.script_end + 100)
+        self.cycles = cycles
+        self.sim = TopSim(self)
+        self.sim.run(cycles)
+        return self.sim
+
+    def align_cycle(self):
+        # the first beat after the power-up reset is taken when dl_tready first rises
+        return self.core_resets[-1][1] + 8
+
+    def write(self):
+        sim = self.sim
+        CASES.mkdir(parents=True, exist_ok=True)
+        header = f"generated by {GENERATOR} from the dpc_model reference, do not edit"
+
+        for index, cycle, address, value_of, mask in self.reads:
+            expected = value_of(sim.snapshots[cycle]) & MASK32
+            self.script[index] = ("read", hex(address), hex(expected), hex(mask))
+
+        expected_lines = []
+        for ru in range(RU_COUNT):
+            expected_lines.append(f"{(0x8 << 44) | ru:012x}")
+            zero_run = 0
+            next_layer = 0
+            weight_now = 0
+            for cycle, data, layer, last, meta in sim.samples[ru]:
+                read_index, meta_layer, (value, weight) = meta
+                assert meta_layer == layer
+                if value != data:
+                    weight = 0
+                if data == 0 and not last and weight == 0 and layer == next_layer:
+                    zero_run += 1
+                    next_layer = 1 - layer
+                    continue
+                if zero_run:
+                    expected_lines.append(f"{(0x9 << 44) | zero_run:012x}")
+                    zero_run = 0
+                if weight != weight_now:
+                    expected_lines.append(f"{(0xB << 44) | weight:012x}")
+                    weight_now = weight
+                if layer == next_layer and not last:
+                    expected_lines.append(f"{data:08x}")
+                else:
+                    expected_lines.append(f"{(0xA << 44) | (layer << 43) | (last << 42) | data:012x}")
+                next_layer = 1 - layer
+            if zero_run:
+                expected_lines.append(f"{(0x9 << 44) | zero_run:012x}")
+
+        lines = [f"# {header}", f"# run: {self.plusargs}", f"watchdog {self.cycles + 20000}",
+                 f"salt {hex(self.salt)}"]
+        if not self.rule_check:
+            lines.append("rule_check 0")
+        lines.append(f"beats {len(self.beat_lines)}")
+        lines.append(f"expect {len(expected_lines)}")
+        lines.append(f"srs {len(self.srs_entries)}")
+        if self.figure is not None:
+            lines.append(f"measure {self.figure[0]} {self.figure[1]}")
+        lines.append("reset_both 16 4")
+        for words in self.script:
+            lines.append(" ".join(str(word) for word in words))
+        lines.append("drain")
+        lines.append(f"backpressure {sim.backpressure}")
+        for ru in range(RU_COUNT):
+            total = len(sim.samples[ru])
+            if total:
+                for number in sorted({0, total // 2, total - 1}):
+                    lines.append(f"sample_at {ru} {number} {sim.samples[ru][number][0]}")
+        lines.append("end")
+        (CASES / f"top_{self.name}.txt").write_text("\n".join(lines) + "\n")
+
+        beat_lines = [f"// {header}"] + [f"{beat.line():016x}" for beat in self.beat_lines]
+        (CASES / f"top_{self.name}_dl.hex").write_text("\n".join(beat_lines) + "\n")
+        ru_lines = [f"// {header}"] + expected_lines
+        (CASES / f"top_{self.name}_ru.hex").write_text("\n".join(ru_lines) + "\n")
+        srs_lines = [f"// {header}"]
+        for kind, value in self.srs_entries:
+            srs_lines.append(f"{kind:x}{value & ((1 << 64) - 1):016x}")
+        (CASES / f"top_{self.name}_srs.hex").write_text("\n".join(srs_lines) + "\n")
+        return len(expected_lines)
+
+
+def srs_base_words(salt):
+    # base estimates within +-4096 so that a rotation never saturates
+    words = []
+    for number in range(512):
+        seed = salt ^ 0x5A5A5A5A
+        raw = mix32(seed + 2 * number) | (mix32(seed + 2 * number + 1) << 32)
+        word = 0
+        for k in range(4):
+            value = (raw >> (16 * k)) & 0x1FFF
+            word |= ((value - 4096) & 0xFFFF) << (16 * k)
+        words.append(word)
+    return words
+
+
+def pack_phasors(pair):
+    value = 0
+    for k, (cosine, sine) in enumerate(pair):
+        value |= ((cosine & 0xFFFF) | ((sine & 0xFFFF) << 16)) << (32 * k)
+    return value
+
+
+# schedules
+
+class Timeline:
+    """Air index of the aligned time base, in unwrapped sample indices."""
+
+    def __init__(self, align_cycle, first_index):
+        self.origin = align_cycle + 2
+        self.first_air = first_index - top_model.ALIGN_OFFSET
+
+    def air(self, cycle):
+        return self.first_air + (384 * (cycle - self.origin)) // 3125
+
+    def first_cycle(self, air):
+        return self.origin + -(-3125 * (air - self.first_air) // 384)
+
+    def last_cycle(self, air):
+        return self.first_cycle(air + 1) - 1
+
+
+def block_shift(salt, dest, stream, index):
+    key = salt ^ ((dest << 29) | (stream << 26) | ((index % SLOT) << 8))
+    return mix32(key) >> 30
+
+
+def add_block(case, offer, index, grouped=False):
+    # one line for 64 beats: in the worst order under the rule every RU comes once in eight beats
+    # and a user's two layers come back to back, grouped order gives eight beats to each RU in turn
+    offer = max(offer, FIRST_OFFER)
+    head = Beat(offer, 0, 0, index, block=2 if grouped else 1)
+    case.beat_lines.append(head)
+    order = [(ru, stream) for ru in range(RU_COUNT) for stream in range(8)] if grouped else \
+        [(ru, stream) for stream in range(8) for ru in range(RU_COUNT)]
+    for ru, stream in order:
+        case.beats.append(Beat(offer, ru, stream, index, shift=block_shift(case.salt, ru, stream, index)))
+
+
+def add_stream(case, timeline, first_index, blocks, lead=40, first_offer=0, **options):
+    for block in range(blocks):
+        index = first_index + 16 * block
+        offer = max(first_offer, timeline.first_cycle(index - lead)) if block else first_offer
+        add_block(case, offer, index, **options)
+
+
+def steady_window(sim, start_after):
+    # first cycle after which every ru has taken a full-weight sample
+    first = []
+    for ru in range(RU_COUNT):
+        for cycle, data, layer, last, meta in sim.samples[ru]:
+            if cycle > start_after and meta[2][1] == 4 and meta[2][0] == data:
+                first.append(cycle)
+                break
+    return max(first) + 16
+
+
+def status_value(snapshot):
+    pending = sum(1 << user for user in range(USERS) if snapshot["pending"][user])
+    return (snapshot["aligned"] | (snapshot["pass_done"] << 1) | (snapshot["increments_valid"] << 2)
+            | (pending << 4))
+
+
+def read_counters(case, cycle, rus=range(RU_COUNT), partition=True):
+    case.read_later(cycle, STATUS, status_value, 0xFFFF)
+    case.read_later(cycle, SLOT_COUNT, lambda s: s["slot_count"])
+    case.read_later(cycle, WINDOW_DROPS, lambda s: s["window_drops"])
+    case.read_later(cycle, LAST_DROPS, lambda s: s["last_drops"])
+    case.read_later(cycle, SRS_EXCESS_WORDS, lambda s: s["excess"])
+    if partition:
+        for ru in rus:
+            case.read_later(cycle, partition_register(ru, downlink.ADDR_DL_DROPS), lambda s, r=ru: s["dl_drops"][r])
+
+
+def read_srs_short(case, cycle, ru):
+    case.read_later(cycle, partition_register(ru, downlink.ADDR_SRS_SHORT),
+                    lambda s, r=ru: case.sim.srs_state(r, s["cycle"]).short_count)
+
+
+def doppler_phasors(occasion, dopplers):
+    # per-user rotation between occasions one slot apart, in increment units
+    return [phasor(occasion * value * SLOT / 2 ** 32) for value in dopplers]
+
+
+# runs
+
+def run_workload():
+    case = Case("workload", seed=1, plusargs="+test=workload +seed=1")
+    align = case.align_cycle()
+    first_index = 61168
+    timeline = Timeline(align, first_index)
+    add_stream(case, timeline, first_index, 30)
+    dopplers = [700, -400, 150, -1100]
+    cycle = case.srs_occasion(400, 3, doppler_phasors(0, dopplers))
+    case.srs_occasion(cycle + 1, 3, doppler_phasors(1, dopplers))
+    probe = case.simulate(3800)
+    window_start = steady_window(probe, align)
+    case.figure = (window_start, 1)
+    end = window_start + 3125 + 60
+    read_counters(case, 400, partition=False)
+    for ru in range(RU_COUNT):
+        case.read_later(1400, partition_register(ru, downlink.ADDR_DL_DROPS), lambda s, r=ru: s["dl_drops"][r])
+    read_srs_short(case, 1400, 3)
+    case.read_later(probe.slot_updates[0] + 40, SLOT_COUNT, lambda s: s["slot_count"])
+    case.command("before", end - 20)
+    case.simulate(end)
+    return case
+
+
+def run_rule_break():
+    # beats grouped by RU, eight in a row for each, at the full input rate
+    case = Case("rule_break", seed=2, plusargs="+test=rule_break +seed=2")
+    case.rule_check = False
+    align = case.align_cycle()
+    first_index = 30000
+    timeline = Timeline(align, first_index)
+    add_stream(case, timeline, first_index, 8, lead=44, grouped=True)
+    read_counters(case, 1700)
+    case.simulate(2600)
+    return case
+
+
+def run_reset_core():
+    # a core reset in mid-traffic while the source is near index 30,000, which it keeps sending
+    case = Case("reset_core", seed=3, plusargs="+test=reset_core +seed=3")
+    align = case.align_cycle()
+    first_index = 29760
+    timeline = Timeline(align, first_index)
+    add_stream(case, timeline, first_index, 22)
+    reset_at = timeline.first_cycle(29960) + 3
+    case.reset_core(reset_at, 24)
+    case.command("write", hex(MAST_POSITION + 3), hex(0x1234_5678))
+    case.read(MAST_POSITION + 3, 0x1234_5678)
+    case.top_writes.setdefault(reset_at + 24 + 7, []).append((MAST_POSITION + 3, 0x1234_5678))
+    read_counters(case, reset_at + 700)
+    case.read_later(reset_at + 700, MAST_OFFSET + 3, lambda s: s["top"][MAST_OFFSET + 3])
+    case.simulate(reset_at + 2400)
+    return case
+
+
+def run_reset_cfg():
+    # a configuration reset cuts an srs occasion, the downlink goes on untouched
+    case = Case("reset_cfg", seed=4, plusargs="+test=reset_cfg +seed=4")
+    align = case.align_cycle()
+    first_index = 40000
+    timeline = Timeline(align, first_index)
+    add_stream(case, timeline, first_index, 15)
+    dopplers = [300, -300, 900, -900]
+    case.top_write(40, MAST_OFFSET + 2, 500, 300)
+    cycle = case.srs_occasion(100, 5, doppler_phasors(0, dopplers))
+    case.reset_cfg(360)
+    case.command("write", hex(MAST_POSITION + 1), hex(0xCAFE0001))
+    case.read(MAST_POSITION + 1, 0xCAFE0001)
+    case.top_writes.setdefault(cycle + 100, []).append((MAST_POSITION + 1, 0xCAFE0001))
+    case.partition_write(500, 6, downlink.ADDR_DL_DELAY, 77, 800)
+    cycle = case.srs_occasion(cycle + 40, 5, doppler_phasors(1, dopplers))
+    reads = cycle + 60
+    case.read_later(reads, MAST_OFFSET + 2, lambda s: s["top"][MAST_OFFSET + 2])
+    case.read_later(reads, partition_register(6, downlink.ADDR_DL_DELAY), lambda s: s["dl_delay"][6])
+    case.read_later(reads, partition_register(6, downlink.ADDR_DL_STATUS), lambda s: s["dl_status"][6])
+    read_srs_short(case, reads, 5)
+    read_counters(case, reads, rus=(5, 6))
+    case.simulate(reads + 1000)
+    return case
+
+
+def run_reset_min():
+    # resets of the minimum length from a random start, together and alone, all in mid-traffic
+    case = Case("reset_min", seed=5,
+                plusargs="+test=reset_min +seed=5 +verilator+rand+reset+2 +verilator+seed+5")
+    align = case.align_cycle()
+    first_index = 50000
+    timeline = Timeline(align, first_index)
+    add_stream(case, timeline, first_index, 26)
+    dopplers = [100, 200, -300, 400]
+    cycle = case.srs_occasion(300, 1, doppler_phasors(0, dopplers))
+    case.reset_cfg(cycle - 200)
+    case.srs_occasion(cycle + 30, 1, doppler_phasors(1, dopplers))
+    case.reset_core(timeline.first_cycle(50120) + 5)
+    case.reset_both(timeline.first_cycle(50280) + 2)
+    read_counters(case, timeline.first_cycle(50300))
+    read_srs_short(case, timeline.first_cycle(50300), 1)
+    case.simulate(timeline.first_cycle(50400) + 800)
+    return case
+
+
+def run_cfg_sweep():
+    # a reset in every cycle of a transfer, for each reset alone and both together
+    case = Case("cfg_sweep", seed=6, plusargs="+test=cfg_sweep +seed=6")
+    case.command("write", hex(0x2005), hex(0xFFFFFFFF))
+    case.read(0x2005, 0)
+    case.read(0xF0FF, 0)
+    case.command("write", hex(0x1812), hex(0x00ABCDE))
+    case.read(partition_register(0, downlink.ADDR_KALMAN_R), 0x00ABCDE)
+    case.read(partition_register(0, 0x3F), 0)
+    case.read(0x07F, 0)
+    case.read(SPEED_CONTROL, 0x103)
+    case.command("write", hex(MAST_OFFSET + 5), hex(3))
+    case.read(MAST_OFFSET + 5, 16)
+    for kind in range(3):
+        case.command("sweep", kind, 0, 95)
+    case.read(SLOT_COUNT, 0)
+    case.read(STATUS, 0, 0xFFFF)
+    case.simulate(200)
+    case.cycles = 300000
+    return case
+
+
+def run_trains():
+    # trains both ways at two speeds, each side of a mast and one exactly at a mast
+    case = Case("trains", seed=7, plusargs="+test=trains +seed=7")
+    metre = 1 << 16
+    speed_unit = metre * 0.0005
+    scale = top_model.doppler_scale(3.5e9)
+    masts = [(1500 * ru - 5000) * metre for ru in range(RU_COUNT)]
+    offsets = [160 + 80 * ru for ru in range(RU_COUNT - 1)] + [5]
+    users = [(750 * metre, round(83.3 * speed_unit)), (750 * metre, -round(83.3 * speed_unit)),
+             (masts[3], round(27.8 * speed_unit)), (4100 * metre + 12345, -round(27.8 * speed_unit))]
+    cycle = 40
+    writes = [(DOPPLER_SCALE, scale)]
+    writes += [(MAST_POSITION + ru, masts[ru]) for ru in range(RU_COUNT)]
+    writes += [(MAST_OFFSET + ru, offsets[ru]) for ru in range(RU_COUNT)]
+    for user, (position, speed) in enumerate(users):
+        writes += [(REPORT_POSITION, position), (REPORT_SPEED, (user << 16) | (speed & 0xFFFF))]
+    for address, value in writes:
+        case.command("write", hex(address), hex(value & MASK32))
+    case.top_writes[2600] = [(address, value) for address, value in writes]
+    case.command("before", 2600)
+    case.read_later(2600, STATUS, status_value, 0xFFFF)
+    case.read_later(2600, MAST_OFFSET + 7, lambda s: s["top"][MAST_OFFSET + 7])
+    case.read_later(2600, INCREMENT + 5, lambda s: s["top"][INCREMENT + 5])
+
+    dopplers = {1: [1100, -1100, 40, -350], 6: [-900, 950, -60, 420]}
+    cycle = 100
+    for ru, values in dopplers.items():
+        cycle = case.srs_occasion(cycle, ru, doppler_phasors(0, values))
+        cycle = case.srs_occasion(cycle + 1, ru, doppler_phasors(1, values)) + 1
+
+    align = 3200
+    first_index = 61408
+    for ru in range(RU_COUNT):
+        case.add_beat(align, ru, 2 * (ru % 4) + ru // 4, first_index)
+    probe = case.simulate(align + 1200)
+    update = probe.slot_updates[0]
+    reads = update + PASS_CYCLES + 200
+    case.read_later(reads, STATUS, status_value, 0xFFFF)
+    for ru in range(RU_COUNT):
+        for user in range(USERS):
+            address = top_model.increment_address(ru, user)
+            case.read_later(reads, address, lambda s, a=address: s["top"][a])
+    for user in range(USERS):
+        case.read_later(reads, USER_POSITION + user, lambda s, u=user: s["top"][USER_POSITION + u])
+        case.read_later(reads, USER_SPEED + user, lambda s, u=user: s["top"][USER_SPEED + u])
+    case.read_later(reads, SLOT_COUNT, lambda s: s["slot_count"])
+    case.simulate(reads + 3600)
+    return case
+
+
+def run_delays():
+    # a different delay on every RU, all switching at their own read index 0
+    case = Case("delays", seed=8, plusargs="+test=delays +seed=8")
+    delays = [0, 5, 13, 26, 40, 57, 75, 96]
+    for ru, delay in enumerate(delays):
+        case.partition_write(40 + ru, ru, downlink.ADDR_DL_DELAY, delay, 900)
+    for ru in range(RU_COUNT):
+        case.read_later(900, partition_register(ru, downlink.ADDR_DL_STATUS), lambda s, r=ru: s["dl_status"][r])
+    align = 1600
+    first_index = 61392
+    timeline = Timeline(align, first_index)
+    add_stream(case, timeline, first_index, 13, lead=40, first_offer=align)
+    probe = case.simulate(align + 2000)
+    update = probe.slot_updates[0]
+    for ru in range(RU_COUNT):
+        case.read_later(update + 100, partition_register(ru, downlink.ADDR_DL_STATUS), lambda s, r=ru: s["dl_status"][r])
+    read_counters(case, update + 100, partition=False)
+    case.simulate(timeline.first_cycle(first_index + 13 * 16 + 110))
+    return case
+
+
+def run_window():
+    # beats exactly at both edges of the arrival window and one tick outside, with delays 0 and 192
+    case = Case("window", seed=9, plusargs="+test=window +seed=9")
+    case.rule_check = False
+    for ru in range(4, RU_COUNT):
+        case.partition_write(40 + ru, ru, downlink.ADDR_DL_DELAY, 192, 700)
+    align = 1000
+    first_index = 61392
+    timeline = Timeline(align, first_index)
+    case.add_beat(align, 0, 0, first_index, shift=15)
+    late_ru, early_ru = 0, 4
+
+    # late edge: taken in the last cycle with n - a = 6, and one in the first cycle with n - a = 5
+    for k, index in enumerate((64, 96, 128)):
+        case.add_beat(timeline.last_cycle(SLOT + index - 6), late_ru + k, 1, SLOT + index)
+    case.add_beat(timeline.first_cycle(SLOT + 160 - 5), late_ru, 2, SLOT + 160)
+
+    # early edge: taken in the first cycle with n - a = 48, and one in the last cycle with n - a = 49
+    for k, index in enumerate((48, 80, 112)):
+        case.add_beat(timeline.first_cycle(SLOT + index - 48), early_ru + k, 3, SLOT + index)
+    case.add_beat(timeline.last_cycle(SLOT + 144 - 49), early_ru, 4, SLOT + 144)
+
+    # overwrite edge: beat n + 256 at n - a = 48 must leave beat n to the 192-sample delay
+    for k in range(4):
+        index = SLOT + 16 * k
+        case.add_beat(timeline.first_cycle(index - 27), early_ru + k, 5, index)
+        case.add_beat(timeline.first_cycle(index + 256 - 48), early_ru + k, 5, index + 256, variant=1)
+
+    # index and last checks
+    case.add_beat(timeline.first_cycle(SLOT + 200), 1, 6, SLOT + 224, last=1)
+    case.add_beat(timeline.first_cycle(SLOT + 210), 2, 6, SLOT + 243)
+    case.add_beat(timeline.first_cycle(SLOT + 220), 3, 6, 61456, wrap=False)
+    case.add_beat(timeline.first_cycle(SLOT - 50), 3, 7, SLOT - 16, last=0)
+    case.beats.sort(key=lambda beat: beat.offer)
+    case.beat_lines.sort(key=lambda beat: beat.offer)
+
+    reads = timeline.first_cycle(SLOT + 320)
+    read_counters(case, reads, partition=False)
+    for ru in (0, 4):
+        case.read_later(reads, partition_register(ru, downlink.ADDR_DL_STATUS), lambda s, r=ru: s["dl_status"][r])
+    case.simulate(reads + 800)
+    return case
+
+
+def run_srs_reset():
+    # a core reset released within an occasion, then back-to-back occasions that must frame correctly
+    case = Case("srs_reset", seed=10, plusargs="+test=srs_reset +seed=10")
+    case.top_write(40, SPEED_CONTROL, 0, 400)
+    dopplers = {2: [640, -820, 1500, -33], 6: [-250, 90, 777, -1300]}
+    cycle = case.srs_occasion(100, 2, doppler_phasors(0, dopplers[2]))
+    case.reset_core(100 + 300, 16)
+    cycle = case.srs_occasion(cycle + 1, 2, doppler_phasors(1, dopplers[2]))
+    cycle = case.srs_occasion(cycle + 1, 2, doppler_phasors(2, dopplers[2]))
+    cycle = case.srs_occasion(cycle + 1, 6, doppler_phasors(0, dopplers[6]), words=300)
+    cycle = case.srs_occasion(cycle + 1, 6, doppler_phasors(1, dopplers[6]))
+    cycle = case.srs_occasion(cycle + 1, 6, doppler_phasors(2, dopplers[6]), words=520)
+    cycle = case.srs_occasion(cycle + 1, 6, doppler_phasors(3, dopplers[6]))
+    align = cycle + 200
+    first_index = 61424
+    case.rule_check = False
+    case.add_beat(align, 0, 0, first_index, shift=15)
+    probe = case.simulate(align + 600)
+    update = probe.slot_updates[0]
+    reads = update + PASS_CYCLES + 200
+    read_srs_short(case, reads, 2)
+    read_srs_short(case, reads, 6)
+    read_counters(case, reads, partition=False)
+    for ru in (2, 6, 3):
+        for user in range(USERS):
+            address = top_model.increment_address(ru, user)
+            case.read_later(reads, address, lambda s, a=address: s["top"][a])
+    case.simulate(reads + 1600)
+    return case
+
+
+def run_ru_stall():
+    # ru back-pressure of 32 and 40 cycles without loss, and a long one that drops and counts
+    case = Case("ru_stall", seed=11, plusargs="+test=ru_stall +seed=11")
+    align = case.align_cycle()
+    first_index = 20000
+    timeline = Timeline(align, first_index)
+    add_stream(case, timeline, first_index, 14)
+    base = timeline.first_cycle(20040)
+    case.stall(0, base, 32)
+    case.stall(1, base + 3, 40)
+    case.stall(2, base + 1, 90)
+    case.stall(3, base + 5, 32)
+    case.stall(3, base + 45, 32)
+    case.stall(5, base + 2, 66)
+    case.stall(6, base + 7, 40)
+    for ru in range(RU_COUNT):
+        case.read_later(base + 400, partition_register(ru, downlink.ADDR_DL_DROPS), lambda s, r=ru: s["dl_drops"][r])
+    case.at(base + 1100)
+    case.command("write", hex(partition_register(2, downlink.ADDR_DL_DROPS)), "0")
+    case.command("before", base + 1250)
+    case.pcfg[(base + 1250, 2)] = (1, downlink.ADDR_DL_DROPS, 0)
+    case.read_later(base + 1300, partition_register(2, downlink.ADDR_DL_DROPS), lambda s: s["dl_drops"][2])
+    case.simulate(base + 1500)
+    return case
+
+
+RUNS = {
+    "workload": run_workload,
+    "rule_break": run_rule_break,
+    "reset_core": run_reset_core,
+    "reset_cfg": run_reset_cfg,
+    "reset_min": run_reset_min,
+    "cfg_sweep": run_cfg_sweep,
+    "trains": run_trains,
+    "delays": run_delays,
+    "window": run_window,
+    "srs_reset": run_srs_reset,
+    "ru_stall": run_ru_stall,
+}
+
+
+def main(names):
+    total = 0
+    for name in names or RUNS:
+        case = RUNS[name]()
+        lines = case.write()
+        size = sum((CASES / f"top_{case.name}{suffix}").stat().st_size
+                   for suffix in (".txt", "_dl.hex", "_ru.hex", "_srs.hex"))
+        total += size
+        print(f"{case.name}: {case.cycles} cycles, {len(case.beats)} beats, {lines} expected lines, "
+              f"{size // 1024} KB, plusargs {case.plusargs}")
+    print(f"{total // 1024} KB in all")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
