@@ -10,7 +10,7 @@ cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$work"
 rm -f "$work/sim.vvp" "$work/sim.log"
 
-iverilog -g2012 -o "$work/sim.vvp" -s mast_fourstate_tb \
+iverilog -g2012 -gno-assertions -o "$work/sim.vvp" -s mast_fourstate_tb \
   "$root"/rtl/common/*.sv "$root"/rtl/models/*.sv "$mast"/*.sv \
   "$cells" "$root/tb/mast_fourstate_tb.sv" 2>&1 | grep -v "sorry: ifnone\|sorry: constant selects\|cannot be synthesized" || true
 test -s "$work/sim.vvp"

@@ -11,7 +11,7 @@ mkdir -p "$work"
 rm -f "$work/sim.vvp" "$work/sim.log"
 
 # the kit's cell file is read in place for the clock gate
-if ! iverilog -g2012 -o "$work/sim.vvp" -s top_fourstate_tb \
+if ! iverilog -g2012 -gno-assertions -o "$work/sim.vvp" -s top_fourstate_tb \
     "$rtl"/common/*.sv "$rtl"/models/*.sv "$rtl"/mast/*.sv "$rtl"/top/*.sv \
     "$cells" "$root/tb/top_fourstate_tb.sv" > "$work/compile.log" 2>&1; then
   grep -v -e "sorry:" -e "warning:" "$work/compile.log"

@@ -143,7 +143,7 @@ module mast_doppler_est (
   end
 
   // sums are loaded only when idle; the filter bound keeps occasions from overlapping
-  assert property (@(posedge clk) $past(rst_n, 16) && rst_n |-> !(sum_valid && state != IDLE));
+  assert property (@(posedge clk) !($past(rst_n, 16) && rst_n) || (!(sum_valid && state != IDLE)));
 
   // capture and normalization
   for (genvar u = 0; u < 4; u++) begin : g_user

@@ -191,7 +191,7 @@ module mast_kalman (
   end
 
   // an occasion must finish its updates before the next one completes
-  assert property (@(posedge clk) $past(rst_n, 16) && rst_n |-> !(sum_valid && occasion_pending));
+  assert property (@(posedge clk) !($past(rst_n, 16) && rst_n) || (!(sum_valid && occasion_pending)));
 
   always_ff @(posedge clk) begin
     if (slot_start) begin

@@ -415,6 +415,6 @@ module top_blend (
   end
 
   // a pass lasts far less than a slot
-  assert property (@(posedge clk) $past(rst_n, 16) && rst_n |-> !(slot_update && state != IDLE));
+  assert property (@(posedge clk) !($past(rst_n, 16) && rst_n) || (!(slot_update && state != IDLE)));
 
 endmodule

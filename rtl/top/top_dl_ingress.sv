@@ -212,7 +212,7 @@ module top_dl_ingress (
 
   // checked from 16 cycles after reset was seen, because the reset registers down the tree start unknown
   for (genvar ru = 0; ru < 8; ru++) begin : g_credit_check
-    assert property (@(posedge clk) $past(rst_n, 16) && rst_n |-> credits[ru] <= CREDITS);
+    assert property (@(posedge clk) !($past(rst_n, 16) && rst_n) || (credits[ru] <= CREDITS));
   end
 
 endmodule

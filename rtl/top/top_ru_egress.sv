@@ -55,6 +55,6 @@ module top_ru_egress (
   end
 
   // the partition sends only with a credit, so a full FIFO is never written
-  assert property (@(posedge clk) $past(rst_n, 16) && rst_n |-> !(ru_valid && count == 4'd8));
+  assert property (@(posedge clk) !($past(rst_n, 16) && rst_n) || (!(ru_valid && count == 4'd8)));
 
 endmodule
