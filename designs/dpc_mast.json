@@ -38,7 +38,8 @@
       "+test=unaligned",
       "+test=short",
       "+test=slot",
-      "+test=slot0"
+      "+test=slot0",
+      "+test=meet"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,7 +7,7 @@ module mast_fourstate_tb;
 
   logic         clk_core = 1'b0;
   logic         rst_n = 1'b0;
-  logic [12:0]  scan_out;
+  logic [21:0]  scan_out;
   logic         dl_valid = 1'b0;
   logic [511:0] dl_data = 'x;
   logic [2:0]   dl_stream = 'x;
@@ -43,7 +43,7 @@ module mast_fourstate_tb;
     .rst_n         (rst_n),
     .test_mode     (1'b0),
     .scan_en       (1'b0),
-    .scan_in       (13'bx),
+    .scan_in       (22'bx),
     .scan_out      (scan_out),
     .dl_valid      (dl_valid),
     .dl_data       (dl_data),

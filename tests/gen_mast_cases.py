@@ -142,6 +142,8 @@ class Case:
         self.srs_open = False
         self.srs_count = 0
         self.short_count = 0
+        self.last_word = None
+        self.srs_write = None
         # config
         self.pcfg = None
         # egress
@@ -297,6 +299,7 @@ class Case:
             self.srs_left -= 1
             if self.srs_left == 0:
                 self.srs_gap = self.srs_gap_length
+                self.last_word = cycle
 
         # configuration request
         if self.pcfg is not None:
@@ -361,9 +364,13 @@ class Case:
             unit.active_inc = [0] * 4
             self.srs_open = False
             self.short_count = 0
+            self.srs_write = None
             return
-        if inputs.pcfg_req and inputs.pcfg_we:
-            address, value = inputs.pcfg_addr, inputs.pcfg_wdata
+
+        # a write passes one register more than an SRS word or a slot start, so the model takes it a cycle later
+        if self.srs_write is not None:
+            address, value = self.srs_write
+            self.srs_write = None
             if address == ADDR_PERIOD:
                 unit.set_config("srs_period", value)
             elif address == ADDR_RECIP:
@@ -373,6 +380,8 @@ class Case:
             elif address == ADDR_KALMAN_Q:
                 unit.set_config("kalman_qd", value & 0xFFFF)
                 unit.set_config("kalman_qr", value >> 16)
+        if inputs.pcfg_req and inputs.pcfg_we:
+            self.srs_write = (inputs.pcfg_addr, inputs.pcfg_wdata)
         active = [dl.signed(value, 32) for value in self.model.inc_active]
         if active != self.inc_active:
             self.inc_active = active
@@ -698,8 +707,8 @@ def full_beats(case, first_index, last_index, edge="early", shift=1, order=range
             case.beat(stream, index % SLOT, edge, shift=shift)
 
 
-def channel_words(occasion, dopplers, rng, amplitude=12000.0, noise=0.0):
-    channel = srs.synthetic_channel(occasion, dopplers, SLOT, rng, amplitude, noise)
+def channel_words(occasion, dopplers, rng, amplitude=12000.0, noise=0.0, period=SLOT):
+    channel = srs.synthetic_channel(occasion, dopplers, period, rng, amplitude, noise)
     return srs.occasion_words(channel)
 
 
@@ -1075,6 +1084,85 @@ def run_short():
     return case
 
 
+def run_meet():
+    """Fields written at the cycles in which the SRS units sample them, and slot starts during an occasion's updates."""
+    case = Case("meet", seed=20)
+    channel_rng = random.Random(20)
+    dopplers = [350.0, -520.0, 80.0, 760.0]
+    short_period = 200
+    short_recip = round(2 ** 39 / (256 * short_period))
+    reset_recip = srs.CONFIG_RESET["srs_recip"]
+    assert short_recip >> 15 & 1 and reset_recip >> 15 & 1
+    phase = [0.0] * 4
+
+    def occasion(samples):
+        # the phase of each user advances by its Doppler over the samples since the last occasion
+        for user in range(4):
+            phase[user] += dopplers[user] * samples
+        case.occasion(channel_words(1, phase, channel_rng, noise=150.0, period=1))
+
+    # a period of 200 x 256 samples with its reciprocal, and kalman_r written at p + 6 of the first measured occasion
+    case.reset(4)
+    case.write(ADDR_PERIOD, short_period)
+    case.write(ADDR_RECIP, short_recip)
+    case.read(ADDR_RECIP)
+    case.cycles(3)
+    occasion(0)
+    occasion(256 * short_period)
+    case.srs_wait()
+    case.sync(case.last_word + 6)
+    case.write(ADDR_KALMAN_R, 1 << 19)
+    case.settle()
+
+    # writes from p + 7 on are taken by the next occasion only
+    occasion(256 * short_period)
+    case.srs_wait()
+    case.sync(case.last_word + 7)
+    case.write(ADDR_RECIP, reset_recip)
+    case.write(ADDR_KALMAN_R, 4096)
+    case.write(ADDR_PERIOD, srs.CONFIG_RESET["srs_period"])
+    case.read(ADDR_RECIP)
+    case.cycles(3)
+    case.settle()
+    occasion(SLOT)
+    case.srs_wait()
+    case.sync(case.last_word + 7)
+    case.write(ADDR_KALMAN_R, 0)
+    case.settle()
+
+    # a Doppler step shows that the last occasion takes the gain of r = 0
+    dopplers = [value + step for value, step in zip(dopplers, (200.0, -150.0, 100.0, -200.0))]
+    occasion(SLOT)
+    case.settle()
+    read_all(case)
+
+    # slot starts 8 to 300 cycles after word 511 of a measured occasion: its updates come first in every case,
+    # kalman_q written at s - 1 is used by the predict and at s is not
+    leads = ((8, None), (9, -1), (60, 0), (130, None), (200, None), (300, None))
+    for number, (lead, q_offset) in enumerate(leads):
+        case.reset(2)
+
+        # while P01 is 0, r equal to P11 would make x0 + x1 after the next update independent of qd
+        case.write(ADDR_KALMAN_R, 3 << 16)
+        case.start(SLOT - 240)
+        slot_cycle = case.port_tick_of(0)
+        case.occasion(512, seed=220 + 4 * number)
+        case.occasion(512, seed=221 + 4 * number)
+        case.sync(slot_cycle - lead - 511)
+        case.occasion(512, seed=222 + 4 * number)
+        if q_offset is not None:
+            case.sync(slot_cycle + q_offset)
+            case.write(ADDR_KALMAN_Q, 0x2000FFFF)
+        case.sync(slot_cycle + PRED_SETTLE + 10)
+        assert case.last_word == slot_cycle - lead, (case.name, lead, case.last_word, slot_cycle)
+        case.pred_sync()
+        case.occasion(512, seed=223 + 4 * number)
+        case.settle()
+    read_all(case)
+    case.end()
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "resets": run_resets,
@@ -1085,6 +1173,7 @@ RUNS = {
     "stall": run_stall,
     "unaligned": run_unaligned,
     "short": run_short,
+    "meet": run_meet,
 }
 
 

@@ -35,11 +35,11 @@ Ports
      - scan shift enable, used by the inserted scan chains only
    * - ``scan_in``
      - in
-     - 13
+     - 22
      - scan chain inputs, used by the inserted scan chains only
    * - ``scan_out``
      - out
-     - 13
+     - 22
      - scan chain outputs, tied low in the RTL
    * - ``dl_valid``
      - in

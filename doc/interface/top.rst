@@ -184,12 +184,12 @@ South
      - scan shift enable, passed to every partition
    * - ``scan_in``
      - in
-     - 118
-     - chain ``13m + i`` is chain ``i`` of ``u_mastm``, chains 104 to 117 are the top's own
+     - 204
+     - chain ``22m + i`` is chain ``i`` of ``u_mastm``, chains 176 to 203 are the top's own
    * - ``scan_out``
      - out
-     - 118
-     - as ``scan_in``; the top's own chains 104 to 117 are tied low until scan insertion
+     - 204
+     - as ``scan_in``; the top's own chains 176 to 203 are tied low until scan insertion
 
 Partition connections
 ---------------------

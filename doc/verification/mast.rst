@@ -11,6 +11,7 @@ Case files
 ``tests/gen_mast_cases.py`` writes the case files.
 For each run it steps a cycle mirror of the testbench's own drivers together with the cycle-exact downlink model, so the expected output of every cycle is known, and records the commands that the testbench then replays.
 The SRS model receives the same SRS words, slot starts, configuration writes, resets and active increments, and gives the sequence of predictions of each user.
+A configuration write is handed to the SRS model one cycle after it was at the port, because the request passes the port register before the register block while SRS words and slot starts go straight to their units.
 Beat data and most SRS occasions are produced from seeds by the same xorshift generator on both sides, and only the occasions that need a real channel (Doppler estimation and aliasing) are listed word by word.
 Long stretches in which every output sample is zero at the plain latency are stored as ranges of ticks.
 The files must be written again whenever a model changes: ``python3 tests/gen_mast_cases.py`` (about 20 s).
@@ -97,6 +98,10 @@ Runs
      - stray words, a 300-word occasion, a 520-word occasion, a 2-word occasion followed at once by a full one, a reset within an occasion, Kalman noise terms 0
      - discarded occasions counted in ``SRS_SHORT``, the following occasion only stores
      - R7
+   * - ``meet``
+     - an SRS period of 200 x 256 samples, ``KALMAN_R`` written at p + 6, p + 7 and p + 8 of an occasion's word 511 (p), ``SRS_RECIP`` at p + 7, ``SRS_PERIOD`` at p + 9, ``KALMAN_R`` 0 before a Doppler step, then after resets, with ``KALMAN_R`` 196,608 and one measured occasion, slot starts (s) 8, 9, 60, 130, 200 and 300 cycles after word 511 of the next and ``KALMAN_Q`` written at s - 1 and at s
+     - each field taken by exactly the occasion or slot start that the interface timing gives, the four updates ahead of the predict, read-back of both reciprocals (bit 15 set)
+     -
 
 Four-state run
 --------------
@@ -106,6 +111,29 @@ Data inputs are unknown whenever their strobe is low, and ``scan_in`` is unknown
 From the second cycle of the first reset, ``scan_out``, ``dl_credit``, ``pcfg_ack``, ``pred_valid``, ``ru_valid``, ``ru_layer`` and ``ru_last`` must be known, and ``ru_data``, ``pcfg_rdata`` and ``pred_doppler`` must be known while their valid is high.
 The run also needs RU samples, four acknowledges and all four predictions valid before it passes, and it exits with a non-zero code otherwise.
 An optional argument replaces ``rtl/mast``, so a patched copy of the partition can be checked.
+
+Mutants that no run catches
+---------------------------
+
+Five mutants of the sign-off draw survive every run.
+Two of them change no output under any input, and the proof of the sign-off stops at eight cycles, long before the Kalman unit leaves its 64 initialization cycles.
+The other three change outputs only in conditions that the specification excludes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run sees it
+   * - ``mast_layer_sum``, ``sum_y`` also loaded while ``part_valid`` is low
+     - Slots are issued without a gap from slot 0 to slot 7, and the reset clears every tag valid bit. A sum therefore always starts with its first slot (0 or 4) before it is emitted, which overwrites whatever was added while no tag was valid
+   * - ``mast_kalman``, ``innovation`` loaded in every state except ``GAIN_SETUP0``
+     - ``temp`` holds ``z - x0`` from ``INNOVATION`` until ``OUTPUT``, so the 17 ``DIVIDE0`` cycles load the same value before ``PRODUCT`` reads it
+   * - ``mem_256x64`` of delay line 0, read data register loaded in every cycle
+     - With ``test_mode`` low a sample register loads only in the cycle after a read, when the register holds that read in either case. Only transparent clock gates in test mode show the other cycles, and the specification gives no function for that mode
+   * - ``mast_kalman``, ``occasion_done`` also at the end of a predict
+     - It clears the occasion flag when a predict ends while an occasion is pending, which can only matter for a second slot start before that occasion's updates end, about 460 cycles later. Slot starts are at least 1,000 cycles apart
+   * - ``mast_kalman``, ``innovation_variance`` loaded in every state except ``INNOVATION``
+     - ``p00`` and ``r`` stay fixed from the last read cycle to the end of ``DIVIDE1``, unless a new ``sum_valid`` arrives during an update. The updates of an occasion end within 458 cycles, and occasions are at least 512 cycles apart, which both units assert
 
 Not checked
 -----------

@@ -5,8 +5,8 @@ module dpc_top (
   input  logic         rst_cfg_n,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [117:0] scan_in,
-  output logic [117:0] scan_out,
+  input  logic [203:0] scan_in,
+  output logic [203:0] scan_out,
   input  logic [511:0] dl_tdata,
   input  logic         dl_tvalid,
   output logic         dl_tready,
@@ -147,7 +147,7 @@ module dpc_top (
   logic [7:0]   ru_layer;
   logic [7:0]   ru_last;
   logic [7:0]   ru_credit;
-  logic [103:0] mast_scan_out;
+  logic [175:0] mast_scan_out;
 
   // egress pins
   logic [255:0] egress_tdata;
@@ -499,16 +499,16 @@ module dpc_top (
   assign egress_tready[7] = ru7_tready;
 
   // partition chains pass through, the top's own chains are added at scan insertion
-  assign scan_out[103:0] = mast_scan_out;
-  assign scan_out[117:104] = '0;
+  assign scan_out[175:0] = mast_scan_out;
+  assign scan_out[203:176] = '0;
 
   dpc_mast u_mast0 (
     .clk_core      (clk_core),
     .rst_n         (mast_reset_n[0]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[12:0]),
-    .scan_out      (mast_scan_out[12:0]),
+    .scan_in       (scan_in[21:0]),
+    .scan_out      (mast_scan_out[21:0]),
     .dl_valid      (dl_valid[0]),
     .dl_data       (dl_data),
     .dl_stream     (dl_stream),
@@ -542,8 +542,8 @@ module dpc_top (
     .rst_n         (mast_reset_n[1]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[25:13]),
-    .scan_out      (mast_scan_out[25:13]),
+    .scan_in       (scan_in[43:22]),
+    .scan_out      (mast_scan_out[43:22]),
     .dl_valid      (dl_valid[1]),
     .dl_data       (dl_data),
     .dl_stream     (dl_stream),
@@ -577,8 +577,8 @@ module dpc_top (
     .rst_n         (mast_reset_n[2]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[38:26]),
-    .scan_out      (mast_scan_out[38:26]),
+    .scan_in       (scan_in[65:44]),
+    .scan_out      (mast_scan_out[65:44]),
     .dl_valid      (dl_valid[2]),
     .dl_data       (dl_data),
     .dl_stream     (dl_stream),
@@ -612,8 +612,8 @@ module dpc_top (
     .rst_n         (mast_reset_n[3]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[51:39]),
-    .scan_out      (mast_scan_out[51:39]),
+    .scan_in       (scan_in[87:66]),
+    .scan_out      (mast_scan_out[87:66]),
     .dl_valid      (dl_valid[3]),
     .dl_data       (dl_data),
     .dl_stream     (dl_stream),
@@ -647,8 +647,8 @@ module dpc_top (
     .rst_n         (mast_reset_n[4]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[64:52]),
-    .scan_out      (mast_scan_out[64:52]),
+    .scan_in       (scan_in[109:88]),
+    .scan_out      (mast_scan_out[109:88]),
     .dl_valid      (dl_valid[4]),
     .dl_data       (dl_data),
     .dl_stream     (dl_stream),
@@ -682,8 +682,8 @@ module dpc_top (
     .rst_n         (mast_reset_n[5]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[77:65]),
-    .scan_out      (mast_scan_out[77:65]),
+    .scan_in       (scan_in[131:110]),
+    .scan_out      (mast_scan_out[131:110]),
     .dl_valid      (dl_valid[5]),
     .dl_data       (dl_data),
     .dl_stream     (dl_stream),
@@ -717,8 +717,8 @@ module dpc_top (
     .rst_n         (mast_reset_n[6]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[90:78]),
-    .scan_out      (mast_scan_out[90:78]),
+    .scan_in       (scan_in[153:132]),
+    .scan_out      (mast_scan_out[153:132]),
     .dl_valid      (dl_valid[6]),
     .dl_data       (dl_data),
     .dl_stream     (dl_stream),
@@ -752,8 +752,8 @@ module dpc_top (
     .rst_n         (mast_reset_n[7]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[103:91]),
-    .scan_out      (mast_scan_out[103:91]),
+    .scan_in       (scan_in[175:154]),
+    .scan_out      (mast_scan_out[175:154]),
     .dl_valid      (dl_valid[7]),
     .dl_data       (dl_data),
     .dl_stream     (dl_stream),

@@ -1,0 +1,11 @@
+source flow/common/load.tcl
+set abstract_views 1
+load_stage $::env(STAGE_IN)
+estimate_parasitics -placement
+
+if {[file extension $::env(STAGE_OUT)] eq ".lef"} {
+  write_abstract_lef -bloat_occupied_layers $::env(STAGE_OUT)
+} else {
+  set corner $::env(FLOW_CORNERS)
+  write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $::env(STAGE_OUT)
+}
