@@ -12,7 +12,7 @@ include flow/dpc_mast.mk
 
 help:
 	@echo "make ci          checks that CI runs (model, benches, placement of dpc_mast, early sign-off)"
-	@echo "make bench       signoff lock, design and bench at both levels"
+	@echo "make bench       signoff lock, design, bench, coverage and mutants at both levels"
 	@echo "make dpc_mast-place / dpc_top-place   the flow through detailed placement"
 	@echo "make signoff     every level from a clean checkout, then the sign-off command"
 
@@ -23,7 +23,7 @@ model-test:
 # benches through the sign-off command
 bench: bench-dpc_mast bench-dpc_top
 bench-%:
-	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out build/signoff/$*.bench
+	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/$*.bench
 
 # four-state reset simulations
 fourstate:

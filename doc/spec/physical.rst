@@ -41,16 +41,19 @@ The macro area is derived as follows.
      - 4,301.2
 
 Utilization counts standard cells, taps and macros (fill and decap excluded) over the core area, as OpenROAD counts it.
-For the planned 4,100 um2 of cells after scan, tree and repair, the 53% target gives a core of (4,100 + 4,301) / 0.53 = 15,850 um2.
-The first cut is 146 x 109 um (15,914 um2).
-The outline is fixed at RTL freeze from the measured cell area.
+The plan's 4,100 um2 of cells would have needed a core of (4,100 + 4,301) / 0.53 = 15,850 um2, and the first cut was 146 x 109 um.
+The full partition at ``LANES`` = 1 places about 60,900 cells (7,975 flops) in about 8,460 um2 of cells and taps, so the 53% target gives (8,460 + 4,301) / 0.53 = 24,080 um2.
+The outline is 187.488 x 133.92 um (25,109 um2 of die), a whole number of sites and M5 tracks, and the placed partition reads 51%.
+``LANES`` is set to 1 because no lane count comes near the estimate of 28,000 cells, and one lane carries the RU at 98.3% load.
+The outline is fixed again at RTL freeze from the routed cell area.
 
 Top
 ---
 
-The die is a rectangle of 2.5 to 1 with its long side east-west, first cut 632 x 253 um.
-Two rows of four partitions sit either side of a central east-west spine 24 um high.
-Columns are separated by plain channels of 12 um, and the north and south edges keep 6 um margins, so the width is 4 x 146 + 3 x 12 + 2 x 6 = 632 um.
+The die is a rectangle of 2.5 to 1 with its long side east-west.
+Two rows of four partitions sit either side of a central east-west spine.
+Columns are separated by plain channels of at most 12 um, and the edges keep margins of about 6 um.
+With the partition outline above, the die is 797.85 x 319.14 um, with 11.664 um channels and a spine of 25.9 um.
 The north row is placed R0 and the south row MX, so every partition's pin edge faces the spine.
 
 .. list-table::

@@ -1,0 +1,67 @@
+====
+Runs
+====
+
+Each row is one run of the flow, partition runs first.
+Slack is setup at SS (0.63 V, 100 C) in the flow's own timing with ideal clocks and placement parasitics, in ps.
+Area is standard cells, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - mast-lanes2
+     - ``dpc_mast``, ``LANES`` = 2, 187.5 x 140.4 um
+     - detailed placement
+     - +0.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 13,867 (53%)
+     - 68,074 logic, 9,005 flops
+   * - mast-lanes1
+     - ``dpc_mast``, ``LANES`` = 1, 187.5 x 133.9 um
+     - detailed placement
+     - +28.7
+     - 0
+     - not run
+     - 0 (trial global route)
+     - not run
+     - 12,759 (51%)
+     - 61,010 logic, 7,975 flops
+   * - mast-chains22
+     - ``dpc_mast``, ``LANES`` = 1, 22 scan chains
+     - detailed placement
+     - +0.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 12,759 (51%)
+     - 60,928 logic, 7,975 flops
+   * - top-trial
+     - ``dpc_top``, 797.9 x 319.1 um, partitions by their placed abstract
+     - detailed placement
+     - -274.8
+     - -245,145
+     - not run
+     - not run
+     - not run
+     - 221,594 (87%)
+     - 65,206 logic, 10,427 flops
+
+Records of the runs that decided something:
+
+- ``partition_size.rst``: the partition's size, ``LANES`` and outline
+- ``top_trial.rst``: the first placement of the top
+- ``bench_mutants.rst``: testbench, coverage and mutant runs of the sign-off command

@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# each own check must fail on a known bad input
+set -u
+cd "$(dirname "$0")/.."
+work=build/bad_inputs
+rm -rf "$work"
+mkdir -p "$work"
+status=0
+
+expect_failure() {
+  local name=$1
+  local pattern=$2
+  shift 2
+  if "$@" > "$work/$name.log" 2>&1; then
+    echo "MISS $name: the check passed on a bad input"
+    status=1
+  elif ! grep -q "$pattern" "$work/$name.log"; then
+    echo "MISS $name: the check failed without '$pattern'"
+    status=1
+  else
+    echo "caught $name"
+  fi
+}
+
+# partition reset: dl_credit left without its reset
+cp -r rtl/mast "$work/mast"
+sed -i "138{/dl_credit <= 1'b0;/d}" "$work/mast/mast_dl_ingress.sv"
+cmp -s rtl/mast/mast_dl_ingress.sv "$work/mast/mast_dl_ingress.sv" && { echo "MISS fourstate_mast: the patch did not apply"; status=1; }
+expect_failure fourstate_mast "FOURSTATE FAIL" bash scripts/fourstate_mast.sh "$work/mast"
+
+# top reset: egress occupancy left without its reset
+cp -r rtl "$work/rtl"
+sed -i "28{/count <= '0;/d}" "$work/rtl/top/top_ru_egress.sv"
+cmp -s rtl/top/top_ru_egress.sv "$work/rtl/top/top_ru_egress.sv" && { echo "MISS fourstate_top: the patch did not apply"; status=1; }
+expect_failure fourstate_top "FOURSTATE FAIL" bash scripts/fourstate_top.sh "$work/rtl"
+
+# partition floorplan: one pin moved to the far edge
+openroad -python -no_init -exit scripts/make_bad_pin.py build/dpc_mast/7_scan_stitch.odb "$work/bad_pin.odb" > "$work/make_bad_pin.log" 2>&1
+expect_failure check_floorplan "MISS pin dl_valid" env DESIGN=dpc_mast openroad -python -no_init -exit scripts/check_floorplan.py "$work/bad_pin.odb"
+
+exit $status
