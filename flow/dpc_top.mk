@@ -1,0 +1,123 @@
+# the top dpc_top, from RTL through detailed placement, on the partition's abstract
+# stages carry a hash of the content of their inputs, chained as in the partition's flow
+
+TOP_ROOT := $(patsubst %/flow/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+TOP_DIR := build/dpc_top
+TOP_B := $(TOP_ROOT)/$(TOP_DIR)
+TOP_THREADS ?= 4
+TOP_CPUS ?= 4-7
+TOP_RTL ?= $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv)) \
+  $(sort $(wildcard $(TOP_ROOT)/rtl/mast/*.sv))
+TOP_COMMON := $(addprefix $(TOP_ROOT)/flow/common/,platform.tcl settings.tcl load.tcl) \
+  $(TOP_ROOT)/flow/dpc_top/config.tcl
+TOP_SDC := $(TOP_ROOT)/constraints/dpc_top.sdc
+
+# the partition's views; another folder with the same files may stand in while the partition is rebuilt
+TOP_ABSTRACT ?= build/dpc_mast/abstract
+TOP_ABSTRACT_FILES := $(addprefix $(TOP_ROOT)/$(TOP_ABSTRACT)/,dpc_mast.lef dpc_mast_slow.lib dpc_mast_fast.lib dpc_mast_typical.lib)
+
+.PHONY: dpc_top-synth dpc_top-floorplan dpc_top-global-place dpc_top-place dpc_top-report dpc_top-image \
+  dpc_top-congestion dpc_top-check early-dpc_top dpc_top-clean top-force
+
+dpc_top-synth: $(TOP_B)/1_synth.v
+dpc_top-floorplan: $(TOP_B)/3_pdn.odb
+dpc_top-global-place: $(TOP_B)/4_global_place.odb
+dpc_top-place: $(TOP_B)/6_detail_place.odb $(TOP_B)/reports/summary.txt $(TOP_B)/6_detail_place.png
+
+# stamp: $(1) files whose content counts, written only when the hash changes
+define top_stamp
+@mkdir -p $(@D)
+@cat $(1) > $@.in
+@{ $(TOP_TOOLS); echo "$(TOP_ABSTRACT)"; cat $@.in; } | sha256sum > $@.new
+@rm $@.in
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+TOP_TOOLS = openroad -version 2>&1 | head -1; yosys -V
+
+# run: $(1) stage, $(2) input, $(3) output, $(4) command, pinned to TOP_CPUS, with the test pins free
+define top_run
+@mkdir -p $(TOP_B)/logs
+@echo "dpc_top: $(1)"
+@cd $(TOP_ROOT) && start=$$(date +%s) && \
+  if DESIGN=dpc_top THREADS=$(TOP_THREADS) STAGE_DIR=$(TOP_DIR) STAGE_IN=$(2) STAGE_OUT=$(3) \
+     PARTITION_ABSTRACT=$(TOP_ABSTRACT) FLOW_TEST_PINS=free taskset -c $(TOP_CPUS) env $(4) > $(TOP_DIR)/logs/$(1).log 2>&1 && test -f $(3); then \
+    echo "$(1) $$(( $$(date +%s) - start )) s" > $(TOP_DIR)/logs/$(1).time; \
+  else \
+    tail -30 $(TOP_DIR)/logs/$(1).log; rm -f $(3); exit 1; \
+  fi
+endef
+
+TOP_OPENROAD = openroad -no_init -exit -threads $(TOP_THREADS)
+TOP_PYTHON = openroad -python -no_init -exit -threads $(TOP_THREADS)
+
+$(TOP_B)/stamps/%.hash: top-force
+	$(call top_stamp,$(TOP_STAMP_$*))
+
+TOP_STAGES := 1_synth 2_floorplan 3_pdn 4_global_place 5_repair 6_detail_place
+$(foreach index,2 3 4 5 6,$(eval $(TOP_B)/stamps/$(word $(index),$(TOP_STAGES)).hash: \
+  $(TOP_B)/stamps/$(word $(shell expr $(index) - 1),$(TOP_STAGES)).hash))
+$(TOP_B)/stamps/report.hash $(TOP_B)/stamps/image.hash $(TOP_B)/stamps/congestion.hash: \
+  $(TOP_B)/stamps/6_detail_place.hash
+
+# synthesis, the partition a black box
+TOP_STAMP_1_synth = $(TOP_COMMON) $(TOP_ROOT)/flow/dpc_top/synth.tcl $(TOP_RTL)
+$(TOP_B)/1_synth.v: $(TOP_B)/stamps/1_synth.hash
+	$(call top_run,1_synth,,$(TOP_DIR)/1_synth.v,SYNTH_FILES="$(TOP_RTL)" SYNTH_OUT=$(TOP_DIR)/1_synth.v yosys -c flow/dpc_top/synth.tcl)
+
+# floorplan: outline, partitions, pins, taps and the register fences
+TOP_STAMP_2_floorplan = $(TOP_COMMON) $(TOP_ROOT)/flow/dpc_top/floorplan.py $(TOP_ABSTRACT_FILES) $(TOP_B)/stamps/1_synth.hash
+$(TOP_B)/2_floorplan.odb: $(TOP_B)/stamps/2_floorplan.hash $(TOP_B)/1_synth.v $(TOP_ABSTRACT_FILES)
+	$(call top_run,2_floorplan,$(TOP_DIR)/1_synth.v,$(TOP_DIR)/2_floorplan.odb,$(TOP_PYTHON) flow/dpc_top/floorplan.py)
+
+# power grid
+TOP_STAMP_3_pdn = $(TOP_COMMON) $(TOP_ROOT)/flow/dpc_top/pdn.tcl $(TOP_B)/stamps/2_floorplan.hash
+$(TOP_B)/3_pdn.odb: $(TOP_B)/stamps/3_pdn.hash $(TOP_B)/2_floorplan.odb
+	$(call top_run,3_pdn,$(TOP_DIR)/2_floorplan.odb,$(TOP_DIR)/3_pdn.odb,$(TOP_OPENROAD) flow/dpc_top/pdn.tcl)
+
+# global placement inside the fences, which are then dropped
+TOP_STAMP_4_global_place = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/dpc_top/global_place.tcl $(TOP_B)/stamps/3_pdn.hash
+$(TOP_B)/4_global_place.odb: $(TOP_B)/stamps/4_global_place.hash $(TOP_B)/3_pdn.odb
+	$(call top_run,4_global_place,$(TOP_DIR)/3_pdn.odb,$(TOP_DIR)/4_global_place.odb,$(TOP_OPENROAD) flow/dpc_top/global_place.tcl)
+
+# design and timing repair, with the common stage
+TOP_STAMP_5_repair = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/repair.tcl $(TOP_B)/stamps/4_global_place.hash
+$(TOP_B)/5_repair.odb: $(TOP_B)/stamps/5_repair.hash $(TOP_B)/4_global_place.odb
+	$(call top_run,5_repair,$(TOP_DIR)/4_global_place.odb,$(TOP_DIR)/5_repair.odb,$(TOP_OPENROAD) flow/common/repair.tcl)
+
+# detailed placement
+TOP_STAMP_6_detail_place = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/detail_place.tcl $(TOP_B)/stamps/5_repair.hash
+$(TOP_B)/6_detail_place.odb: $(TOP_B)/stamps/6_detail_place.hash $(TOP_B)/5_repair.odb
+	$(call top_run,6_detail_place,$(TOP_DIR)/5_repair.odb,$(TOP_DIR)/6_detail_place.odb,$(TOP_OPENROAD) flow/common/detail_place.tcl)
+
+# timing at the slow corner, by endpoint and by interface
+dpc_top-report: $(TOP_B)/reports/summary.txt
+TOP_STAMP_report = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/dpc_top/report.tcl $(TOP_B)/stamps/6_detail_place.hash
+$(TOP_B)/reports/summary.txt: $(TOP_B)/stamps/report.hash $(TOP_B)/6_detail_place.odb
+	@mkdir -p $(@D)
+	$(call top_run,report,$(TOP_DIR)/6_detail_place.odb,$(TOP_DIR)/reports/summary.txt,FLOW_CORNERS=slow FLOW_TEST_PINS=held $(TOP_OPENROAD) flow/dpc_top/report.tcl)
+
+# congestion map from a global route
+dpc_top-congestion: $(TOP_B)/reports/congestion.rpt
+TOP_STAMP_congestion = $(TOP_COMMON) $(TOP_ROOT)/flow/dpc_top/congestion.tcl $(TOP_B)/stamps/6_detail_place.hash
+$(TOP_B)/reports/congestion.rpt: $(TOP_B)/stamps/congestion.hash $(TOP_B)/6_detail_place.odb
+	@mkdir -p $(@D)
+	$(call top_run,congestion,$(TOP_DIR)/6_detail_place.odb,$(TOP_DIR)/reports/congestion.rpt,FLOW_CORNERS=slow $(TOP_OPENROAD) flow/dpc_top/congestion.tcl)
+
+# picture of the placed top
+dpc_top-image: $(TOP_B)/6_detail_place.png
+TOP_STAMP_image = $(TOP_ROOT)/flow/dpc_top/image.py $(TOP_B)/stamps/6_detail_place.hash
+$(TOP_B)/6_detail_place.png: $(TOP_B)/stamps/image.hash $(TOP_B)/6_detail_place.odb
+	$(call top_run,image,$(TOP_DIR)/6_detail_place.odb,$(TOP_DIR)/6_detail_place.png,$(TOP_PYTHON) flow/dpc_top/image.py)
+
+# floorplan targets of the placed top
+dpc_top-check: $(TOP_B)/6_detail_place.odb
+	cd $(TOP_ROOT) && DESIGN=dpc_top PARTITION_ABSTRACT=$(TOP_ABSTRACT) $(TOP_PYTHON) \
+	  scripts/check_top_floorplan.py $(TOP_DIR)/6_detail_place.odb
+
+# constraints before routing, on the synthesized netlist, since CI does not place the top
+early-dpc_top: $(TOP_B)/1_synth.v
+	cd $(TOP_ROOT) && signoff run signoff/dpc_top.toml -j $(TOP_THREADS) --early $(TOP_DIR)/1_synth.v \
+	  --out build/signoff/dpc_top.early
+
+dpc_top-clean:
+	rm -rf $(TOP_B)/[0-9]_* $(TOP_B)/stamps $(TOP_B)/logs $(TOP_B)/reports $(TOP_B)/lib

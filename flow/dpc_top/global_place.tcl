@@ -1,0 +1,27 @@
+source flow/common/load.tcl
+load_stage $::env(STAGE_IN)
+set_dont_use $repair_dont_use
+
+# synthesis buffers go, so that placement and repair start from the logic alone
+remove_buffers
+
+# wirelength-driven: the top's paths are set by the floorplan, and the placer's own repair of the long
+# nets took longer than the rest of the flow
+global_placement -density $place_density -pad_left $place_pad -pad_right $place_pad
+
+# the fences only guide global placement, so they are dropped once their registers have their places
+# the members keep their placement_group property for the reports and the floorplan check
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+detailed_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+save_stage $::env(STAGE_OUT)

@@ -1,0 +1,91 @@
+yosys -import
+source flow/common/platform.tcl
+source flow/common/settings.tcl
+source flow/dpc_top/config.tcl
+
+set out_dir $::env(STAGE_DIR)
+set report_dir $out_dir/reports
+file mkdir $out_dir/lib $report_dir
+
+# abc reads plain Liberty, so the slow corner is unpacked under build/
+set read_libs {}
+set abc_libs {}
+foreach file [corner_libs slow] {
+  set plain $out_dir/lib/[file tail [string map {.gz {}} $file]]
+  if {[file extension $file] eq ".gz"} {
+    exec gzip -dc $file > $plain
+  } else {
+    file copy -force $file $plain
+  }
+  if {[string match asap7sc7p5t_* [file tail $file]] && ![string match *_SEQ_* $file]} {
+    lappend abc_libs $plain
+  }
+  lappend read_libs $plain
+}
+set flop_lib $out_dir/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# cells and macros as black boxes
+read_liberty -overwrite -setattr liberty_cell -lib {*}$read_libs
+
+# elaboration, with the partition a black box taken from its RTL ports, so that the top needs no abstract yet
+read_slang --top dpc_top --blackboxed-module dpc_mast --ignore-assertions {*}$::env(SYNTH_FILES)
+setattr -unset init
+hierarchy -check -top dpc_top
+
+# the black box carries the partition's parameters, which the netlist must not repeat
+foreach parameter [list LANES lane] {
+  setparam -unset $parameter t:dpc_mast
+}
+
+# generic synthesis
+synth -top dpc_top -flatten -noabc -run :fine \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top dpc_top -flatten -noabc -run fine: \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+delete t:\$print
+opt -purge
+
+# register names from the RTL
+yosys rename -wire -suffix _reg t:\$_*DFF*
+
+# flops
+# the reset synchronizers need the asynchronous-reset flop that the partition leaves out
+set dont_use_args {}
+foreach pattern [concat $repair_dont_use SDF*] {
+  lappend dont_use_args -dont_use $pattern
+}
+dfflibmap -liberty $flop_lib {*}$dont_use_args
+opt
+setundef -zero
+
+# logic mapping for delay at the slow corner
+set abc_script $out_dir/abc.script
+set handle [open $abc_script w]
+puts $handle "&get -n\n&st\n&dch\n&nf\n&st\n&syn2\n&if -g -K 6\n&synch2\n&nf\n&put\nbuffer -c\ntopo\nstime -c\nupsize -c\ndnsize -c"
+close $handle
+set constraint_file $out_dir/abc.constr
+set handle [open $constraint_file w]
+puts $handle "set_driving_cell BUFx2_ASAP7_75t_L\nset_load 3.898"
+close $handle
+set liberty_args {}
+foreach file $abc_libs {
+  lappend liberty_args -liberty $file
+}
+abc -script $abc_script {*}$liberty_args {*}$dont_use_args -constr $constraint_file -D 1000
+
+# clean-up and ties
+# every tied bit gets its own tie cell, because one cell would drive the tied scan outputs along the whole south edge
+splitnets
+opt_clean -purge
+hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+check -assert -mapped
+
+# reports and netlist
+set stat_args {}
+foreach file $read_libs {
+  lappend stat_args -liberty $file
+}
+tee -o $report_dir/synth_stat.txt stat {*}$stat_args
+write_verilog -noattr -noexpr -nohex -nodec $::env(SYNTH_OUT)
