@@ -22,7 +22,7 @@ model-test:
 
 # benches through the sign-off command
 bench: bench-dpc_mast bench-dpc_top
-bench-%:
+bench-dpc_mast bench-dpc_top: bench-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/$*.bench
 
 # four-state reset simulations
