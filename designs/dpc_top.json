@@ -53,7 +53,8 @@
       "+test=delays +seed=8",
       "+test=window +seed=9",
       "+test=srs_reset +seed=10",
-      "+test=ru_stall +seed=11"
+      "+test=ru_stall +seed=11",
+      "+test=slots +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,22 +13,22 @@ Each compares every RU output sample, every configuration read and, at the parti
      - ``dpc_top``
    * - runs
      - 10, all pass
-     - 11, all pass
+     - 12, all pass
    * - ``FIGURE ru_msps``
      - 983.04
      - 983.04
    * - lines covered
      - 99.4%
-     - 98.7%
+     - 99.4%
    * - branches covered
      - 97.6%
-     - 97.7%
+     - 98.4%
    * - mutants caught, all modules (bar 85%)
      - 28 of 30 (93.3%)
-     - 22 of 30 (73.3%)
+     - 28 of 30 (93.3%), first 22 of 30
    * - mutants caught, control logic (bar 70%)
      - 17 of 20 (85.0%)
-     - 14 of 20 (70.0%)
+     - 20 of 20 (100%), first 14 of 20
 
 The first top run failed before any mutant was drawn, because the Yosys-read RTL dropped the control port's writes of mast positions and offsets, which were made through variable part-selects.
 
@@ -49,5 +49,7 @@ The assertions now check only once ``rst_n`` has been high 16 cycles after it wa
 
 At the partition, three of eight survivors were caught by a new run (``meet``) that writes the configuration exactly at the boundaries of an occasion and of a slot.
 Of the five that remain, two change no output for any input, one shows only in test mode, and two need a slot start or an occasion closer than the specification allows.
-The top's eight survivors lie mostly in the partitions' SRS, Kalman and delay-line data paths, which the top bench drives with fixed data and zero increments, and they keep the top's mutant check below its bar.
-The partition bench and the partition's own mutant run cover those paths.
+The top's first fourteen survivors lay mostly in the partitions' SRS, Kalman and slot-switching paths, which the top bench had left at zero increments.
+A new run (``slots``) takes every RU through SRS occasions with changing estimates and two slot starts 500,000 cycles apart, with predictions weighted in the blend, and checks every increment and every RU sample around the switch.
+A burst of beats to one RU at the window edge in ``rule_break`` checks that beats of one user are written in arrival order.
+Two survivors remain at the top: a held read-data bit of a delay line that is never used between reads, and bit 13 of the slot counter, which needs 8,192 slots (4.1 s of ``clk_core``) and has no register to preset it.

@@ -28,6 +28,7 @@ CORE_RESET_MIN = 16
 CFG_RESET_MIN = 4
 PASS_CYCLES = 6386
 TRANSFER_CYCLES = 95
+SLOT_CYCLES = 500000
 FIRST_OFFER = 4
 
 STATUS = 0x000
@@ -88,9 +89,9 @@ def rotate(sample, phasor):
     return srs_model.saturate(i_out, 16), srs_model.saturate(q_out, 16)
 
 
-def phasor(turns):
-    return (srs_model.clamp(round(32767 * math.cos(2 * math.pi * turns)), -32768, 32767),
-            srs_model.clamp(round(32767 * math.sin(2 * math.pi * turns)), -32768, 32767))
+def phasor(turns, amplitude=1.0):
+    return (srs_model.clamp(round(32767 * amplitude * math.cos(2 * math.pi * turns)), -32768, 32767),
+            srs_model.clamp(round(32767 * amplitude * math.sin(2 * math.pi * turns)), -32768, 32767))
 
 
 def occasion_word(base, number, phasors):
@@ -168,7 +169,8 @@ class TopSim:
         self.engine = top_model.SlotEngine()
         self.registers = top_model.TopRegisters(self.engine)
         self.timebase_out = (0, 0)
-        self.bc = (0, 0)
+        self.bc = (0, 0, 0)
+        self.bc_inc = [0] * RU_COUNT
         self.egress_credit = [0] * RU_COUNT
         self.srs_out = (0, False, 0)
         self.presenting = None
@@ -179,6 +181,7 @@ class TopSim:
         self.dispatched = [dict() for _ in range(RU_COUNT)]
         self.samples = [[] for _ in range(RU_COUNT)]
         self.srs_events = [[] for _ in range(RU_COUNT)]
+        self.inc_switches = [[] for _ in range(RU_COUNT)]
         self.slot_updates = []
         self.pass_results = []
         self.snapshots = {}
@@ -214,14 +217,22 @@ class TopSim:
                     port.dl_data = dist_beat.data
                     port.dl_stream = dist_beat.stream
                     port.dl_index = dist_beat.index
-                port.bc_tick, port.bc_index = self.bc
+                port.bc_tick, port.bc_index, port.bc_inc_load = self.bc
+                port.bc_inc = self.bc_inc[ru]
                 port.ru_credit = self.egress_credit[ru]
                 access = case.pcfg.get((edge, ru))
                 if access is not None:
                     port.pcfg_req = 1
                     port.pcfg_we, port.pcfg_addr, port.pcfg_wdata = access
+                    if port.pcfg_we and not partition_low:
+                        for field in srs_fields(port.pcfg_addr, port.pcfg_wdata):
+                            self.srs_events[ru].append((edge + 2, "config", field))
                 self.follow_samples(ru, mast)
+                active = mast.inc_active
                 outputs.append(mast.step(port))
+                if mast.inc_active != active and mast.rst_q:
+                    self.srs_events[ru].append((edge + 1, "inc", list(mast.inc_active)))
+                    self.inc_switches[ru].append(edge + 1)
                 if port.dl_valid and mast.rst_q:
                     self.dispatched[ru][(dist_beat.stream, dist_beat.index)] = dist_beat.data
                 if partition_low:
@@ -287,7 +298,10 @@ class TopSim:
             if self.pass_end is not None and edge == self.pass_end:
                 self.engine.blend.increments_valid = True
                 self.pass_done = True
-            self.bc = (0, 0) if top_reset else self.timebase_out
+                self.bc_inc = [top_model.increments_word(self.engine.blend.increment, ru) for ru in range(RU_COUNT)]
+            tick, air = self.timebase_out
+            load = int(tick and air == top_model.INC_LOAD_INDEX and self.pass_done)
+            self.bc = (0, 0, 0) if top_reset else (tick, air, load)
             timebase = self.ingress.timebase
             self.timebase_out = (int(timebase.tick), timebase.air)
             if timebase.tick:
@@ -342,7 +356,7 @@ class TopSim:
             if not (mast.count == downlink.FIFO_DEPTH and not pop):
                 self.fifo_meta[ru].append(meta)
         if mast.tick[6]:
-            ideal = self.ideal_weights(ru, mast.r_q)
+            ideal = self.ideal_weights(ru, mast.r_q) if self.case.weights else [(None, 0), (None, 0)]
             self.pending_meta[ru] += [(mast.r_q, 0, ideal[0]), (mast.r_q, 1, ideal[1])]
 
     def ideal_weights(self, ru, read_index):
@@ -376,6 +390,9 @@ class TopSim:
     def srs_state(self, ru, before):
         model = srs_model.MastSrs()
         model.run([event for event in self.srs_events[ru] if event[0] < before])
+        # increment switches are mirrored to within a cycle, so no sums may complete near one
+        for cycle, _, _ in model.sums:
+            assert all(abs(cycle - switch) > 16 for switch in self.inc_switches[ru]), "sums at an increment switch"
         return model
 
 
@@ -406,6 +423,7 @@ class Case:
         self.script_end = 40
         self.reads = []
         self.rule_check = True
+        self.weights = True
         self.figure = None
         self.sim = None
 
@@ -608,6 +626,19 @@ def srs_base_words(salt):
     return words
 
 
+def srs_fields(address, data):
+    # partition register writes that the srs units take, as model fields
+    if address == downlink.ADDR_SRS_PERIOD:
+        return [("srs_period", data)]
+    if address == downlink.ADDR_SRS_RECIP:
+        return [("srs_recip", data)]
+    if address == downlink.ADDR_KALMAN_R:
+        return [("kalman_r", data)]
+    if address == downlink.ADDR_KALMAN_Q:
+        return [("kalman_qd", data & 0xFFFF), ("kalman_qr", data >> 16)]
+    return []
+
+
 def pack_phasors(pair):
     value = 0
     for k, (cosine, sine) in enumerate(pair):
@@ -729,8 +760,15 @@ def run_rule_break():
     first_index = 30000
     timeline = Timeline(align, first_index)
     add_stream(case, timeline, first_index, 8, lead=44, grouped=True)
-    read_counters(case, 1700)
-    case.simulate(2600)
+
+    # six beats in a row to RU 5, taken with n - a = 6, so that its beats of user 0 are written
+    # just in time and only in arrival order
+    for index in (30240, 30320, 30400, 30480):
+        offer = timeline.first_cycle(index - 6) + 4
+        for stream, block in ((2, 0), (4, 0), (0, 0), (1, 0), (0, 1), (1, 1)):
+            case.add_beat(offer, 5, stream, index + 16 * block)
+    read_counters(case, timeline.first_cycle(30700))
+    case.simulate(timeline.first_cycle(30700) + 900)
     return case
 
 
@@ -992,6 +1030,112 @@ def run_ru_stall():
     return case
 
 
+def read_pass(case, cycle):
+    case.read_later(cycle, STATUS, status_value, 0xFFFF)
+    case.read_later(cycle, SLOT_COUNT, lambda s: s["slot_count"])
+    for ru in range(RU_COUNT):
+        for user in range(USERS):
+            address = top_model.increment_address(ru, user)
+            case.read_later(cycle, address, lambda s, a=address: s["top"][a])
+    for user in range(USERS):
+        case.read_later(cycle, USER_POSITION + user, lambda s, u=user: s["top"][USER_POSITION + u])
+        case.read_later(cycle, USER_SPEED + user, lambda s, u=user: s["top"][USER_SPEED + u])
+
+
+def run_slots():
+    # two slot starts: every partition's predictions in both passes, and the first pass's increments
+    # switched in at each partition's own read index 0 of the second slot
+    case = Case("slots", seed=12, plusargs="+test=slots +seed=12")
+    case.weights = False
+    rng = case.rng
+    metre = 1 << 16
+    speed_unit = metre * 0.0005
+    masts = [-900, -300, 250, 800, 1150, 1500, 2300, 4300]
+    offsets = [2400, 1400, 900, 2500, 1200, 1900, 1600, 1500]
+    users = [(100.3, 11.5), (620.9, -7.25), (1050.4, 24.0), (1710.2, -3.5)]
+    delays = [0, 3, 16, 29, 64, 97, 150, 192]
+
+    # partition settings, a 1 ms srs period on RU 1 and a lower measurement noise on RU 6
+    settings = [(ru, downlink.ADDR_DL_DELAY, delay) for ru, delay in enumerate(delays)]
+    settings += [(1, downlink.ADDR_SRS_PERIOD, 480), (1, downlink.ADDR_SRS_RECIP, round(2 ** 39 / (2 * SLOT))),
+                 (6, downlink.ADDR_KALMAN_R, 20000)]
+    for number, (ru, register, value) in enumerate(settings):
+        case.partition_write(40, ru, register, value, 1700 + number)
+
+    # a 60 GHz carrier, so that the refinement divides by more than 2^24
+    writes = [(DOPPLER_SCALE, top_model.doppler_scale(60e9)), (SPEED_CONTROL, 0x102)]
+    for user, (position, speed) in enumerate(users):
+        writes += [(REPORT_POSITION, round(position * metre)),
+                   (REPORT_SPEED, (user << 16) | (round(speed * speed_unit) & 0xFFFF))]
+    writes += [(MAST_POSITION + ru, masts[ru] * metre) for ru in range(RU_COUNT)]
+    writes += [(MAST_OFFSET + ru, offsets[ru] * 16) for ru in range(RU_COUNT)]
+    for address, value in writes:
+        case.command("write", hex(address), hex(value & MASK32))
+    settle = 4400
+    case.top_writes[settle] = [(address, value & MASK32) for address, value in writes]
+    case.command("before", settle)
+    case.read_later(settle, STATUS, status_value, 0xFFFF)
+    case.read_later(settle, REPORT_POSITION, lambda s: s["top"][REPORT_POSITION])
+    case.read_later(settle, REPORT_SPEED, lambda s: s["top"][REPORT_SPEED])
+
+    # srs occasions on every RU and each user's doppler drifting. Weak estimates alternate with strong
+    # ones, so that the low bits of the estimates change the measurements
+    period = [2 * SLOT if ru == 1 else SLOT for ru in range(RU_COUNT)]
+    limit = [8000 if ru == 1 else 20000 for ru in range(RU_COUNT)]
+    amplitude = [[rng.uniform(0.02, 0.06) if (ru + user) % 2 == 0 else rng.uniform(0.3, 1.0) for user in range(USERS)]
+                 for ru in range(RU_COUNT)]
+    turns = [[rng.random() for _ in range(USERS)] for _ in range(RU_COUNT)]
+    doppler = [[rng.uniform(-limit[ru], limit[ru]) for _ in range(USERS)] for ru in range(RU_COUNT)]
+    drift = [[rng.uniform(-limit[ru], limit[ru]) / 8 for _ in range(USERS)] for ru in range(RU_COUNT)]
+
+    def occasion(cycle, ru):
+        phasors = [phasor(turns[ru][user], amplitude[ru][user]) for user in range(USERS)]
+        for user in range(USERS):
+            turns[ru][user] += doppler[ru][user] * period[ru] / 2 ** 32
+            doppler[ru][user] += drift[ru][user]
+        return case.srs_occasion(cycle, ru, phasors) + 1
+
+    cycle = 1700
+    for _ in range(3):
+        for ru in range(RU_COUNT):
+            cycle = occasion(cycle, ru)
+
+    align = cycle + 400
+    first_index = 61424
+    # from RU 7, so that the blocks later on keep the round-robin rule
+    case.add_beat(align, 7, 0, first_index, shift=15)
+    timeline = Timeline(align, first_index)
+    probe = case.simulate(align + 600)
+    update = probe.slot_updates[0]
+
+    # a process noise write just after the slot start must wait for the next one
+    case.partition_write(update, 2, downlink.ADDR_KALMAN_Q, (5000 << 16) | 60000, update + 400)
+    cycle = update + 300
+    for _ in range(2):
+        for ru in range(RU_COUNT):
+            cycle = occasion(cycle, ru)
+    read_pass(case, update + PASS_CYCLES + 200)
+
+    # increments loaded at air index 30,720, pending until each read index 0
+    loaded = update + SLOT_CYCLES // 2 + 100
+    for ru in range(RU_COUNT):
+        case.read_later(loaded, partition_register(ru, downlink.ADDR_DL_STATUS), lambda s, r=ru: s["dl_status"][r])
+    for block in range(5):
+        index = 2 * SLOT - 32 + 16 * block
+        add_block(case, timeline.first_cycle(index - 40), index)
+    switched = timeline.first_cycle(2 * SLOT + 200)
+    for ru in range(RU_COUNT):
+        case.read_later(switched, partition_register(ru, downlink.ADDR_DL_STATUS), lambda s, r=ru: s["dl_status"][r])
+    read_pass(case, update + SLOT_CYCLES + PASS_CYCLES + 200)
+    sim = case.simulate(update + SLOT_CYCLES + PASS_CYCLES + 800)
+
+    assert sim.slot_updates == [update, update + SLOT_CYCLES]
+    for ru in range(RU_COUNT):
+        assert len(sim.inc_switches[ru]) == 1
+        assert sum(1 for sample in sim.samples[ru] if sample[0] > update + SLOT_CYCLES and sample[1]) > 150
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "rule_break": run_rule_break,
@@ -1004,6 +1148,7 @@ RUNS = {
     "window": run_window,
     "srs_reset": run_srs_reset,
     "ru_stall": run_ru_stall,
+    "slots": run_slots,
 }
 
 

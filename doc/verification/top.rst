@@ -9,9 +9,12 @@ A run passes when its last line is ``BENCH PASS``, and every error prints a ``BE
 Case files
 ----------
 
-``tests/gen_top_cases.py`` writes the case files (``python3 tests/gen_top_cases.py [RUN ...]``, about 25 s for all runs).
+``tests/gen_top_cases.py`` writes the case files (``python3 tests/gen_top_cases.py [RUN ...]``, about 3 minutes for all runs, most of it for ``slots``).
 It steps a cycle mirror of the whole top: the testbench's own drivers, the cycle models of the time base, downlink ingress and distribution, SRS framing and RU egress from ``dpc_model.top``, eight partitions of ``dpc_model.mast_downlink``, the tracker and blend pass, and ``dpc_model.mast_srs`` for the predictions that the pass samples.
 The connections between these models follow the latencies of the Top level chapter of the specification: a beat taken in cycle t is at the partitions in t + 3, the broadcast register repeats the time base one cycle later, an egress pop returns a credit through one register, and the resets release as given in its Clocks and resets section.
+The broadcast register also carries ``bc_inc_load`` at air index 30,720 of a slot whose pass has ended, with the increments of that pass.
+Partition writes of the SRS and Kalman fields and each partition's switch to new increments are passed on to the SRS model.
+The switch is mirrored to within a cycle only, so the generator refuses a case in which correlation sums complete within 16 cycles of a switch.
 The mirror therefore knows the cycle of every handshake, so beats, resets, SRS words and RU stalls are scheduled in absolute ``clk_core`` cycles, and the expected sequence of each RU includes the effect of back-pressure, dropped beats, late writes and FIFO overflow.
 
 Control port accesses cross between asynchronous clocks, so their core cycle is not known in advance.
@@ -20,7 +23,7 @@ Reads are compared with the model's register values at a point where they are st
 
 Beat data and the SRS estimates are made by a 32-bit hash from the run's salt on both sides, so the beat file holds one line per beat or per block of 64 beats, and each SRS occasion is a header, two phasor lines and a length.
 The expected file stores one 32-bit word per sample, with the layer alternating, and marks zero runs, layer breaks, ``tlast`` and the weight used by the throughput figure separately.
-All case files together take about 320 KB.
+All case files together take about 400 KB.
 
 Drivers and checks
 ------------------
@@ -40,7 +43,7 @@ Drivers and checks
    * - crossing bus
      - random ``ub_in_*`` in every cycle. ``ub_out_data`` must equal ``ub_in_data`` of two cycles earlier in every cycle, and ``ub_out_valid`` and ``ub_out_last`` likewise except that they are 0 behind the edges at which the top's registers are in reset
    * - SRS source
-     - header word with the RU in bits [2:0], then the data words back to back, each user's estimate rotated by a Q15 phasor per occasion, and at least one idle cycle before the next header. Occasions can be cut short or run past 512 words
+     - header word with the RU in bits [2:0], then the data words back to back, each user's estimate rotated and scaled by a Q15 phasor per occasion, and at least one idle cycle before the next header. Occasions can be cut short or run past 512 words
    * - control port
      - four-phase master in ``clk_cfg`` that drives a tenth of a period after its edge. ``cfg_ack`` may rise only with a request, must not fall while the request is high, and ``cfg_ack`` and ``cfg_rdata`` must be 0 while the port side is in reset. ``cfg_rdata`` must be 0 with the acknowledge of a write. A master reset ends its transfer
    * - RU sinks
@@ -68,8 +71,8 @@ Runs
      - every sample, ``FIGURE ru_msps`` (bound 983), counters and ``DL_DROPS`` of all RUs, ``SLOT_COUNT`` after the slot start
      - R1, R14
    * - ``rule_break``, seed 2
-     - the same rate with eight beats to each RU in turn
-     - the exact number of cycles with ``dl_tvalid`` high and ``dl_tready`` low, every sample including those of beats that arrive after their read, ``WINDOW_DROPS`` for the beats taken outside the window
+     - the same rate with eight beats to each RU in turn, then four times six beats in a row to RU 5 taken with n - a = 6 (users 1 and 2, then both layers of user 0 at two indices), so that the second beat of user 0 is written just before its first read
+     - the exact number of cycles with ``dl_tvalid`` high and ``dl_tready`` low, every sample including those of beats that arrive after their read, which shows whether beats of one user are written in arrival order, ``WINDOW_DROPS`` for the beats taken outside the window
      - R1
    * - ``reset_core``, seed 3
      - traffic aligned near index 29,760, then a 24-cycle ``rst_core_n`` in the middle of a block while the source keeps its own schedule near index 30,000. The held beat is at the pins in the first cycle after the release, and a register write is requested right after it
@@ -107,6 +110,10 @@ Runs
      - full traffic with ``ruN_tready`` low for 32 cycles (RUs 0 and 3, twice on RU 3), 40 cycles (RUs 1 and 6), 66 and 90 cycles (RUs 5 and 2)
      - every sample with the exact cycle of listed ones, held samples, ``DL_DROPS`` of every RU, clearing of ``DL_DROPS`` by a write
      - R8, no sample lost or repeated between partition and egress
+   * - ``slots``, seed 12
+     - ``delay_r`` from 0 to 192 on RUs 0 to 7, a 1 ms SRS period on RU 1 and ``KALMAN_R`` of 20,000 on RU 6, ``DOPPLER_SCALE`` for 60 GHz and masts and trains placed so that every pair has a cosine of at most 0.95. Three SRS occasions on every RU before the first slot start and two after it, weak and strong estimates, each user's Doppler changing from occasion to occasion. ``KALMAN_Q`` of RU 2 written just after the first slot start. Two slot starts 500,000 cycles apart, and five blocks of beats around the second
+     - ``REPORT_SPEED`` after later writes, all 32 ``INCREMENT`` values, tracked positions and refined speeds after both passes (the refinement divides by more than 2\ :sup:`24`), ``DL_STATUS`` with the increments pending after ``bc_inc_load`` and active after each read index 0, every sample around the second slot start, derotated with the increments of the first pass, ``SLOT_COUNT``
+     - predictions of every partition, increment switch at the top level
 
 Four-state run
 --------------
@@ -120,6 +127,8 @@ With a copy of the RTL under ``build/`` in which the egress FIFO count is not re
 Not covered
 -----------
 
-The partitions take new increments only at air index 30,720 of a slot whose pass has ended, and apply them at their read index 0 of the next slot, which is 1.5 slots (about 380,000 cycles) after alignment.
-No run reaches that point, so the RU outputs of this testbench are derotated with increments of zero, and the slot switch of the increments is covered by the partition testbench.
-The increments themselves are checked through ``INCREMENT``.
+Only the ``slots`` run reaches a switch of the increments, at its second slot start, so the RU outputs of every other run are derotated with increments of zero.
+No SRS occasion follows that switch, so an unwrap reference other than zero is covered only by the partition testbench.
+
+``SLOT_COUNT`` reaches 2 at most.
+Its bits from 2 up would need 4 slot starts and more (bit 13 needs 8,192 slots, about 4.1 s of ``clk_core``), and no register sets the counter or the slot length.

@@ -27,8 +27,8 @@ Figures are from the runs named in the last column, at the commit that adds them
 | plain channels | at most 12 um | 11.7 um | top-trial |
 | SLVT share | at most 35%, no SLVT flop | partition 10.8%, top 2.8%, no SLVT flop | mast-chains22, top-trial |
 | scan chains | at most 400 flops | partition 22 chains of at most 363 | `scripts/check_floorplan.py` |
-| line and branch coverage | 90% | partition 99.4% and 97.6%, top 98.7% and 97.7% | bench_mutants |
-| mutants caught | 85% of 30, 70% of 20 | partition 93.3% and 85.0%, top 73.3% and 70.0% | bench_mutants |
+| line and branch coverage | 90% | partition 99.4% and 97.6%, top 99.4% and 98.4% | bench_mutants |
+| mutants caught | 85% of 30, 70% of 20 | partition 93.3% and 85.0%, top 93.3% and 100% | bench_mutants |
 | early sign-off (constraints, taps) | pass | SIGNOFF PARTIAL with every judged check passing, both levels | CI |
 | hold at FF, routing, DRC, LVS, IR drop | see the specification | not run | |
 
@@ -36,7 +36,7 @@ Figures are from the runs named in the last column, at the commit that adds them
 
 - The top's placed setup misses by 274.8 ps, on inputs that select wide loads in the same cycle (`dl_tvalid` into the 512-bit skid buffer, `ruN_tready` into the north-pin registers); the fix is an input register (runs/top_trial.rst).
 - Both levels are far above the cell estimates, and the partition is above the locked planned size of 56,000 (runs/partition_size.rst).
-- The top's mutant score is below its bar (signoff/pending); the survivors lie in partition data paths that the top bench drives with fixed data.
+- Mutant survivors: five at the partition and two at the top, each explained in runs/bench_mutants.rst.
 - Clock trees, routing, GDS, the whole sign-off run, flat timing, the scan shift simulation and the kit-update ECO are not done.
 
 ## Use
