@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run of the flow, partition runs first.
+Each row is one run of the flow, in the order they were made.
 Slack is setup at SS (0.63 V, 100 C) in the flow's own timing with ideal clocks and placement parasitics, in ps.
 Area is standard cells, taps and macros.
 
@@ -39,16 +39,6 @@ Area is standard cells, taps and macros.
      - not run
      - 12,759 (51%)
      - 61,010 logic, 7,975 flops
-   * - mast-chains22
-     - ``dpc_mast``, ``LANES`` = 1, 22 scan chains
-     - detailed placement
-     - +0.1
-     - 0
-     - not run
-     - not run
-     - not run
-     - 12,759 (51%)
-     - 60,928 logic, 7,975 flops
    * - top-trial
      - ``dpc_top``, 797.9 x 319.1 um, partitions by their placed abstract
      - detailed placement
@@ -59,6 +49,26 @@ Area is standard cells, taps and macros.
      - not run
      - 221,594 (87%)
      - 65,206 logic, 10,427 flops
+   * - mast-chains22
+     - ``dpc_mast``, ``LANES`` = 1, 22 scan chains
+     - detailed placement
+     - +0.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 12,759 (51%)
+     - 60,928 logic, 7,975 flops
+   * - top-chains22
+     - ``dpc_top``, abstract of mast-chains22, 38.9 um spine
+     - detailed placement
+     - -32.7
+     - -5,341
+     - not run
+     - not run
+     - not run
+     - 211,902 (84%)
+     - 65,323 logic, 10,427 flops
 
 Records of the runs that decided something:
 

@@ -29,3 +29,30 @@ The partition abstracts are from placement, so partition pins have no clock inse
 A trial global route of the top reported horizontal overflow at a few places, the largest (usage 12 on a capacity of 3) over the south partitions near x = 268 to 297 um on SRS and broadcast nets, which must be cleared before detailed routing.
 Clock tree, routing and sign-off timing were not run.
 The picture ``img/dpc_top_placed.png`` was made by ``make dpc_top-image``.
+
+A second run placed the top with the abstract of the 22-chain partition (187.5 x 133.9 um), a spine of 38.9 um, and a maximum transition of 320 ps and fanout of 32 in the flow's constraints, so that repair builds buffer trees instead of chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-trial
+     - top-chains22
+   * - WNS at SS
+     - -274.8 ps
+     - -32.7 ps
+   * - TNS
+     - -245,145 ps
+     - -5,341 ps
+   * - worst ``downlink_in``
+     - -274.8 ps
+     - -32.7 ps
+   * - worst ``ru_ready``
+     - -88.1 ps
+     - -21.6 ps
+   * - utilization
+     - 87%
+     - 84%
+
+The remaining misses are the same two input paths, so the input registers are still needed.
+``scripts/check_top_floorplan.py`` reads 0 misses on this database: aspect 2.50, channels 11.664 um, pins on their sides, and all 512 flops of each crossing-bus stage in its channel.

@@ -53,7 +53,7 @@ Top
 The die is a rectangle of 2.5 to 1 with its long side east-west.
 Two rows of four partitions sit either side of a central east-west spine.
 Columns are separated by plain channels of at most 12 um, and the edges keep margins of about 6 um.
-With the partition outline above, the die is 797.85 x 319.14 um, with 11.664 um channels and a spine of 25.9 um.
+With the partition outline above, the die is 797.85 x 319.14 um, with 11.664 um channels and a spine of 38.9 um.
 The north row is placed R0 and the south row MX, so every partition's pin edge faces the spine.
 
 .. list-table::
