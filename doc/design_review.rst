@@ -36,7 +36,7 @@ Bench runs are named by their ``+test=`` argument (``dpc_mast_tb`` for the parti
      - The masts switched on the same tick rather than on the same sample, so a mast with a long delay applied the new increments to the end of the old slot.
      - serious
      - Each partition holds the increments and ``delay_r`` writes as pending and makes them active when its own read index reaches sample 0.
-     - ``dpc_mast_tb`` slot, ``dpc_top_tb`` delays
+     - ``dpc_mast_tb`` slot, ``dpc_top_tb`` delays (``delay_r``) and slots (increments)
    * - R5
      - A delay range of 0 to 240 samples left no common arrival window.
      - serious
@@ -101,7 +101,7 @@ Bench runs are named by their ``+test=`` argument (``dpc_mast_tb`` for the parti
      - A mast with zero delay reached sample 0 in the tick in which the increments arrived and kept the old set, one slot behind the others.
      - serious
      - The increments for the next slot are broadcast at air index 30,720 of the current slot, after every mast has passed sample 192.
-     - ``dpc_mast_tb`` slot0, ``dpc_top_tb`` delays
+     - ``dpc_mast_tb`` slot0, ``dpc_top_tb`` slots
    * - S4
      - A single egress stage with a registered ready lost a sample between the partition and the north pins.
      - serious

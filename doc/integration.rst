@@ -8,8 +8,9 @@ The chip sees only the ports of ``dpc_top``, which are listed by side in the int
 Views
 =====
 
-``make`` builds every view from a clean checkout and the installed tools.
-The views of each level are written to ``build/<level>/`` as follows.
+``make`` builds every view from a clean checkout and the installed tools, and writes the views of each level to ``build/<level>/``.
+The flow now ends at detailed placement, so only the abstracts exist yet, written from the placed partition without a clock tree.
+The table gives the full set that the routed levels will carry.
 
 .. list-table::
    :header-rows: 1

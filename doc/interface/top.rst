@@ -341,4 +341,4 @@ Ordering
    * - Downlink beats during a core reset
      - Not taken (``dl_tready`` low)
    * - ``ruN_tready`` low
-     - Up to 32 cycles, no loss. Longer, the partition drops and counts
+     - Up to 32 cycles, no loss. Longer, samples that find the partition's FIFO full are dropped and counted

@@ -47,7 +47,7 @@ Every output is driven directly by a register.
 
 ``rst_n`` is registered once as well, and the registered copy is the synchronous reset of every unit of the partition, including the SRS and Kalman units.
 A transfer at an input port in cycle c (a beat, a tick, an increment load, a configuration request, an SRS word or a credit) is taken exactly when ``rst_n`` is high at the port in cycle c.
-When ``rst_n`` is low at the port in cycle c, every control register is at its reset value from cycle c + 2, and the outputs show the reset values from cycle c + 2.
+When ``rst_n`` is low at the port in cycle c, every control register is at its reset value from cycle c + 2, and the outputs show the reset values from cycle c + 2, except ``pred_doppler``, which is 0 from cycle c + 3.
 A single cycle of ``rst_n`` low is therefore enough for the downlink units.
 The SRS and Kalman units need one cycle as well, so the minimum reset length of the partition is one cycle of ``rst_n`` low at the port.
 The Kalman unit initializes its memory in the 64 cycles after reset, which does not delay the downlink.

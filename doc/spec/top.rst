@@ -319,7 +319,8 @@ A sample written to an empty FIFO in cycle ``t`` is on the pins in cycle ``t + 2
 The partition starts with 8 credits and sends a sample only while it holds one, so the FIFO cannot overflow.
 A partition emits two samples per tick, one every 4.07 cycles on average, and the credit loop takes about 5 cycles, so the FIFO never limits throughput.
 ``ruN_tready`` may stay low for up to 32 cycles without loss, because the partition's own 8-entry output FIFO takes the 8 samples of those 4 ticks.
-Beyond that the partition drops new samples and counts them in its sticky status register.
+A longer stall fills the egress FIFO and then the partition's FIFO, so the first sample is lost after about 60 cycles, depending on the tick phase.
+The partition drops every sample that finds its FIFO full and counts it in its sticky status register.
 
 Configuration
 -------------
