@@ -12,8 +12,9 @@ TOP_COMMON := $(addprefix $(TOP_ROOT)/flow/common/,platform.tcl settings.tcl loa
   $(TOP_ROOT)/flow/dpc_top/config.tcl
 TOP_SDC := $(TOP_ROOT)/constraints/dpc_top.sdc
 
-# the partition's views: floorplan and placement read the early views from its clock tree stage,
-# and the top's clock tree and routing the views of the routed partition, whose LEF must be the same
+# the partition's views: the top is placed, clocked and routed on the early views from the partition's
+# clock tree stage, so that both levels route side by side; the ECO and the final database read the
+# views of the routed partition, whose LEF must be the same
 TOP_ABSTRACT ?= build/dpc_mast/abstract_cts
 TOP_ABSTRACT_FILES := $(addprefix $(TOP_ROOT)/$(TOP_ABSTRACT)/,dpc_mast.lef dpc_mast_slow.lib dpc_mast_fast.lib dpc_mast_typical.lib)
 TOP_ROUTED_ABSTRACT ?= build/dpc_mast/abstract
@@ -67,7 +68,7 @@ TOP_STAGES := 1_synth 2_floorplan 3_scan_swap 4_pdn 5_global_place 6_scan_stitch
 $(foreach index,2 3 4 5 6 7 8 9 10 11 12 13 14,$(eval $(TOP_B)/stamps/$(word $(index),$(TOP_STAGES)).hash: \
   $(TOP_B)/stamps/$(word $(shell expr $(index) - 1),$(TOP_STAGES)).hash))
 $(TOP_B)/stamps/2_floorplan.hash: $(TOP_ABSTRACT_FILES)
-$(TOP_B)/stamps/9_cts.hash: $(TOP_ROUTED_FILES)
+$(TOP_B)/stamps/12_eco.hash: $(TOP_ROUTED_FILES)
 $(TOP_B)/stamps/gds.hash: $(TOP_ROOT)/$(TOP_PARTITION_GDS)
 $(TOP_B)/stamps/report.hash $(TOP_B)/stamps/image.hash $(TOP_B)/stamps/congestion.hash: \
   $(TOP_B)/stamps/8_detail_place.hash
@@ -113,22 +114,22 @@ $(TOP_B)/8_detail_place.odb: $(TOP_B)/stamps/8_detail_place.hash $(TOP_B)/7_repa
 	$(call top_run,8_detail_place,$(TOP_DIR)/7_repair.odb,$(TOP_DIR)/8_detail_place.odb,$(TOP_OPENROAD) flow/common/detail_place.tcl)
 
 # clock tree, global route, detailed route and the final database, with the partition's stages
-TOP_STAMP_9_cts = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/route_settings.tcl $(TOP_ROOT)/flow/common/cts.tcl $(TOP_ROUTED_FILES) $(TOP_B)/stamps/8_detail_place.hash
-$(TOP_B)/9_cts.odb: $(TOP_B)/stamps/9_cts.hash $(TOP_B)/8_detail_place.odb $(TOP_ROUTED_FILES)
-	@cmp $(TOP_ROOT)/$(TOP_ABSTRACT)/dpc_mast.lef $(TOP_ROOT)/$(TOP_ROUTED_ABSTRACT)/dpc_mast.lef || \
-	  { echo "dpc_top: the routed partition's LEF differs from the one the top was placed with"; exit 1; }
-	$(call top_run,9_cts,$(TOP_DIR)/8_detail_place.odb,$(TOP_DIR)/9_cts.odb,PARTITION_ABSTRACT=$(TOP_ROUTED_ABSTRACT) $(TOP_OPENROAD) flow/common/cts.tcl)
+TOP_STAMP_9_cts = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/route_settings.tcl $(TOP_ROOT)/flow/common/cts.tcl $(TOP_B)/stamps/8_detail_place.hash
+$(TOP_B)/9_cts.odb: $(TOP_B)/stamps/9_cts.hash $(TOP_B)/8_detail_place.odb
+	$(call top_run,9_cts,$(TOP_DIR)/8_detail_place.odb,$(TOP_DIR)/9_cts.odb,$(TOP_OPENROAD) flow/common/cts.tcl)
 
 TOP_STAMP_10_global_route = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/route_settings.tcl $(TOP_ROOT)/flow/common/global_route.tcl $(TOP_B)/stamps/9_cts.hash
 $(TOP_B)/10_global_route.odb: $(TOP_B)/stamps/10_global_route.hash $(TOP_B)/9_cts.odb
-	$(call top_run,10_global_route,$(TOP_DIR)/9_cts.odb,$(TOP_DIR)/10_global_route.odb,PARTITION_ABSTRACT=$(TOP_ROUTED_ABSTRACT) $(TOP_OPENROAD) flow/common/global_route.tcl)
+	$(call top_run,10_global_route,$(TOP_DIR)/9_cts.odb,$(TOP_DIR)/10_global_route.odb,$(TOP_OPENROAD) flow/common/global_route.tcl)
 
 TOP_STAMP_11_detail_route = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/route_settings.tcl $(TOP_ROOT)/flow/common/detail_route.tcl $(TOP_B)/stamps/10_global_route.hash
 $(TOP_B)/11_detail_route.odb: $(TOP_B)/stamps/11_detail_route.hash $(TOP_B)/10_global_route.odb
-	$(call top_run,11_detail_route,$(TOP_DIR)/10_global_route.odb,$(TOP_DIR)/11_detail_route.odb,PARTITION_ABSTRACT=$(TOP_ROUTED_ABSTRACT) $(TOP_OPENROAD) flow/common/detail_route.tcl)
+	$(call top_run,11_detail_route,$(TOP_DIR)/10_global_route.odb,$(TOP_DIR)/11_detail_route.odb,$(TOP_OPENROAD) flow/common/detail_route.tcl)
 
-TOP_STAMP_12_eco = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/route_settings.tcl $(TOP_ROOT)/flow/common/extract.tcl $(TOP_ROOT)/flow/common/eco.tcl $(TOP_B)/stamps/11_detail_route.hash
-$(TOP_B)/12_eco.odb: $(TOP_B)/stamps/12_eco.hash $(TOP_B)/11_detail_route.odb
+TOP_STAMP_12_eco = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/route_settings.tcl $(TOP_ROOT)/flow/common/extract.tcl $(TOP_ROOT)/flow/common/eco.tcl $(TOP_ROUTED_FILES) $(TOP_B)/stamps/11_detail_route.hash
+$(TOP_B)/12_eco.odb: $(TOP_B)/stamps/12_eco.hash $(TOP_B)/11_detail_route.odb $(TOP_ROUTED_FILES)
+	@cmp $(TOP_ROOT)/$(TOP_ABSTRACT)/dpc_mast.lef $(TOP_ROOT)/$(TOP_ROUTED_ABSTRACT)/dpc_mast.lef || \
+	  { echo "dpc_top: the routed partition's LEF differs from the one the top was placed with"; exit 1; }
 	$(call top_run,12_eco,$(TOP_DIR)/11_detail_route.odb,$(TOP_DIR)/12_eco.odb,PARTITION_ABSTRACT=$(TOP_ROUTED_ABSTRACT) sh -c '$(TOP_OPENROAD) flow/common/extract.tcl && $(TOP_OPENROAD) flow/common/eco.tcl')
 
 TOP_STAMP_final = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/route_settings.tcl $(TOP_ROOT)/flow/common/final.tcl $(TOP_B)/stamps/12_eco.hash

@@ -24,14 +24,16 @@ read_verilog [need $top_out/layout/final.v]
 link_design dpc_top
 
 # every copy of the partition gets the partition's own extraction
-read_spef [need $top_out/parasitics/$corner.spef]
+# the sign-off command names its extractions by process corner
+set spef [dict get {slow SS fast FF} $corner].spef
+read_spef [need $top_out/parasitics/$spef]
 set copies [get_cells -filter "ref_name == dpc_mast" *]
 if {[llength $copies] != 8} {
   puts "FLAT ERROR expected 8 partition copies, found [llength $copies]"
   exit 1
 }
 foreach copy $copies {
-  read_spef -path [get_full_name $copy] [need $partition_out/parasitics/$corner.spef]
+  read_spef -path [get_full_name $copy] [need $partition_out/parasitics/$spef]
 }
 
 set ::SIGNOFF_MODE $mode

@@ -18,7 +18,7 @@ The read index of a partition is the air index less ``delay_r``, which equalizes
      - ``mem_256x64``, 32 flags, 2 x 32 sample flops
    * - ``mast_lane_sched``
      - read index, pending and active ``delay_r`` and increments, phase accumulators, issue of the eight samples of each tick to the lanes
-     - 4 x 32-bit accumulators, 2 x 128-bit increments (pending, active)
+     - 4 x 32-bit accumulators, 3 x 128-bit increments (pending, active, step)
    * - ``mast_derot_lane`` (x ``LANES``), ``mast_cordic_stage``
      - pipelined CORDIC rotation, one sample per cycle, one stage module per iteration
      - 17 pipeline stages
@@ -290,6 +290,10 @@ The sample at read index 0 of a slot is therefore rotated with the old slot's la
 The accumulator steps on every tick, also when the samples read as zero.
 Rotation uses bits [31:8] of the value, which is taken into a phase register at the end of cycle t + 6, together with the step.
 
+The switch decision and the increments of the step are registered one cycle ahead.
+The switch flag is set at the end of cycle t + 5 when the tick's read index is 0, and a third 128-bit register (the step increments) is loaded at the same edge with the value that the active increments hold after the switch.
+The adders of cycle t + 6 therefore start from registers only, and the switch, the active increments and the port-visible timing are those given above.
+
 Lane scheduling
 ---------------
 
@@ -509,6 +513,9 @@ The lanes, the layer sum pipeline and the scheduler's issue registers are busy o
      - once per slot
    * - active increments (128 flops)
      - switch with increments pending
+     - once per slot
+   * - step increments (128 flops)
+     - switch with increments pending, one cycle ahead
      - once per slot
    * - accumulators and phase registers (224 flops)
      - cycle t + 6 of a tick

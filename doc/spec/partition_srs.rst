@@ -74,6 +74,8 @@ The sums are kept in 41-bit two's complement, which can neither overflow nor nee
 Each 16 x 16 product is split on the stored operand into a low part (times its unsigned low byte) and a high part (times its signed high byte), registered, and combined in the next stage.
 The pipeline stages after word B are the operand register (users 0 and 1 in the first cycle, 2 and 3 in the second), the partial products, the sums of the high parts and of the low parts, the terms and the accumulators.
 The first pair of an occasion loads the accumulators and the others add to them.
+Each 41-bit accumulator is held as a 21-bit low part, a 20-bit high part and the carry out of the low part's last addition, to keep the carry chain of a cycle to 21 bits.
+The high part takes that carry with the next term, and the sum output adds it, so the sums are exact in the ``sum_valid`` cycle.
 ``sum_valid`` is asserted for one cycle, 7 cycles after the cycle in which word 511 is at the unit's input, and the four sums are valid in that cycle only.
 
 Doppler estimate

@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets {*}$clock_tree_options
 
 # each SRAM gets a buffer of its own beside its clock pin, a twin of the leaf buffer nearest the pin,
 # fed from that buffer's input, so that the SRAM is clocked with the registers and loads no leaf net

@@ -19,7 +19,7 @@ if {$::env(DESIGN) eq "dpc_top"} {
   }
 }
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt -verbose
+global_route {*}$global_route_options -congestion_report_file $report_dir/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max

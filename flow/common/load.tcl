@@ -47,7 +47,7 @@ proc load_stage {odb} {
   read_db $odb
   read_constraints
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer $::clock_wire_layer
 }
 
 # cells added by the stage join the supplies by the rules stored in the database

@@ -2,7 +2,8 @@
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_cluster_size 20
-set clock_cluster_diameter 40
+# a cluster of 40 um let one flop hang 32 um off its leaf buffer at 103 ps of slew (run mast-pass2)
+set clock_cluster_diameter 24
 
 # hold
 # scan paths run flop to flop with no logic, so nearly every one needs delay at the fast corner;
@@ -10,6 +11,10 @@ set clock_cluster_diameter 40
 set hold_margin 8
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
   HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# the ECO's own route moved a port path by 13 ps after its hold repair (run mast-pass2), so the
+# repair on the extracted routing keeps a wider margin
+set eco_hold_margin 16
 
 # routing
 set layer_adjustment 0.25

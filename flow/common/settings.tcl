@@ -27,6 +27,13 @@ set min_layer M2
 set max_layer M7
 set min_clock_layer M4
 
+# clock tree: the wire that the tree builder assumes, and any options of a level's own
+set clock_wire_layer M5
+set clock_tree_options {}
+
+# global route
+set global_route_options {-congestion_iterations 100}
+
 # ties
 set tie_low TIELOx1_ASAP7_75t_L/L
 set tie_high TIEHIx1_ASAP7_75t_L/H

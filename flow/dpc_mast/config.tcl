@@ -2,9 +2,9 @@ set sdc_file constraints/dpc_mast.sdc
 set max_layer M5
 
 # outline, with one row of margin at the bottom and the top of the core
-# the width is a whole number of sites and of M5 tracks; the core holds 494 rows
+# the width is a whole number of sites and of M5 tracks; the core holds 507 rows
 set die_width 187.488
-set die_height 133.92
+set die_height 137.43
 set core_margin 0.27
 
 # width of the routing channel west of each delay line

@@ -32,6 +32,12 @@ read_slang -j 1 --ignore-assertions --top dpc_mast {*}$::env(SYNTH_FILES)
 setattr -unset init
 hierarchy -check -top dpc_mast
 
+# arrays of registers become flops here, one per element and bit, so that they keep their RTL names
+# left for the generic flow, a shift array is merged into wide memory words and its flops are renamed
+yosys proc
+memory_collect
+memory_map
+
 # generic synthesis
 synth -top dpc_mast -flatten -booth -noabc -run :fine \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

@@ -14,14 +14,22 @@ foreach corner {slow fast typical} {
 
 # floorplan
 set partition_halo 1.0
-set spine_height 24.0
+set spine_height 38.9
 set channel_width 12.0
 set margin_north_south 6.0
 set aspect_ratio 2.5
-set region_density 0.5
+# the centre's distribution registers each drive eight partitions, so they get room for their wiring
+set region_density 0.35
 
 # placement
 set place_density 0.55
+
+# clock tree: the trunk runs the length of the spine, so it is sized for M6 and kept off the lower layers
+set clock_wire_layer M6
+set min_clock_layer M5
+
+# global route: what overflow remains after the congestion iterations is left to the detailed router
+set global_route_options {-congestion_iterations 40 -allow_congestion}
 
 # scan: the partitions own scan_in[0] to scan_in[175], the top's chains follow
 set scan_chains 30

@@ -5,9 +5,10 @@ set_dont_use $repair_dont_use
 # synthesis buffers go, so that placement and repair start from the logic alone
 remove_buffers
 
-# wirelength-driven: the top's paths are set by the floorplan, and the placer's own repair of the long
-# nets took longer than the rest of the flow
-global_placement -density $place_density -pad_left $place_pad -pad_right $place_pad
+# routability-driven and not timing-driven: the top's paths are set by the floorplan, and the placer's
+# own repair of the long nets took longer than the rest of the flow; the spine overflowed at global
+# route when the placement looked at wirelength alone
+global_placement -routability_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
 
 # the fences only guide global placement, so they are dropped once their registers have their places
 # the members keep their placement_group property for the reports and the floorplan check

@@ -32,6 +32,12 @@ read_slang --top dpc_top --blackboxed-module dpc_mast --ignore-assertions {*}$::
 setattr -unset init
 hierarchy -check -top dpc_top
 
+# arrays of registers become flops here, one per element and bit, so that they keep their RTL names
+# left for the generic flow, a shift array is merged into wide memory words and its flops are renamed
+yosys proc
+memory_collect
+memory_map
+
 # the black box carries the partition's parameters, which the netlist must not repeat
 foreach parameter [list LANES lane] {
   setparam -unset $parameter t:dpc_mast

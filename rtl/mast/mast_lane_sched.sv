@@ -33,18 +33,23 @@ module mast_lane_sched #(
   logic [15:0]       index_plus_wrap;
   logic [15:0]       read_index_next;
   logic [15:0]       read_index;
-  logic              read_index_zero;
   logic              read_index_last;
   logic [15:0]       delay_wrap;
+  logic              switch_next;
   logic              switch_now;
 
   logic [127:0]      inc_pending_value;
-  logic [3:0][31:0]  inc_used;
+  logic [127:0]      inc_pending_value_next;
+  logic              inc_pending_next;
+  logic              inc_switch_next;
+  logic [3:0][31:0]  step_inc;
   logic              pending_clock_enable;
   logic              active_clock_enable;
+  logic              step_inc_clock_enable;
   logic              step_clock_enable;
   logic              pending_clk;
   logic              active_clk;
+  logic              step_inc_clk;
   logic              step_clk;
 
   logic [3:0][31:0]  accumulator;
@@ -75,7 +80,6 @@ module mast_lane_sched #(
     if (bc_tick) begin
       read_index <= read_index_next;
     end
-    read_index_zero <= read_index == 16'd0;
     read_index_last <= read_index == SLOT_SAMPLES - 16'd1;
   end
 
@@ -85,7 +89,17 @@ module mast_lane_sched #(
   assign read_select = read_index[0];
 
   // pending and active values switch at read index 0
-  assign switch_now = tick_stage[6] & read_index_zero;
+  assign switch_next = tick_stage[5] & (read_index == 16'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      switch_now <= 1'b0;
+    end else begin
+      switch_now <= switch_next;
+    end
+  end
+
+  assert property (@(posedge clk) !($past(rst_n, 16) && rst_n) || (switch_now == (tick_stage[6] && $past(read_index == 16'd0))));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,11 +140,13 @@ module mast_lane_sched #(
     inc_pending_value <= bc_inc;
   end
 
+  assign inc_pending_next = bc_inc_load | (inc_pending & ~switch_now);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inc_pending <= 1'b0;
     end else begin
-      inc_pending <= bc_inc_load | (inc_pending & ~switch_now);
+      inc_pending <= inc_pending_next;
     end
   end
 
@@ -142,8 +158,32 @@ module mast_lane_sched #(
     end
   end
 
+  // increments of the next step
+  // step_inc takes the value that active_inc holds after the switch one cycle early, so the select
+  // and its 128 loads stay out of the accumulator cycle
+  assign inc_pending_value_next = bc_inc_load ? bc_inc : inc_pending_value;
+  assign inc_switch_next = switch_next & inc_pending_next;
+  assign step_inc_clock_enable = inc_switch_next | ~rst_n;
+
+  clock_gate u_step_inc_gate (
+    .clk         (clk),
+    .enable      (step_inc_clock_enable),
+    .test_enable (test_mode),
+    .gated_clk   (step_inc_clk)
+  );
+
+  always_ff @(posedge step_inc_clk) begin
+    if (!rst_n) begin
+      step_inc <= '0;
+    end else begin
+      step_inc <= inc_pending_value_next;
+    end
+  end
+
+  assert property (@(posedge clk) !($past(rst_n, 16) && rst_n) || (step_inc == (switch_now && inc_pending
+                   ? inc_pending_value : active_inc)));
+
   // accumulators step once per tick, after the phase is taken
-  assign inc_used = (switch_now & inc_pending) ? inc_pending_value : active_inc;
   assign step_clock_enable = tick_stage[6] | ~rst_n;
 
   clock_gate u_step_gate (
@@ -158,7 +198,7 @@ module mast_lane_sched #(
       if (!rst_n) begin
         accumulator[user] <= 32'd0;
       end else begin
-        accumulator[user] <= accumulator[user] + inc_used[user];
+        accumulator[user] <= accumulator[user] + step_inc[user];
       end
       phase[user] <= accumulator[user][31:8];
     end

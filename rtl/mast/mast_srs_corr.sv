@@ -68,8 +68,12 @@ module mast_srs_corr (
   logic signed [32:0] term_re [2];
   logic signed [32:0] term_im [2];
 
-  logic [40:0]  accumulator_re [4];
-  logic [40:0]  accumulator_im [4];
+  logic [20:0]  low_re [4];
+  logic [20:0]  low_im [4];
+  logic [19:0]  high_re [4];
+  logic [19:0]  high_im [4];
+  logic         carry_re [4];
+  logic         carry_im [4];
 
   // clock gate
   assign clock_enable = ~rst_n | srs_valid | pair_valid | second_valid | operand_valid
@@ -292,27 +296,46 @@ module mast_srs_corr (
   end
 
   // accumulators
+  // each 41-bit sum is held as a 21-bit low part, a 20-bit high part and the carry out of the last low
+  // addition, which the high part takes with the next term or at the output, to keep the carry chain short
   for (genvar u = 0; u < 4; u++) begin : g_accumulator
     localparam int HALF = u / 2;
     localparam int LANE = u % 2;
 
-    logic               selected;
-    logic signed [40:0] term_re_wide;
-    logic signed [40:0] term_im_wide;
+    logic        selected;
+    logic [21:0] low_sum_re;
+    logic [21:0] low_sum_im;
+    logic [19:0] term_high_re;
+    logic [19:0] term_high_im;
 
     assign selected = term_valid & (term_half == HALF[0]);
-    assign term_re_wide = 41'(term_re[LANE]);
-    assign term_im_wide = 41'(term_im[LANE]);
+    assign low_sum_re = {1'b0, low_re[u]} + {1'b0, term_re[LANE][20:0]};
+    assign low_sum_im = {1'b0, low_im[u]} + {1'b0, term_im[LANE][20:0]};
+    assign term_high_re = 20'($signed(term_re[LANE][32:21]));
+    assign term_high_im = 20'($signed(term_im[LANE][32:21]));
 
     always_ff @(posedge clk) begin
       if (selected) begin
-        accumulator_re[u] <= term_first ? term_re_wide : accumulator_re[u] + term_re_wide;
-        accumulator_im[u] <= term_first ? term_im_wide : accumulator_im[u] + term_im_wide;
+        if (term_first) begin
+          low_re[u] <= term_re[LANE][20:0];
+          low_im[u] <= term_im[LANE][20:0];
+          high_re[u] <= term_high_re;
+          high_im[u] <= term_high_im;
+          carry_re[u] <= 1'b0;
+          carry_im[u] <= 1'b0;
+        end else begin
+          low_re[u] <= low_sum_re[20:0];
+          low_im[u] <= low_sum_im[20:0];
+          high_re[u] <= high_re[u] + term_high_re + 20'(carry_re[u]);
+          high_im[u] <= high_im[u] + term_high_im + 20'(carry_im[u]);
+          carry_re[u] <= low_sum_re[21];
+          carry_im[u] <= low_sum_im[21];
+        end
       end
     end
 
-    assign sum_re[41*u+40:41*u] = accumulator_re[u];
-    assign sum_im[41*u+40:41*u] = accumulator_im[u];
+    assign sum_re[41*u+40:41*u] = {high_re[u] + 20'(carry_re[u]), low_re[u]};
+    assign sum_im[41*u+40:41*u] = {high_im[u] + 20'(carry_im[u]), low_im[u]};
   end
 
   always_ff @(posedge clk) begin
