@@ -42,4 +42,22 @@ expect_failure check_floorplan_vt "MISS 1 SLVT sequential" env DESIGN=dpc_mast o
 # partition scan shift: chain 5 two flops shorter than listed
 expect_failure scan_shift_dpc_mast "^FAIL chain 5 (dpc_mast)" bash scripts/scan_shift.sh dpc_mast --stage 7_scan_stitch --break-chain 5
 
+# flat timing: the top's extraction with every capacitance twenty times its value
+# it needs both levels' sign-off runs, which CI does not make
+top_out=build/signoff/dpc_top
+partition_out=build/signoff/dpc_mast
+if [ -f "$top_out/layout/final.v" ] && [ -f "$partition_out/layout/final.v" ]; then
+  mkdir -p "$work/top_out/layout" "$work/top_out/parasitics"
+  ln -sf "$(pwd)/$top_out/layout/final.v" "$work/top_out/layout/final.v"
+  for spef in SS FF; do
+    awk '/^\*D_NET/ { $3 = $3 * 20 } /^\*CAP/ { cap = 1 } /^\*(RES|END)/ { cap = 0 }
+      cap && NF >= 3 && $1 ~ /^[0-9]+$/ { $NF = $NF * 20 } { print }' \
+      "$top_out/parasitics/$spef.spef" > "$work/top_out/parasitics/$spef.spef"
+  done
+  expect_failure flat_timing "FLAT TIMING FAIL" env FLAT_WORK="$work/flat_timing" \
+    bash scripts/flat_timing.sh "$work/top_out" "$partition_out"
+else
+  echo "skipped flat_timing: no sign-off run of both levels under build/signoff"
+fi
+
 exit $status

@@ -6,7 +6,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 top_out=${1:-$root/build/signoff/dpc_top}
 partition_out=${2:-$root/build/signoff/dpc_mast}
-work=$root/build/flat_timing
+work=${FLAT_WORK:-$root/build/flat_timing}
 rm -rf "$work"
 mkdir -p "$work"
 cd "$root"

@@ -55,11 +55,28 @@ for inst in flops:
     master = find_master(f"SDF{edge}x{drive}_ASAP7_75t_{vt}")
     name = inst.getName()
     nets = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms() if iterm.getNet()}
+
+    # a floorplan's place, fence group and placement property go to the twin
+    status = inst.getPlacementStatus()
+    box = inst.getBBox()
+    location = (box.xMin(), box.yMin())
+    orient = inst.getOrient()
+    group = inst.getGroup()
+    label = odb.dbStringProperty_find(inst, "placement_group")
+    label = label.getValue() if label else None
     odb.dbInst_destroy(inst)
     twin = odb.dbInst_create(block, master, name)
     for pin, net in nets.items():
         twin.findITerm(pin).connect(net)
     twin.findITerm("SE").connect(enable_net)
+    if status != "NONE":
+        twin.setOrient(orient)
+        twin.setLocation(*location)
+        twin.setPlacementStatus(status)
+    if group:
+        group.addInst(twin)
+    if label:
+        odb.dbStringProperty_create(twin, "placement_group", label)
 
 print(f"scan swap: {len(flops)} flops")
 tcl(f"save_stage {os.environ['STAGE_OUT']}")

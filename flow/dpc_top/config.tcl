@@ -18,8 +18,6 @@ set spine_height 38.9
 set channel_width 12.0
 set margin_north_south 6.0
 set aspect_ratio 2.5
-# the centre's distribution registers each drive eight partitions, so they get room for their wiring
-set region_density 0.35
 
 # placement
 set place_density 0.55

@@ -124,11 +124,13 @@ def spread(names, low, high, track):
 
 
 pins = []
+pin_position = {}
 
 
 def place_side(side, placed):
     layer = layer_ew if side in ("west", "east") else layer_ns
     for name, position in placed:
+        pin_position[name] = position
         if side == "west":
             location, size = (0.0, position), (0.5, 0.032)
         elif side == "east":
@@ -172,25 +174,39 @@ for index in range(8):
     stream = bits(f"ru{index}_tdata", 32) + [f"ru{index}_tuser", f"ru{index}_tlast", f"ru{index}_tvalid", f"ru{index}_tready"]
     place_side("north", spread(stream, low + 2, low + part_width / 2 - 2, track_ns))
 
-# south: scan chains below their partitions' column, srs and control on either side of the clock
+# south: each partition's chains straight below the partition's own scan pins, so that they rise
+# over the partition on M7; spread over a column they ran along the south margin and overflowed it
 # partition m owns chains k*m to k*m + k - 1, with k its own chain count; the top's chains follow
 part_chains = sum(1 for mterm in master.getMTerms() if mterm.getName().startswith("scan_in["))
 all_chains = sum(1 for bterm in block.getBTerms() if bterm.getName().startswith("scan_in["))
+scan_pin_x = [mterm.getBBox().xMin() / dbu for mterm in master.getMTerms()
+              if mterm.getName().startswith(("scan_in[", "scan_out["))]
+scan_low = min(scan_pin_x) - 10
+scan_high = min(max(scan_pin_x) + 10, part_width + channel - 1)
 chains = {m: [] for m in range(4)}
 for partition in range(8):
     for chain in range(part_chains * partition, part_chains * (partition + 1)):
         chains[partition // 2] += [f"scan_in[{chain}]", f"scan_out[{chain}]"]
-for chain in range(8 * part_chains, all_chains):
-    chains[3] += [f"scan_in[{chain}]", f"scan_out[{chain}]"]
+for column in range(4):
+    low = columns[column] + scan_low
+    high = columns[column] + scan_high
+    if column == 1:
+        # clear of the clock and the global inputs at the die centre
+        high = min(high, width / 2 - 6)
+    place_side("south", spread(chains[column], low, high, track_ns))
+
+# the top's own chains in four groups from west to east, the order in which they are stitched
+top_chains = list(range(8 * part_chains, all_chains))
+groups_of_chains = [top_chains[k * len(top_chains) // 4:(k + 1) * len(top_chains) // 4] for k in range(4)]
+for column, group in enumerate(groups_of_chains):
+    names = [name for chain in group for name in (f"scan_in[{chain}]", f"scan_out[{chain}]")]
+    place_side("south", spread(names, columns[column] + 100, columns[column] + scan_low - 4, track_ns))
+
+# srs and control beside them, west of the clock and east of it
 srs = bits("srs_data", 64) + ["srs_valid"]
 control = ["cfg_req", "cfg_we", "cfg_ack"] + bits("cfg_addr", 16) + bits("cfg_wdata", 32) + bits("cfg_rdata", 32)
-column_mid = [c + part_width / 2 for c in columns]
-place_side("south", spread(chains[0], columns[0] + 2, columns[0] + part_width - 2, track_ns))
-place_side("south", spread(chains[1], columns[1] + 2, column_mid[1] - 2, track_ns))
-place_side("south", spread(srs, column_mid[1] + 2, columns[1] + part_width - 2, track_ns))
-place_side("south", spread(control, columns[2] + 2, column_mid[2] - 2, track_ns))
-place_side("south", spread(chains[2], column_mid[2] + 2, columns[2] + part_width - 2, track_ns))
-place_side("south", spread(chains[3], columns[3] + 2, columns[3] + part_width - 2, track_ns))
+place_side("south", spread(srs, columns[1] + 2, columns[1] + 96, track_ns))
+place_side("south", spread(control, columns[2] + 2, columns[2] + 96, track_ns))
 
 # clk_core at the die centre of the south edge, the other global inputs beside it in channel 2
 centre = width / 2
@@ -205,7 +221,7 @@ if unplaced:
     sys.exit(f"floorplan: pins without a side: {' '.join(unplaced[:10])}")
 
 
-# register groups found by connectivity
+# registers found by connectivity
 def is_flop(inst):
     return design.isSequential(inst.getMaster())
 
@@ -264,75 +280,58 @@ def ports(prefixes):
     return [bterm for bterm in block.getBTerms() if bterm.getName().startswith(prefixes)]
 
 
-groups = {}
-groups["channel_1"] = set()
-for bterm in ports(("ub_in_", "dl_tdata", "dl_tuser", "dl_tid", "dl_tdest", "dl_tlast")):
-    groups["channel_1"] |= first_flops(bterm)
-
-groups["channel_3"] = set()
+# the crossing bus's two stages and the downlink input register are placed in their channel at the
+# height of their pin, so that the bus runs straight across the partitions on M6 and M7 and stays out
+# of the spine; left to the placer, 492 of the bus's stage nets ran along the spine
+channel_1_x = (columns[0] + part_width + halo, columns[1] - halo)
+channel_3_x = (columns[2] + part_width + halo, columns[3] - halo)
+lined_up = {"crossing_bus_1": ([], channel_1_x), "crossing_bus_3": ([], channel_3_x),
+            "downlink_input": ([], channel_1_x)}
+for bterm in ports(("ub_in_",)):
+    for flop in first_flops(bterm):
+        lined_up["crossing_bus_1"][0].append((pin_position[bterm.getName()], flop))
 for bterm in ports(("ub_out_",)):
     net = bterm.getNet()
     drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
+    flop = None
     if drivers:
         flop = drivers[0].getInst() if is_flop(drivers[0].getInst()) else driving_flop(drivers[0])
-        if flop is not None:
-            groups["channel_3"].add(flop)
+    if flop is not None:
+        lined_up["crossing_bus_3"][0].append((pin_position[bterm.getName()], flop))
+for bterm in ports(("dl_tdata", "dl_tuser", "dl_tid", "dl_tdest", "dl_tlast")):
+    for flop in first_flops(bterm):
+        lined_up["downlink_input"][0].append((pin_position[bterm.getName()], flop))
 
-groups["spine_centre"] = set()
-for inst in partitions:
-    for iterm in inst.getITerms():
-        if iterm.getMTerm().getName().startswith(("bc_", "dl_")) and iterm.isInputSignal():
-            flop = driving_flop(iterm)
-            if flop is not None:
-                groups["spine_centre"].add(flop)
-
-
-def own_repeaters(flop):
-    # the inverter or buffer that a flop alone drives stays with it
-    found = set()
-    for iterm in flop.getITerms():
-        net = iterm.getNet() if iterm.isOutputSignal() else None
-        loads = [other for other in net.getITerms() if other.isInputSignal()] if net else []
-        if len(loads) == 1 and is_repeater(loads[0].getInst()):
-            found.add(loads[0].getInst())
-    return found
-
-
-for name, members in groups.items():
-    if not members:
-        sys.exit(f"floorplan: no registers found for {name}")
-    for flop in list(members):
-        members |= own_repeaters(flop)
-
-# region boxes: the channel beside each column, and the spine around the die centre
-density = setting("region_density")
-channel_low = south_y
-channel_high = north_y + part_height
-boxes = {
-    "channel_1": (columns[0] + part_width + halo, channel_low, columns[1] - halo, channel_high),
-    "channel_3": (columns[2] + part_width + halo, channel_low, columns[3] - halo, channel_high),
-}
-centre_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in groups["spine_centre"]) / dbu ** 2
-usable = spine_top - spine_bottom - 2 * halo
-centre_width = snap(centre_area / density / usable, site_width) + 2
-boxes["spine_centre"] = (centre - centre_width / 2, spine_bottom + halo, centre + centre_width / 2, spine_top - halo)
+# endcaps and taps keep a micron at either side of a channel's rows
+site_dbu = um(site_width)
+row_dbu = um(row_height)
+occupied = {}
+for name, (members, (low, high)) in lined_up.items():
+    if len(members) < 500:
+        sys.exit(f"floorplan: only {len(members)} registers found for {name}")
+    left = um(low + 1.0)
+    right = um(high - 1.0)
+    for y, flop in sorted(members, key=lambda item: item[0]):
+        row = int(um(y) // row_dbu)
+        width = flop.getMaster().getWidth() + 4 * site_dbu
+        while True:
+            x = occupied.get((left, row), left)
+            if x + width <= right and row_dbu * (row + 1) <= um(height - inset):
+                break
+            row += 1
+        occupied[(left, row)] = x + width
+        # the orientation turns the cell about its origin, so it is set before the lower-left corner
+        flop.setOrient("R0" if row % 2 == 0 else "MX")
+        flop.setLocation(x, row * row_dbu + um(inset) % row_dbu)
+        flop.setPlacementStatus("FIRM")
+        odb.dbStringProperty_create(flop, "placement_group", name)
 
 report = {"die_um": [round(width, 3), round(height, 3)], "columns_um": [round(c, 3) for c in columns],
           "south_row_um": round(south_y, 3), "north_row_um": round(north_y, 3),
           "spine_um": [round(spine_bottom, 3), round(spine_top, 3)], "margin_ew_um": round(margin_ew, 3),
-          "channel_um": round(column_pitch - part_width, 3), "regions": {}}
-for name, (x1, y1, x2, y2) in boxes.items():
-    # an exclusive fence with a group is what the global placer honours
-    region = odb.dbRegion.create(block, name)
-    region.setRegionType("EXCLUSIVE")
-    odb.dbBox.create(region, um(x1), um(y1), um(x2), um(y2))
-    group = odb.dbGroup.create(region, name)
-    for inst in groups[name]:
-        group.addInst(inst)
-        odb.dbStringProperty_create(inst, "placement_group", name)
-    flops = sum(1 for inst in groups[name] if is_flop(inst))
-    report["regions"][name] = {"box_um": [round(v, 3) for v in (x1, y1, x2, y2)], "registers": flops,
-                               "cells": len(groups[name])}
+          "channel_um": round(column_pitch - part_width, 3), "lined_up": {}}
+for name, (members, _) in lined_up.items():
+    report["lined_up"][name] = len(members)
 
 report_dir = os.path.join(os.path.dirname(os.environ["STAGE_OUT"]), "reports")
 os.makedirs(report_dir, exist_ok=True)

@@ -10,14 +10,13 @@ remove_buffers
 # route when the placement looked at wirelength alone
 global_placement -routability_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
 
-# the fences only guide global placement, so they are dropped once their registers have their places
-# the members keep their placement_group property for the reports and the floorplan check
 set block [ord::get_db_block]
-foreach region [$block getRegions] {
-  foreach group [$region getGroups] {
-    odb::dbGroup_destroy $group
+
+# the registers that the floorplan lined up in the channels were held there; legalization may now move them
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
   }
-  odb::dbRegion_destroy $region
 }
 
 detailed_placement

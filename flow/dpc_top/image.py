@@ -19,9 +19,9 @@ colours = {
     "partition": (190, 190, 200),
     "pin_edge": (60, 60, 140),
     "cell": (120, 170, 120),
-    "channel_1": (210, 60, 60),
-    "channel_3": (230, 150, 30),
-    "spine_centre": (40, 90, 220),
+    "crossing_bus_1": (210, 60, 60),
+    "crossing_bus_3": (230, 150, 30),
+    "downlink_input": (40, 90, 220),
     "pin": (0, 0, 0),
 }
 
