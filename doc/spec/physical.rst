@@ -70,11 +70,11 @@ The north row is placed R0 and the south row MX, so every partition's pin edge f
      - Contents
    * - spine
      - ``top_dl_dist``, ``top_bcast`` at the centre, ``top_srs_ingress``, ``top_ru_egress``, ``top_cfg``, ``top_tracker``, ``top_blend``, ``top_timebase``, reset distribution
-   * - channel 1 (x about 158 um)
+   * - channel 1 (x about 208 um)
      - downlink input register, crossing-bus stage 1
    * - channel 2 (die centre)
      - clock and south-edge signals rising to the spine
-   * - channel 3 (x about 474 um)
+   * - channel 3 (x about 606 um)
      - crossing-bus stage 2
 
 Top pins are placed by side.
@@ -92,6 +92,12 @@ Top pins are placed by side.
      - ``ruN_*``
    * - south
      - ``srs_*``, ``cfg_*``, clocks, resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+The crossing bus enters and leaves at the heights of the two partition rows, and each of its stage registers stands in its channel at the height of its own pin, as does the downlink input register in the band of the ``dl_*`` pins.
+The bus then runs straight across the partitions on M6, which they leave free, and none of it enters the spine.
+Each partition's ``scan_in`` and ``scan_out`` pins lie on the south edge directly below the partition's own scan pins, so that a chain rises over the partitions on M7 instead of running along the 6 um margin.
+The top's own chains have their pins in four groups from west to east, in the order in which they are stitched.
+The distribution and broadcast registers are left to the placer, which puts them near the centre without a fence. A fence of 40 x 37 um drew every downlink net into one box and overflowed around it (run ``top-pass2``).
 
 Routing layers
 --------------

@@ -23,7 +23,7 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt

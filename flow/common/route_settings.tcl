@@ -12,10 +12,6 @@ set hold_margin 8
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
   HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# the ECO's own route moved a port path by 13 ps after its hold repair (run mast-pass2), so the
-# repair on the extracted routing keeps a wider margin
-set eco_hold_margin 16
-
 # routing
 set layer_adjustment 0.25
 set m2_adjustment 0.25
