@@ -25,7 +25,11 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
-detailed_placement
+
+# only the cells in the way of the new ones move, so that few of the routed nets are torn up; a full
+# legalization left 174 markers after eleven passes and the router's stubborn-tile pass then stopped
+# on a scan input with no access point (DRT-1231)
+detailed_placement -incremental
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 detailed_route -output_drc $report_dir/eco_route.drc -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $report_dir/antenna_eco.txt

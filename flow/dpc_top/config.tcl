@@ -26,8 +26,9 @@ set place_density 0.55
 set clock_wire_layer M6
 set min_clock_layer M5
 
-# global route: what overflow remains after the congestion iterations is left to the detailed router
-set global_route_options {-congestion_iterations 40 -allow_congestion}
+# global route: a congestion iteration of the top takes about three minutes, and the placed top was down
+# to 212 after five (run top-pass2), so ten are run and what remains is left to the detailed router
+set global_route_options {-congestion_iterations 10 -allow_congestion}
 
 # scan: the partitions own scan_in[0] to scan_in[175], the top's chains follow
 set scan_chains 30

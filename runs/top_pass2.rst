@@ -1,0 +1,60 @@
+=====================
+Top, second full pass
+=====================
+
+Run ``top-pass2`` takes ``dpc_top`` at the frozen outline (815.40 x 326.16 um, spine 38.9 um) from synthesis on, on the views of ``mast-pass3``.
+Floorplan, placement, clock tree and routing read the partition's views from its clock tree stage, and the ECO and final database the routed partition's views, so that both levels route side by side.
+The flow ran at 6 threads (4 for the clock tree).
+
+Congestion
+==========
+
+Top-pass1 stopped in global route with the spine overflowing.
+This pass judged each change on a five-iteration global route of the globally placed top, with the flow's layer adjustments, and on the nets that cross a vertical cut of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Overflow after five iterations
+   * - floorplan of top-pass1 at the frozen outline
+     - 18,471 (M6 18,432)
+   * - crossing-bus stages set at their pin heights, their fence lost at scan swap
+     - 13,611
+   * - scan swap keeping the fence, centre fence of 40 x 37 um
+     - 21,126, around the centre box
+   * - no centre fence
+     - 15,337
+   * - chain pins below the partitions' scan pins
+     - 2,933 (M6 2,584)
+   * - the same after repair and detailed placement (``make dpc_top-congestion``)
+     - 212
+
+Three causes were found.
+The scan swap made every flop anew without its place or fence, so the floorplan's fences had held nothing since scan insertion, and the crossing bus's stage registers were placed along the spine: 492 of the bus's stage nets crossed the die at x = 380 um inside the spine.
+With the fences kept, the centre fence drew the distribution registers, which each drive eight partitions, into a box of 40 x 37 um, and the overflow gathered around it.
+The remaining M6 overflow lay in the 6 um south margin, where the chain pins, spread over each column, sent 206 chains and 34,500 um of horizontal wire along the die edge, while the partitions' own scan pins sit within 8 um of each other at the east end of their pin edge.
+
+The scan swap now carries place, orientation, fence and placement property to the scan twin.
+The stage registers of the crossing bus and the downlink input register stand in their channel at the height of their own pin, the chain pins lie below the partitions' scan pins, and the centre fence is gone.
+A route-guide count of the last placement puts 10 of 78 M6 tracks per 5 um over the partitions in use, so the partitions' M6 takes the bus and leaves the spine to the distribution.
+
+Placement and clock tree
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - own cells, placed
+     - 66,254 logic cells, 11,214 flops, 17,369 buffers, 13,496 taps
+   * - worst setup, placed (ideal clock, slow corner)
+     - +10.4 ps, TNS 0
+   * - register tree latency at SS
+     - 713.6 ps, against 249.0 ps at the partition clock pins
+   * - after the clock tree and its repair
+     - setup -5.5 ps (TNS -10.2 ps), hold +5.6 ps with 4 delay cells (3,631 in top-pass1)
+
+The tree is sized for M6 (``set_wire_rc -clock -layer M6``) and routed on M5 to M7.
+A variant with ``-distance_between_buffers 100`` gave a register tree of 685 ps and -3.5 ps after repair (TNS -17.5 ps), no better, and was not taken.
