@@ -100,6 +100,16 @@ Area is standard cells, taps and macros.
      - not run
      - 213,236 (84%)
      - 67,856 logic, 11,218 flops
+   * - mast-pass3
+     - ``dpc_mast``, lane scheduler change, frozen outline 187.5 x 137.4 um
+     - GDS and a whole sign-off run, recorded
+     - -7.5
+     - -13
+     - +1.4 (SS, one scan input)
+     - 0
+     - 0 (17,728 in rules that stock blocks break)
+     - 13,387 (52.2%)
+     - 64,356 placed, 8,109 scan flops, 3,497 hold cells at the clock tree
 
 Records of the runs that decided something:
 
@@ -109,3 +119,5 @@ Records of the runs that decided something:
 - ``mast_pass1.rst``: the partition's first pass to GDS and its whole sign-off run
 - ``mast_pass2.rst``: the partition's second pass, with SRAM clock buffers and the ECO stage
 - ``top_pass1.rst``: the top's first pass through placement, clock tree and global route
+- ``mast_pass3.rst``: the partition's third pass, at the frozen outline, with the lane scheduler change
+- ``top_pass2.rst``: the top's second pass, at the frozen outline, with the congestion of the spine and the south margin resolved
