@@ -30,7 +30,7 @@ set_dont_use $hold_cells
 # legalization left 174 markers after eleven passes and the router's stubborn-tile pass then stopped
 # on a scan input with no access point (DRT-1231)
 detailed_placement -incremental
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+global_route -end_incremental {*}$global_route_incremental_options -congestion_report_file $report_dir/congestion_eco.rpt
 detailed_route -output_drc $report_dir/eco_route.drc -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $report_dir/antenna_eco.txt
 save_stage $::env(STAGE_OUT)

@@ -30,7 +30,7 @@ report_worst_slack -min
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
+global_route -end_incremental {*}$global_route_incremental_options -congestion_report_file $report_dir/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -39,7 +39,7 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
+global_route -end_incremental {*}$global_route_incremental_options -congestion_report_file $report_dir/congestion_repair_timing.rpt
 
 # the kit has no antenna rules, so this only confirms that nothing is reported
 check_antennas -report_file $report_dir/antenna_global_route.txt

@@ -33,6 +33,7 @@ set clock_tree_options {}
 
 # global route
 set global_route_options {-congestion_iterations 100}
+set global_route_incremental_options {}
 
 # ties
 set tie_low TIELOx1_ASAP7_75t_L/L

@@ -29,6 +29,9 @@ set min_clock_layer M5
 # global route: a congestion iteration of the top takes about three minutes, and the placed top was down
 # to 212 after five (run top-pass2), so ten are run and what remains is left to the detailed router
 set global_route_options {-congestion_iterations 10 -allow_congestion}
+# the route after each repair ran its congestion iterations for 25 minutes and then stopped on the
+# overflow that the first route had left (GRT-0232), so it keeps two and carries the overflow on
+set global_route_incremental_options {-congestion_iterations 2 -allow_congestion}
 
 # scan: the partitions own scan_in[0] to scan_in[175], the top's chains follow
 set scan_chains 30

@@ -8,14 +8,14 @@ The target is ASAP7 at 1.0 GHz with 48 SRAM macros.
 ![routed partition](runs/img/dpc_mast_routed.png)
 
 The design is **not signed off**.
-The partition is routed to GDS and has had two whole sign-off runs; the second (mast-pass2, recorded in `runs/signoff.csv`) fails on setup by 8.2 ps, hold by 5.1 ps and one clock pin's slew, and each miss stands in `signoff/pending`.
-The top is placed at full size with its own 30 scan chains and has a clock tree; its global route, routing, GDS and whole sign-off run are not done yet (runs/top_pass1.rst).
+The partition's third pass (mast-pass3, recorded in `runs/signoff.csv`) passes 27 checks of the sign-off command and leaves one open: setup at -7.5 ps on one downlink input path, which stands in `signoff/pending`.
+The top's second pass (top-pass2) is placed and clocked at the frozen outline with its global route converged to 108 overflow; its routing, GDS and whole sign-off run are not done yet (runs/top_pass2.rst).
 
 ## RTL freeze
 
-The RTL is frozen at commit 1052aa1.
+The RTL was frozen at commit 1052aa1.
 From there on an RTL change needs a reason from a report, a review or a failing test, and names it in its commit.
-A change of the lane scheduler and the SRS accumulators that takes a 128-load select out of an adder's cycle was written and passed the partition's bench, but it is not applied yet. The second sign-off run now calls for it: its worst setup path is that select (-8.2 ps, runs/mast_pass2.rst).
+One change has been made since: the lane scheduler registers its switch decision and step increments a cycle early, and the SRS accumulators are split, called for by the worst setup path of mast-pass2 (-8.2 ps, runs/mast_pass2.rst).
 
 ## Targets and results
 
@@ -24,32 +24,33 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | throughput `ru_msps` | at least 983 | 983.04 at both levels | bench runs of the sign-off command |
-| partition setup at SS, routed | met, 30 ps kept for the kit update | -8.2 ps on three lane-scheduler paths (sign-off) | mast-pass2 |
-| partition hold | met | -5.1 ps at SS on one scan input (+3.6 ps in mast-pass1) | mast-pass2 |
-| partition clock slew and port skew | 60 ps at TT, 50 ps at SS | 103.5 ps on one pin, port skew 33.1 ps (232.9 ps and 110.7 ps in mast-pass1) | mast-pass2 |
-| partition static IR drop | at most 1.0% | 0.50% | mast-pass2 |
-| partition DRC, LVS, routing | clean | 0 judged markers, LVS pass, 0 router markers | mast-pass2 |
-| partition power | | 40.4 mW (workload, TT) | mast-pass2 |
-| top setup at SS | met | -12.4 ps placed (ideal clock); -125 ps after the clock tree, placement parasitics | top-pass1 |
-| top routing, IR drop, DRC, LVS | see the specification | not run; global route did not converge in the spine (36 congestion iterations) | top-pass1 |
-| partition cells | locked planned size 56,000 (1.5 times allowed in synthesis) | 54,746 logic cells in the final netlist, 59,504 synthesized | mast-pass1 |
-| top cells | locked planned size 36,000 | 67,856 placed own cells, 11,218 flops | top-pass1 |
-| partition utilization | 53% | 54.3% routed at 187.488 x 133.92 um; frozen outline 187.488 x 137.43 um for 52.9% | mast-pass1, `scripts/check_floorplan.py` |
-| die aspect | 2.5:1, long side east-west | 797.85 x 319.14 um (2.50); frozen outline 815.40 x 326.16 um | top-pass1, `scripts/check_top_floorplan.py` |
-| plain channels | at most 12 um | 11.664 um | top-pass1 |
-| SLVT share | at most 35%, no SLVT flop | partition 13.7% routed, top 3.8% placed, no SLVT flop | mast-pass1, top-pass1 |
-| scan chains | at most 400 flops, one clock each | partition 22 of at most 363, top 30 of at most 384 (29 on `clk_core`, one on `clk_cfg`) | `scripts/check_floorplan.py`, scan stitch log |
-| scan shift through every chain | pass | partition 22 chains, top 206 chains over 75,012 flops, both pass | `scripts/scan_shift.sh` |
-| line and branch coverage | 90% | partition 99.4% and 97.6%, top 99.4% and 98.4% | bench_mutants |
-| mutants caught | 26 of 30, 14 of 20 | partition 28 and 17, top 28 and 20 | bench_mutants, mast-pass1 |
+| partition setup at SS, routed | met, 30 ps kept for the kit update | -7.5 ps on one downlink input path, three endpoints (sign-off); -8.2 ps in mast-pass2 | mast-pass3 |
+| partition hold | met | +1.4 ps at SS (-5.1 ps in mast-pass2) | mast-pass3 |
+| partition clock slew and port skew | 60 ps at TT, 50 ps at SS | 53.5 ps, port skew 25.2 ps (103.5 ps and 33.1 ps in mast-pass2) | mast-pass3 |
+| partition static IR drop | at most 1.0% | 0.48% VDD, 0.50% VSS | mast-pass3 |
+| partition DRC, LVS, routing, rtl | clean, equivalent | 0 judged markers, LVS pass, 0 router markers, rtl check pass | mast-pass3 |
+| partition power | | 40.3 mW (workload, TT) | mast-pass3 |
+| top setup at SS | met | +10.4 ps placed (ideal clock); -5.5 ps after the clock tree, placement parasitics | top-pass2 |
+| top routing, IR drop, DRC, LVS | see the specification | global route 108 overflow after ten congestion iterations; detailed route and sign-off not run | top-pass2 |
+| partition cells | locked planned size 56,000 (1.5 times allowed in synthesis) | 55,158 cells in the final netlist, buffers and ties aside; 60,102 synthesized | mast-pass3 |
+| top cells | locked planned size 36,000 | 66,254 placed own cells, 11,214 flops | top-pass2 |
+| partition utilization | 53% | 52.2% routed at the frozen outline 187.488 x 137.43 um | mast-pass3, `scripts/check_floorplan.py` |
+| die aspect | 2.5:1, long side east-west | 815.40 x 326.16 um (2.50), the frozen outline | top-pass2 floorplan report |
+| plain channels | at most 12 um | 11.664 um | top-pass2 |
+| SLVT share | at most 35%, no SLVT flop | partition 13.5% routed, top 3.9% placed, no SLVT flop | mast-pass3, top-pass2, own floorplan checks |
+| scan chains | at most 400 flops, one clock each | partition 22 of at most 369 (mast-pass3), top 30 of at most 384 (29 on `clk_core`, one on `clk_cfg`, top-pass2) | own floorplan check, scan stitch log |
+| scan shift through every chain | pass | partition 22 chains pass on the final database (mast-pass3); top 206 chains over 75,012 flops pass (top-pass1 stitch) | `scripts/scan_shift.sh` |
+| line and branch coverage | 90% | partition 99.4% and 97.6% (mast-pass3), top 99.4% and 98.4% (bench_mutants) | mast-pass3, bench_mutants |
+| mutants caught | 26 of 30, 14 of 20 | partition 28 and 17 (mast-pass3), top 28 and 20 (bench_mutants) | mast-pass3, bench_mutants |
 | flat timing | met in both modes at SS and FF | not run | |
 
 ## Open
 
-- Partition sign-off misses (signoff/pending): setup -8.2 ps on the lane scheduler's select (fix: the held RTL change), hold -5.1 ps on one scan input after the ECO route (fix: a second hold pass), one clock pin at 103.5 ps of slew, and the rtl check, which finds no partner for 305 registers whose names Yosys changes (fix: keep register names through synthesis).
-- The top's register tree reaches 750 ps against 246 ps at the partition pins plus 370 ps inside them; its trunk should move to M6 and M7 with fewer stages.
-- The top's spine overflows on the horizontal layers (runs/top_pass1.rst); the frozen top outline (815.40 x 326.16 um) keeps a 38.9 um spine with taller partitions, and the downlink registers at channel 1 and the die centre need room.
-- The top's routing, GDS and whole sign-off run, flat timing (`scripts/flat_timing.sh`, which reads both sign-off runs' extracted netlists and so has not run), the frozen outlines in the floorplan scripts and the kit-update ECO are not done.
+- Partition sign-off miss (signoff/pending): setup -7.5 ps on `dl_data[414]`, whose port budget counts from a register clocked 63 ps after the capturing one and on which hold repair put two delay cells (runs/mast_pass3.rst).
+- The partition's abstract obstructs only what its contents cover, so the routed partition's obstructions reach 0.18 um further toward its far edge than the clock tree stage's views with which the top was routed; the abstract should obstruct the whole outline (`write_abstract_lef -bloat_occupied_layers`), and until then only the top's DRC with the partition's GDS shows whether the top's routing comes that near.
+- The top's register tree reaches 714 ps against 249 ps at the partition pins plus about 346 ps inside them (top-pass2), so the top's registers are clocked about 120 ps after the partitions' own.
+- The top's routing, ECO, GDS and whole sign-off run, and flat timing (`scripts/flat_timing.sh`, which reads both sign-off runs' extracted netlists), are not done; the flat timing script has not been seen to fail on its bad input yet, since that needs the top's sign-off run too.
+- The kit-update ECO is not started.
 - Mutant survivors: five at the partition and two at the top; six are equivalent under the inputs that the specification allows and one needs 8,192 slot starts (runs/bench_mutants.rst).
 
 ## Use
