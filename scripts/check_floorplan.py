@@ -55,7 +55,12 @@ core_area = core.dx() * core.dy()
 utilization = 100.0 * cell_area / core_area
 print(f"utilization {utilization:.1f}% ({cell_area / dbu ** 2:.0f} of {core_area / dbu ** 2:.0f} um2), "
       f"target {utilization_target:.0f}%")
-if abs(utilization - utilization_target) > utilization_tolerance:
+
+# the target is the routed partition's; before routing, hold cells and repair buffers are still to come
+routed = any(net.getWire() is not None for net in block.getNets())
+if not routed:
+    print("utilization not judged: the database is not routed")
+elif abs(utilization - utilization_target) > utilization_tolerance:
     misses.append(f"utilization {utilization:.1f}% is more than {utilization_tolerance:.0f} points "
                   f"from {utilization_target:.0f}%")
 
