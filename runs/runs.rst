@@ -110,6 +110,16 @@ Area is standard cells, taps and macros.
      - 0 (17,728 in rules that stock blocks break)
      - 13,387 (52.2%)
      - 64,356 placed, 8,109 scan flops, 3,497 hold cells at the clock tree
+   * - top-pass2
+     - ``dpc_top``, frozen outline 815.4 x 326.2 um, early views of mast-pass3
+     - global route and its repairs (hold repair running at the stop)
+     - +10.4 placed, -5.5 after the tree, -120.4 after setup repair on global routing
+     - 0 placed, -10 after the tree, -556 on global routing
+     - +5.6 after the tree (4 delay cells), -45.2 before hold repair on global routing
+     - 212 placed (five iterations), 108 after ten iterations
+     - not run
+     - 218,172 (82%, partitions counted)
+     - 66,254 logic, 11,214 flops
 
 Records of the runs that decided something:
 
@@ -120,4 +130,4 @@ Records of the runs that decided something:
 - ``mast_pass2.rst``: the partition's second pass, with SRAM clock buffers and the ECO stage
 - ``top_pass1.rst``: the top's first pass through placement, clock tree and global route
 - ``mast_pass3.rst``: the partition's third pass, at the frozen outline, with the lane scheduler change
-- ``top_pass2.rst``: the top's second pass, at the frozen outline, with the congestion of the spine and the south margin resolved
+- ``top_pass2.rst``: the top's second pass, at the frozen outline, with the congestion of the spine and the south margin resolved (picture: ``img/dpc_top_placed.png``)

@@ -58,3 +58,19 @@ Placement and clock tree
 
 The tree is sized for M6 (``set_wire_rc -clock -layer M6``) and routed on M5 to M7.
 A variant with ``-distance_between_buffers 100`` gave a register tree of 685 ps and -3.5 ps after repair (TNS -17.5 ps), no better, and was not taken.
+
+Global route
+============
+
+The flow's global route of the clocked top took about three minutes for each congestion iteration, and a run allowed 40 was stopped at its 19th.
+With ten it ended at an overflow of 108 (M6 65, M2 23, M4 14), after the repair that follows it read -164.8 ps before the repair of setup, and the route after the repair of slew and capacitance then ran its own congestion iterations for 25 minutes and stopped on the overflow that the first route had left:
+
+.. code-block:: text
+
+   Total         16725023       3419511           20.45%             9 /  5 / 108
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The routes after each repair now keep two congestion iterations and carry what overflow remains to the detailed router, as the first route does.
+
+With that change the route of the clocked top again ended at an overflow of 108.
+The repair of setup on its parasitics took the worst path from -186.1 ps (``u_mast6/srs_data[17]``, 939 endpoints) to -120.4 ps (``u_cfg.increment_read[30]_reg/D``, 82 endpoints), and the repair of hold then started from -45.2 ps over 2,002 endpoints (``u_mast7/scan_in[8]``).

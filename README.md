@@ -5,11 +5,11 @@ Each of eight partitions (`dpc_mast`) estimates every user's Doppler shift from 
 A shared top (`dpc_top`) tracks the trains, blends each mast's geometric Doppler with the prediction, and broadcasts the corrections so that every mast switches on the same sample.
 The target is ASAP7 at 1.0 GHz with 48 SRAM macros.
 
-![routed partition](runs/img/dpc_mast_routed.png)
+![routed partition, mast-pass3](runs/img/dpc_mast_routed.png)
 
 The design is **not signed off**.
 The partition's third pass (mast-pass3, recorded in `runs/signoff.csv`) passes 27 checks of the sign-off command and leaves one open: setup at -7.5 ps on one downlink input path, which stands in `signoff/pending`.
-The top's second pass (top-pass2) is placed and clocked at the frozen outline with its global route converged to 108 overflow; its routing, GDS and whole sign-off run are not done yet (runs/top_pass2.rst).
+The top's second pass (top-pass2) is placed and clocked at the frozen outline, and its global route ends at an overflow of 108 against 47,946 in top-pass1; its repair on the global routing, detailed routing, GDS and whole sign-off run are not done yet (runs/top_pass2.rst).
 
 ## RTL freeze
 
@@ -31,7 +31,7 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 | partition DRC, LVS, routing, rtl | clean, equivalent | 0 judged markers, LVS pass, 0 router markers, rtl check pass | mast-pass3 |
 | partition power | | 40.3 mW (workload, TT) | mast-pass3 |
 | top setup at SS | met | +10.4 ps placed (ideal clock); -5.5 ps after the clock tree, placement parasitics | top-pass2 |
-| top routing, IR drop, DRC, LVS | see the specification | global route 108 overflow after ten congestion iterations; detailed route and sign-off not run | top-pass2 |
+| top routing, IR drop, DRC, LVS | see the specification | global route 108 overflow after ten congestion iterations, -120.4 ps after setup repair on it; detailed route and sign-off not run | top-pass2 |
 | partition cells | locked planned size 56,000 (1.5 times allowed in synthesis) | 55,158 cells in the final netlist, buffers and ties aside; 60,102 synthesized | mast-pass3 |
 | top cells | locked planned size 36,000 | 66,254 placed own cells, 11,214 flops | top-pass2 |
 | partition utilization | 53% | 52.2% routed at the frozen outline 187.488 x 137.43 um | mast-pass3, `scripts/check_floorplan.py` |
@@ -47,7 +47,7 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 ## Open
 
 - Partition sign-off miss (signoff/pending): setup -7.5 ps on `dl_data[414]`, whose port budget counts from a register clocked 63 ps after the capturing one and on which hold repair put two delay cells (runs/mast_pass3.rst).
-- The partition's abstract obstructs only what its contents cover, so the routed partition's obstructions reach 0.18 um further toward its far edge than the clock tree stage's views with which the top was routed; the abstract should obstruct the whole outline (`write_abstract_lef -bloat_occupied_layers`), and until then only the top's DRC with the partition's GDS shows whether the top's routing comes that near.
+- The partition's abstract obstructs only what its contents cover, so the routed partition's obstructions reach 0.18 um further toward its far edge than the clock tree stage's views with which the top was routed; `write_abstract_lef -bloat_occupied_layers` covers only the region that the partition occupies, so the abstract should be made to obstruct the whole outline, and until then only the top's DRC with the partition's GDS shows whether the top's routing comes that near.
 - The top's register tree reaches 714 ps against 249 ps at the partition pins plus about 346 ps inside them (top-pass2), so the top's registers are clocked about 120 ps after the partitions' own.
 - The top's routing, ECO, GDS and whole sign-off run, and flat timing (`scripts/flat_timing.sh`, which reads both sign-off runs' extracted netlists), are not done; the flat timing script has not been seen to fail on its bad input yet, since that needs the top's sign-off run too.
 - The kit-update ECO is not started.
