@@ -74,3 +74,16 @@ The routes after each repair now keep two congestion iterations and carry what o
 
 With that change the route of the clocked top again ended at an overflow of 108.
 The repair of setup on its parasitics took the worst path from -186.1 ps (``u_mast6/srs_data[17]``, 939 endpoints) to -120.4 ps (``u_cfg.increment_read[30]_reg/D``, 82 endpoints), and the repair of hold then started from -45.2 ps over 2,002 endpoints (``u_mast7/scan_in[8]``).
+The stage ended after 1 hour 46 minutes (6,383 s) at setup -185.2 ps (TNS -5,809 ps) and hold -0.8 ps, the incremental routes after the repairs having lengthened the worst paths again:
+
+.. code-block:: text
+
+   u_blend.pair[2]_reg/QN         u_blend.pred_value[27]_reg/D   -185.18
+   mast_srs_data[21]_reg/QN       u_mast6/srs_data[21]           -181.59
+   mast_srs_data[21]_reg/QN       u_mast7/srs_data[21]           -179.25
+
+Two structures set the top's setup now.
+The blend's pair select fans out to every bit of the prediction it picks, and the SRS broadcast register drives all eight partitions' ``srs_data`` pins across the die in one cycle.
+Both want their register at the load, by cloning the select register and by placing the SRS broadcast at the centre or splitting it by column, and neither is done yet.
+
+The detailed route started at 12 threads with the route of this stage.

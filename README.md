@@ -9,7 +9,7 @@ The target is ASAP7 at 1.0 GHz with 48 SRAM macros.
 
 The design is **not signed off**.
 The partition's third pass (mast-pass3, recorded in `runs/signoff.csv`) passes 27 checks of the sign-off command and leaves one open: setup at -7.5 ps on one downlink input path, which stands in `signoff/pending`.
-The top's second pass (top-pass2) is placed and clocked at the frozen outline, and its global route ends at an overflow of 108 against 47,946 in top-pass1; its repair on the global routing, detailed routing, GDS and whole sign-off run are not done yet (runs/top_pass2.rst).
+The top's second pass (top-pass2) is placed and clocked at the frozen outline, and its global route ends at an overflow of 108 against 47,946 in top-pass1; on the global routing it reads setup -185.2 ps (the blend's pair select and the SRS broadcast to all eight partitions) and hold -0.8 ps; its detailed routing, GDS and whole sign-off run are not done yet (runs/top_pass2.rst).
 
 ## RTL freeze
 
@@ -30,8 +30,8 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 | partition static IR drop | at most 1.0% | 0.48% VDD, 0.50% VSS | mast-pass3 |
 | partition DRC, LVS, routing, rtl | clean, equivalent | 0 judged markers, LVS pass, 0 router markers, rtl check pass | mast-pass3 |
 | partition power | | 40.3 mW (workload, TT) | mast-pass3 |
-| top setup at SS | met | +10.4 ps placed (ideal clock); -5.5 ps after the clock tree, placement parasitics | top-pass2 |
-| top routing, IR drop, DRC, LVS | see the specification | global route 108 overflow after ten congestion iterations, -120.4 ps after setup repair on it; detailed route and sign-off not run | top-pass2 |
+| top setup at SS | met | +10.4 ps placed (ideal clock); -5.5 ps after the clock tree; -185.2 ps on global routing | top-pass2 |
+| top routing, IR drop, DRC, LVS | see the specification | global route 108 overflow after ten congestion iterations; detailed route not finished, sign-off not run | top-pass2 |
 | partition cells | locked planned size 56,000 (1.5 times allowed in synthesis) | 55,158 cells in the final netlist, buffers and ties aside; 60,102 synthesized | mast-pass3 |
 | top cells | locked planned size 36,000 | 66,254 placed own cells, 11,214 flops | top-pass2 |
 | partition utilization | 53% | 52.2% routed at the frozen outline 187.488 x 137.43 um | mast-pass3, `scripts/check_floorplan.py` |
