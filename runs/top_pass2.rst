@@ -87,3 +87,4 @@ The blend's pair select fans out to every bit of the prediction it picks, and th
 Both want their register at the load, by cloning the select register and by placing the SRS broadcast at the centre or splitting it by column, and neither is done yet.
 
 The detailed route started at 12 threads with the route of this stage.
+It was still running when this record was written: its markers fell over the first five passes from 66,582 to 20,275, 18,429, 4,759 and 2,518, mostly M2 end-of-line keep-outs and shorts among the spine's cells, so the top has no routed database, GDS or sign-off run from this pass.

@@ -31,7 +31,7 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 | partition DRC, LVS, routing, rtl | clean, equivalent | 0 judged markers, LVS pass, 0 router markers, rtl check pass | mast-pass3 |
 | partition power | | 40.3 mW (workload, TT) | mast-pass3 |
 | top setup at SS | met | +10.4 ps placed (ideal clock); -5.5 ps after the clock tree; -185.2 ps on global routing | top-pass2 |
-| top routing, IR drop, DRC, LVS | see the specification | global route 108 overflow after ten congestion iterations; detailed route not finished, sign-off not run | top-pass2 |
+| top routing, IR drop, DRC, LVS | see the specification | global route 108 overflow after ten congestion iterations; detailed route at 2,518 markers after five passes and not finished, sign-off not run | top-pass2 |
 | partition cells | locked planned size 56,000 (1.5 times allowed in synthesis) | 55,158 cells in the final netlist, buffers and ties aside; 60,102 synthesized | mast-pass3 |
 | top cells | locked planned size 36,000 | 66,254 placed own cells, 11,214 flops | top-pass2 |
 | partition utilization | 53% | 52.2% routed at the frozen outline 187.488 x 137.43 um | mast-pass3, `scripts/check_floorplan.py` |
