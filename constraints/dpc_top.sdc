@@ -139,3 +139,26 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clo
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+
+# two-cycle paths in clk_core
+# each capture register loads only when its sources did not change at the edge before, which the
+# assertions beside the registers check in every simulation; the sources lie along the whole spine
+set increment_sources [get_cells {bc_inc[*]_reg u_cfg.access_addr[*]_reg}]
+set increment_read [get_cells {u_cfg.increment_read[*]_reg}]
+set partition_answers [get_cells {u_cfg.partition_data[*]_reg}]
+set read_data [get_cells {u_cfg.read_data[*]_reg}]
+# the user counter is named after the pair number, whose low two bits it holds
+set bank_sources [get_cells {u_blend.sample_doppler[*]_reg u_blend.sample_valid[*]_reg u_blend.pair[0]_reg u_blend.pair[1]_reg}]
+set bank [get_cells {u_blend.user_doppler[*]_reg u_blend.user_valid[*]_reg}]
+# increment readback, loaded only after an edge that left the increments and the address unchanged
+set_multicycle_path -setup 2 -from $increment_sources -to $increment_read
+# increment readback, hold at the launch edge
+set_multicycle_path -hold 1 -from $increment_sources -to $increment_read
+# partition answer, collected a cycle after the acknowledge that loaded it
+set_multicycle_path -setup 2 -from $partition_answers -to $read_data
+# partition answer, hold at the launch edge
+set_multicycle_path -hold 1 -from $partition_answers -to $read_data
+# blend bank, read at PAIR_DIFF two edges or more after the user or the samples change
+set_multicycle_path -setup 2 -from $bank_sources -to $bank
+# blend bank, hold at the launch edge
+set_multicycle_path -hold 1 -from $bank_sources -to $bank

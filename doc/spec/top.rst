@@ -359,10 +359,10 @@ When it is high, the acknowledge level is low and the core is out of reset, the 
      - Core cycles to the acknowledge level
    * - 0
      - top register ``cfg_addr[11:0]`` (see the interface chapter), written at the second edge
-     - 3
+     - 4, or 5 when the pass writes an increment field in the same cycles
    * - 1
      - partition ``cfg_addr[10:8]`` at ``pcfg_addr = cfg_addr[7:0]``, ``cfg_addr[11]`` ignored
-     - partition latency + 4
+     - partition latency + 5
    * - other
      - read 0, write ignored
      - 2
@@ -370,6 +370,9 @@ When it is high, the acknowledge level is low and the core is out of reset, the 
 A partition access drives ``pcfg_req`` of the selected partition for one cycle together with the common ``pcfg_we``, ``pcfg_addr`` and ``pcfg_wdata``.
 The partition answers with ``pcfg_ack`` (and ``pcfg_rdata``) a fixed number of cycles later, given in its chapter.
 Each partition's answer passes one top register next to the partition, and the core side waits for it, so its timing holds for any latency.
+The answer is taken into the read data one cycle after that register is loaded.
+The increment fields lie along the whole spine, so their readback word is loaded only in a cycle after one in which neither the fields nor the address changed, and a top access waits for one such load.
+Both are two-cycle paths in the constraints.
 Only one access is in progress at a time.
 The acknowledge level falls when the request level has fallen.
 

@@ -22,6 +22,15 @@ set aspect_ratio 2.5
 # placement
 set place_density 0.55
 
+# one site either side of every cell, in every placement of the top; the first detailed route of the top
+# left most of its markers as M2 end-of-line keep-outs and shorts between neighbouring spine cells,
+# and the spine's cells fill only a third of it
+set place_pad 1
+# synthesis reads this file too, and has no placer
+if {[llength [info commands set_placement_padding]]} {
+  set_placement_padding -global -left $place_pad -right $place_pad
+}
+
 # clock tree: the trunk runs the length of the spine, so it is sized for M6 and kept off the lower layers
 set clock_wire_layer M6
 set min_clock_layer M5

@@ -310,6 +310,7 @@ module dpc_top (
     .aligned          (aligned),
     .pass_done        (pass_done),
     .increments_valid (increments_valid),
+    .increments_write (inc_write),
     .report_pending   (report_pending),
     .air              (air),
     .slot_count       (slot_count),

@@ -223,8 +223,8 @@ module top_blend (
   end
 
   // user select ahead of the pair select
-  // the bank lags user and the sample by one cycle and is still current at PAIR_DIFF, because both
-  // change only on an edge into USER_START or IDLE, which PAIR_DIFF never directly follows
+  // the bank lags user and the sample by one cycle and is current at PAIR_DIFF, because both change
+  // only on an edge into USER_START or IDLE, and PAIR_DIFF starts at least two edges later
   always_ff @(posedge clk) begin
     for (int r = 0; r < 8; r++) begin
       user_valid[r] <= sample_valid[{3'(r), user}];
@@ -434,5 +434,11 @@ module top_blend (
   // bank against the full select
   assert property (@(posedge clk) !($past(rst_n, 16) && rst_n) || state != PAIR_DIFF
                    || (user_doppler[32 * ru +: 32] == sample_doppler[32 * pair +: 32] && user_valid[ru] == sample_valid[pair]));
+
+  // the bank's load is a two-cycle path (multicycle in the constraints): user and the samples are
+  // unchanged at the edge before the bank's load that PAIR_DIFF reads
+  assert property (@(posedge clk) !($past(rst_n, 16) && rst_n) || state != PAIR_DIFF
+                   || ($past(user) == $past(user, 2) && $past(sample_doppler) == $past(sample_doppler, 2)
+                       && $past(sample_valid) == $past(sample_valid, 2)));
 
 endmodule

@@ -15,6 +15,7 @@ module top_cfg (
   input  logic          aligned,
   input  logic          pass_done,
   input  logic          increments_valid,
+  input  logic          increments_write,
   input  logic [3:0]    report_pending,
   input  logic [15:0]   air,
   input  logic [31:0]   slot_count,
@@ -55,6 +56,7 @@ module top_cfg (
     CORE_ISSUE,
     CORE_READ,
     CORE_PARTITION,
+    CORE_COLLECT,
     CORE_ACK
   } core_state_t;
 
@@ -95,6 +97,9 @@ module top_cfg (
   logic [31:0] mast_read;
   logic [31:0] user_read;
   logic [31:0] increment_read;
+  logic        increments_written;
+  logic        increment_load;
+  logic        increment_fresh;
   logic [3:0]  group_hit;
   logic [31:0] top_read;
 
@@ -193,7 +198,7 @@ module top_cfg (
         CORE_READ: begin
           if (!core_reset_n) begin
             core_state <= CORE_IDLE;
-          end else begin
+          end else if (increment_fresh) begin
             ack_level <= 1'b1;
             core_state <= CORE_ACK;
           end
@@ -202,6 +207,13 @@ module top_cfg (
           if (!core_reset_n) begin
             core_state <= CORE_IDLE;
           end else if (partition_answered) begin
+            core_state <= CORE_COLLECT;
+          end
+        end
+        CORE_COLLECT: begin
+          if (!core_reset_n) begin
+            core_state <= CORE_IDLE;
+          end else begin
             ack_level <= 1'b1;
             core_state <= CORE_ACK;
           end
@@ -244,7 +256,7 @@ module top_cfg (
       CORE_READ: begin
         read_data <= access_we ? 32'd0 : top_read;
       end
-      CORE_PARTITION: begin
+      CORE_COLLECT: begin
         read_data <= access_we ? 32'd0 : partition_data[partition];
       end
       default: begin
@@ -340,15 +352,36 @@ module top_cfg (
     end else begin
       user_read <= user_position[32 * offset[1:0] +: 32];
     end
-    if (increments_valid) begin
-      increment_read <= increments[32 * offset[4:0] +: 32];
-    end else begin
-      increment_read <= '0;
-    end
     group_hit[0] <= (space == SPACE_TOP) & (offset[11:4] == 8'h00);
     group_hit[1] <= (space == SPACE_TOP) & (offset[11:4] == 8'h01);
     group_hit[2] <= (space == SPACE_TOP) & (offset[11:3] == 9'h004);
     group_hit[3] <= (space == SPACE_TOP) & (offset[11:5] == 7'h02);
+  end
+
+  // increment readback
+  // the increments lie along the whole spine, so their select into increment_read is a two-cycle path
+  // (multicycle in the constraints): the word loads only when neither the increments nor the address
+  // changed at the previous edge, and a top read waits for one such load after the address is taken
+  always_ff @(posedge clk_core) begin
+    if (!cfg_core_reset_n) begin
+      increments_written <= 1'b0;
+      increment_fresh <= 1'b0;
+    end else begin
+      increments_written <= increments_write;
+      if (core_state == CORE_ISSUE) begin
+        increment_fresh <= 1'b0;
+      end else if (!increments_written) begin
+        increment_fresh <= 1'b1;
+      end
+    end
+  end
+
+  assign increment_load = !increments_written && core_state != CORE_ISSUE;
+
+  always_ff @(posedge clk_core) begin
+    if (increment_load) begin
+      increment_read <= increments_valid ? increments[32 * offset[4:0] +: 32] : '0;
+    end
   end
 
   always_comb begin
@@ -366,5 +399,19 @@ module top_cfg (
       top_read = increment_read;
     end
   end
+
+  // two-cycle paths: sources unchanged at the edge before each capture
+  logic [255:0] partition_words;
+
+  always_comb begin
+    for (int ru = 0; ru < 8; ru++) begin
+      partition_words[32 * ru +: 32] = partition_data[ru];
+    end
+  end
+
+  assert property (@(posedge clk_core) !($past(cfg_core_reset_n, 16) && cfg_core_reset_n) || !increment_load
+                   || ($stable(increments) && $stable(access_addr)));
+  assert property (@(posedge clk_core) !($past(cfg_core_reset_n, 16) && cfg_core_reset_n) || core_state != CORE_COLLECT
+                   || ($stable(partition_words) && $stable(access_addr)));
 
 endmodule
