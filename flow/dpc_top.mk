@@ -22,7 +22,7 @@ TOP_PARTITION_GDS ?= build/dpc_mast/final.gds
 TOP_ROUTED_FILES := $(addprefix $(TOP_ROOT)/$(TOP_ROUTED_ABSTRACT)/,dpc_mast.lef dpc_mast_slow.lib dpc_mast_fast.lib dpc_mast_typical.lib)
 
 .PHONY: dpc_top-synth dpc_top-floorplan dpc_top-global-place dpc_top-place dpc_top-report dpc_top-image \
-  dpc_top-cts dpc_top-global-route dpc_top-route dpc_top-final \
+  dpc_top-cts dpc_top-global-route dpc_top-route-start dpc_top-route dpc_top-final \
   dpc_top-congestion dpc_top-check early-dpc_top dpc_top-clean top-force
 
 dpc_top-synth: $(TOP_B)/1_synth.v
@@ -30,6 +30,7 @@ dpc_top-floorplan: $(TOP_B)/4_pdn.odb
 dpc_top-global-place: $(TOP_B)/6_scan_stitch.odb
 dpc_top-cts: $(TOP_B)/9_cts.odb
 dpc_top-global-route: $(TOP_B)/10_global_route.odb
+dpc_top-route-start: $(TOP_B)/11_detail_route_start.odb
 dpc_top-route: $(TOP_B)/11_detail_route.odb
 dpc_top-final: $(TOP_B)/final.odb $(TOP_B)/final.gds
 dpc_top-place: $(TOP_B)/8_detail_place.odb $(TOP_B)/reports/summary.txt $(TOP_B)/8_detail_place.png
@@ -64,8 +65,8 @@ $(TOP_B)/stamps/%.hash: top-force
 	$(call top_stamp,$(TOP_STAMP_$*))
 
 TOP_STAGES := 1_synth 2_floorplan 3_scan_swap 4_pdn 5_global_place 6_scan_stitch 7_repair 8_detail_place \
-  9_cts 10_global_route 11_detail_route 12_eco final gds
-$(foreach index,2 3 4 5 6 7 8 9 10 11 12 13 14,$(eval $(TOP_B)/stamps/$(word $(index),$(TOP_STAGES)).hash: \
+  9_cts 10_global_route 11_detail_route_start 11_detail_route 12_eco final gds
+$(foreach index,2 3 4 5 6 7 8 9 10 11 12 13 14 15,$(eval $(TOP_B)/stamps/$(word $(index),$(TOP_STAGES)).hash: \
   $(TOP_B)/stamps/$(word $(shell expr $(index) - 1),$(TOP_STAGES)).hash))
 $(TOP_B)/stamps/2_floorplan.hash: $(TOP_ABSTRACT_FILES)
 $(TOP_B)/stamps/12_eco.hash: $(TOP_ROUTED_FILES)
@@ -122,9 +123,14 @@ TOP_STAMP_10_global_route = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/rou
 $(TOP_B)/10_global_route.odb: $(TOP_B)/stamps/10_global_route.hash $(TOP_B)/9_cts.odb
 	$(call top_run,10_global_route,$(TOP_DIR)/9_cts.odb,$(TOP_DIR)/10_global_route.odb,$(TOP_OPENROAD) flow/common/global_route.tcl)
 
-TOP_STAMP_11_detail_route = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/route_settings.tcl $(TOP_ROOT)/flow/common/detail_route.tcl $(TOP_B)/stamps/10_global_route.hash
-$(TOP_B)/11_detail_route.odb: $(TOP_B)/stamps/11_detail_route.hash $(TOP_B)/10_global_route.odb
-	$(call top_run,11_detail_route,$(TOP_DIR)/10_global_route.odb,$(TOP_DIR)/11_detail_route.odb,$(TOP_OPENROAD) flow/common/detail_route.tcl)
+# the detailed route in two saved stages, the second going on from the first's wires
+TOP_STAMP_11_detail_route_start = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/route_settings.tcl $(TOP_ROOT)/flow/common/detail_route.tcl $(TOP_B)/stamps/10_global_route.hash
+$(TOP_B)/11_detail_route_start.odb: $(TOP_B)/stamps/11_detail_route_start.hash $(TOP_B)/10_global_route.odb
+	$(call top_run,11_detail_route_start,$(TOP_DIR)/10_global_route.odb,$(TOP_DIR)/11_detail_route_start.odb,ROUTE_PART=start $(TOP_OPENROAD) flow/common/detail_route.tcl)
+
+TOP_STAMP_11_detail_route = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/route_settings.tcl $(TOP_ROOT)/flow/common/detail_route.tcl $(TOP_B)/stamps/11_detail_route_start.hash
+$(TOP_B)/11_detail_route.odb: $(TOP_B)/stamps/11_detail_route.hash $(TOP_B)/11_detail_route_start.odb
+	$(call top_run,11_detail_route,$(TOP_DIR)/11_detail_route_start.odb,$(TOP_DIR)/11_detail_route.odb,ROUTE_PART=rest $(TOP_OPENROAD) flow/common/detail_route.tcl)
 
 TOP_STAMP_12_eco = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/route_settings.tcl $(TOP_ROOT)/flow/common/extract.tcl $(TOP_ROOT)/flow/common/eco.tcl $(TOP_ROUTED_FILES) $(TOP_B)/stamps/11_detail_route.hash
 $(TOP_B)/12_eco.odb: $(TOP_B)/stamps/12_eco.hash $(TOP_B)/11_detail_route.odb $(TOP_ROUTED_FILES)
