@@ -10,7 +10,7 @@ Each compares every RU output sample, every configuration read and, at the parti
 
    * - Figure
      - ``dpc_mast``
-     - ``dpc_top``
+     - ``dpc_top``, bench-rtl3
    * - runs
      - 10, all pass
      - 12, all pass
@@ -19,10 +19,10 @@ Each compares every RU output sample, every configuration read and, at the parti
      - 983.04
    * - lines covered
      - 99.4% (879 of 884)
-     - 99.4% (1,585 of 1,595)
+     - 99.3% (1,624 of 1,636)
    * - branches covered
      - 97.6% (409 of 419)
-     - 98.4% (732 of 744)
+     - 98.3% (744 of 757)
    * - mutants caught, all modules (bar 85%)
      - 28 of 30 (93.3%)
      - 28 of 30 (93.3%), first 22 of 30
@@ -31,7 +31,7 @@ Each compares every RU output sample, every configuration read and, at the parti
      - 20 of 20 (100%), first 14 of 20
    * - RTL simulation of all runs
      - 3.9 s
-     - 8.9 s
+     - 12.6 s
 
 The first top run failed before any mutant was drawn, because the Yosys-read RTL dropped the control port's writes of mast positions and offsets, which were made through variable part-selects.
 
@@ -57,6 +57,137 @@ A new run (``slots``) takes every RU through SRS occasions with changing estimat
 A burst of beats to one RU at the window edge in ``rule_break`` checks that beats of one user are written in arrival order.
 Two survivors remain at the top: a held read-data bit of a delay line that is never used between reads, and bit 13 of the slot counter.
 
+Two-cycle paths at the top
+--------------------------
+
+Run bench-rtl3 is made on the RTL in which three top paths are two-cycle paths in the constraints: the increment readback into ``u_cfg.increment_read``, a partition answer into ``u_cfg.read_data`` and the blend's user bank.
+The readback word now loads only after an edge that left ``bc_inc`` and the access address unchanged, and a top access waits for one such load, so it takes 4 core cycles to the acknowledge level, or 5 when the pass writes a field in the same cycles.
+A partition answer is collected one cycle after its register loads.
+An assertion beside each register states that its sources did not change at the edge before it takes them (Top-level testbench, section "Assertions").
+The run was made with ``--only design,bench,coverage,mutants``.
+
+With the testbench unchanged, every run passed on the new RTL, but no read of an increment field came near a write of the pass.
+The existing reads are all made at least 400 cycles after the pass has ended.
+``trains`` and both passes of ``slots`` now aim a read at each write of the pass and read three fields right after it, and the testbench accepts the old value, the new value or either according to where the change falls between its request and acknowledge (Top-level testbench, section "Case files").
+In ``slots``, 28 of these reads fall across their change.
+The generator simulates the first slot of ``slots`` twice to learn the second pass's timing, so all case files now take about 5 minutes.
+A copy of the RTL with ``$display`` lines on the port's states, not kept, showed 12 accesses that took 5 core cycles, 4 in ``trains`` and 8 in ``slots``, and 53 top accesses with a field write within their core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Previous RTL
+     - New RTL, testbench unchanged
+     - bench-rtl3
+   * - lines covered
+     - 1,585 of 1,595
+     - 1,624 of 1,636
+     - 1,624 of 1,636
+   * - branches covered
+     - 732 of 744
+     - 744 of 757
+     - 744 of 757
+   * - mutants caught, all modules
+     - 28 of 30
+     - not run
+     - 28 of 30
+   * - mutants caught, control logic
+     - 20 of 20
+     - not run
+     - 20 of 20
+   * - RTL simulation of all runs
+     - 8.9 s
+     - 12.2 s
+     - 12.6 s
+
+The RTL simulation time rose from 8.9 s to 12.2 s with the RTL change alone, on a machine that also ran layout jobs, and the new reads add 0.4 s.
+The first mutant run with the aimed reads caught 19 of 20 in control logic.
+The survivor was the lost reset of the ingress skid buffer's write pointer.
+
+::
+
+    note: survivor 112 (control): rtl/top/top_dl_ingress.sv:153: u_blend.u_divider.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_dl_ingress.skid_write
+
+In block traffic beats enter the skid buffer in pairs, so the pointer was on its first entry at every core reset of the runs.
+``rule_break`` now sends a fifth group of six beats to RU 5, which leaves an odd number of writes, then a 16-cycle ``rst_core_n`` and six blocks after it.
+The generator follows the skid buffer's writes, which matched the RTL in five runs, and refuses the case when their number before the reset is even.
+In the second mutant run ``rule_break`` catches it.
+
+Faults on copies of the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each fault below was put into a copy of the RTL under ``build/``, and the twelve runs were made on it with the sign-off command's Verilator build line and macro models.
+The repository's RTL was left unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs that fail
+     - First failure
+   * - ``increment_load`` without ``increments_written``
+     - ``workload``, ``trains``, ``srs_reset``, ``slots``
+     - assertion of ``top_cfg.sv`` line 412, at the first load after a field write
+   * - ``CORE_COLLECT`` entered on the raw ``pcfg_ack``, one cycle before the answer register loads
+     - 8 of 12
+     - assertion of ``top_cfg.sv`` line 414
+   * - ``top_blend`` from ``USER_START`` straight to ``PAIR_DIFF``
+     - ``workload``, ``trains``, ``delays``, ``window``, ``srs_reset``, ``slots``
+     - assertion of ``top_blend.sv`` line 442, at the first pair
+   * - ``increment_fresh`` not cleared in ``CORE_ISSUE``, so a top read can take a word loaded before its address
+     - ``trains``, ``srs_reset``, ``slots``
+     - ``read_change`` check
+   * - ``skid_write`` without its reset
+     - ``rule_break``, ``reset_min``
+     - RU sample check
+   * - answer taken into ``read_data`` in ``CORE_PARTITION``, as before the change
+     - ``reset_cfg``, ``reset_min``, ``cfg_sweep``, ``delays``, ``window``, ``srs_reset``, ``ru_stall``, ``slots``
+     - assertion of ``top_cfg.sv`` line 420 (added after the first run of this fault)
+   * - ``increment_read`` loaded in every cycle
+     - ``trains``, ``srs_reset``, ``slots``
+     - assertion of ``top_cfg.sv`` line 418 (added after the first run of this fault)
+
+::
+
+    [3866000] %Error: top_cfg.sv:412: Assertion failed in dpc_top_tb.dut.u_cfg: 'assert' failed.
+    [1339000] %Error: top_cfg.sv:414: Assertion failed in dpc_top_tb.dut.u_cfg: 'assert' failed.
+    [3687000] %Error: top_blend.sv:442: Assertion failed in dpc_top_tb.dut.u_blend: 'assert' failed.
+    BENCH FAIL at 21188.705 ns: read of 005b in cycles 21109 to 21149, after the change in cycle 20942: expected fffffef5, got 00004714
+    BENCH FAIL at 7539.500 ns: ru0 sample 1823 at cycle 7539: expected f5d70476 tuser 1 tlast 0, got fafeea3f tuser 1 tlast 0
+
+The first three lines are from ``trains``, ``reset_cfg`` and ``trains``, the last two from ``slots`` and ``rule_break``.
+The last two faults first passed every run, since the assertions were written on ``increment_load`` and on the state, and a register that loads outside those conditions gives the same values in a zero-delay simulation.
+Two assertions on the registers themselves were then added: ``increment_read`` holds at every edge without ``increment_load``, and ``read_data`` changes only after ``CORE_ISSUE``, ``CORE_READ`` or ``CORE_COLLECT``.
+On copies of the RTL with them, the two faults fail as listed:
+
+::
+
+    [1340000] %Error: top_cfg.sv:420: Assertion failed in dpc_top_tb.dut.u_cfg: 'assert' failed.
+    [9191000] %Error: top_cfg.sv:418: Assertion failed in dpc_top_tb.dut.u_cfg: 'assert' failed.
+
+The first line is from ``reset_cfg``, the second from ``trains``.
+Design, bench and coverage pass on the RTL with the added assertions (run bench-rtl3b), and its synthesized netlist is identical to that of bench-rtl3, since synthesis ignores assertions; mutants were not run again.
+
+The testbench's own checks were each run once on a case file of ``slots`` that was made wrong on purpose:
+
+::
+
+    BENCH FAIL at 515066.177 ns: read of 0040 in cycles 514986 to 515026, before the change in cycle 515997: expected fffffccc, got ffffe405
+    BENCH FAIL at 515066.177 ns: read of 0040 in cycles 514986 to 515026, across the change in cycle 514997: expected fffffccc or 00001bfa, got ffffe405
+    BENCH FAIL at 521198.629 ns: 28 reads across a change, expected at least 29
+    BENCH FAIL at 515265.500 ns: scenario late: line 232 needed cycle 515156, now 515265
+
+They come from the second pass's change cycles moved 1,000 cycles later, its new values inverted, a floor of 29 reads across a change, and a 200-cycle wait before one aimed read.
+With five beats instead of six in the new ``rule_break`` group, the generator stops with ``108 skid buffer writes before the core reset``.
+
+Not checked
+~~~~~~~~~~~
+
+With the two-cycle readback every top register returns the value of the second ``clk_core`` cycle after the core side took the request, or of the third when a field write falls in the first, as Top level ports and registers (section "Top registers") now states.
+The testbench judges reads only within the window from request to acknowledge, so it does not check that cycle.
+No run resets the core while a partition access waits for its answer or is collected (``top_cfg.sv`` lines 207, 208 and 214).
+
 Survivors of the current draw
 -----------------------------
 
@@ -81,7 +212,7 @@ The reasons for the partition are given in the partition testbench manual (Parti
    * - ``dpc_mast`` 102
      - ``mast_kalman``, ``innovation`` loaded in every state except ``GAIN_SETUP0``
      - equivalent, no output differs under any input
-   * - ``dpc_mast`` 108, ``dpc_top`` 12
+   * - ``dpc_mast`` 108, ``dpc_top`` 13
      - ``mem_256x64`` of delay line 0, read data loaded in every cycle (partition), or bit 2 set while the read data is held (top, ``u_mast3``)
      - equivalent with ``test_mode`` low. Only transparent clock gates show the held value, and the specification sets ``test_mode`` only in the shift mode
    * - ``dpc_mast`` 29

@@ -8,6 +8,8 @@
   int cfg_transfers = 0;
   logic cfg_req_seen = 1'b0;
   logic cfg_ack_prev = 1'b0;
+  longint cfg_request_cycle = 0;
+  longint cfg_ack_cycle = 0;
 
   always @(posedge clk_cfg) begin
     if (!rst_cfg_n) begin
@@ -61,6 +63,7 @@
     cfg_addr = address;
     cfg_wdata = data;
     cfg_req = rst_cfg_n;
+    cfg_request_cycle = cycle;
 
     waited = 0;
     do begin
@@ -79,6 +82,7 @@
       return;
     end
     cfg_ack_seen = 1'b1;
+    cfg_ack_cycle = cycle;
     read_data = cfg_rdata;
     if (write && cfg_rdata != 32'h0) begin
       fail($sformatf("cfg_rdata %08h with the acknowledge of a write", cfg_rdata));
@@ -120,6 +124,41 @@
     end else if ((value & mask) != (expected & mask)) begin
       fail($sformatf("read of %04h at cycle %0d: expected %08h, got %08h (mask %08h)", address, cycle, expected,
                      value, mask));
+    end
+  endtask
+
+  // reads of a register that changes at a known core cycle
+  // the master takes the cycle count a tenth of a clk_cfg period after its edges, so the window from
+  // request to acknowledge is widened by one cycle on each side
+  int change_reads_before = 0;
+  int change_reads_across = 0;
+  int change_reads_after = 0;
+
+  task automatic cfg_read_change(input logic [15:0] address, input logic [31:0] old_value,
+                                 input logic [31:0] new_value, input longint change_cycle);
+    logic [31:0] value;
+    logic done;
+    cfg_transfer(1'b0, address, 32'h0, value, done);
+    if (!done) begin
+      fail($sformatf("read of %04h did not complete", address));
+    end else if (cfg_ack_cycle + 1 < change_cycle) begin
+      change_reads_before++;
+      if (value != old_value) begin
+        fail($sformatf("read of %04h in cycles %0d to %0d, before the change in cycle %0d: expected %08h, got %08h",
+                       address, cfg_request_cycle, cfg_ack_cycle, change_cycle, old_value, value));
+      end
+    end else if (cfg_request_cycle > change_cycle) begin
+      change_reads_after++;
+      if (value != new_value) begin
+        fail($sformatf("read of %04h in cycles %0d to %0d, after the change in cycle %0d: expected %08h, got %08h",
+                       address, cfg_request_cycle, cfg_ack_cycle, change_cycle, new_value, value));
+      end
+    end else begin
+      change_reads_across++;
+      if (value != old_value && value != new_value) begin
+        fail($sformatf("read of %04h in cycles %0d to %0d, across the change in cycle %0d: expected %08h or %08h, got %08h",
+                       address, cfg_request_cycle, cfg_ack_cycle, change_cycle, old_value, new_value, value));
+      end
     end
   endtask
 

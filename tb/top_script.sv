@@ -103,7 +103,7 @@
     cfg_read_check(SWEEP_ADDRESS, ~old_value, 32'hffff_ffff);
   endtask
 
-  // the run's script: one command per line with up to three decimal or 0x numbers
+  // the run's script: one command per line with up to four decimal or 0x numbers
   function automatic longint number(input string token);
     if (token.len() > 2 && token.substr(0, 1) == "0x") begin
       return longint'(token.substr(2, token.len() - 1).atohex());
@@ -116,8 +116,8 @@
     int line_number;
     string line;
     string op;
-    string token [3];
-    longint arg [3];
+    string token [4];
+    longint arg [4];
 
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -128,14 +128,14 @@
     while ($fgets(line, fd) > 0) begin
       line_number++;
       op = "";
-      token[0] = "0";
-      token[1] = "0";
-      token[2] = "0";
-      void'($sscanf(line, "%s %s %s %s", op, token[0], token[1], token[2]));
+      for (int k = 0; k < 4; k++) begin
+        token[k] = "0";
+      end
+      void'($sscanf(line, "%s %s %s %s %s", op, token[0], token[1], token[2], token[3]));
       if (op == "" || op.substr(0, 0) == "#") begin
         continue;
       end
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 4; k++) begin
         arg[k] = number(token[k]);
       end
 
@@ -155,6 +155,14 @@
         "cycles": repeat (arg[0]) @(posedge clk_core);
         "write": cfg_write(16'(arg[0]), 32'(arg[1]));
         "read": cfg_read_check(16'(arg[0]), 32'(arg[1]), 32'(arg[2]));
+        "read_change": cfg_read_change(16'(arg[0]), 32'(arg[1]), 32'(arg[2]), arg[3]);
+        "changes_across": begin
+          $display("reads against a change: %0d before, %0d across, %0d after", change_reads_before,
+                   change_reads_across, change_reads_after);
+          if (change_reads_across < arg[0]) begin
+            fail($sformatf("%0d reads across a change, expected at least %0d", change_reads_across, arg[0]));
+          end
+        end
         "reset_core": pulse_resets(int'(arg[0]), 0);
         "reset_cfg": pulse_resets(0, int'(arg[0]));
         "reset_both": pulse_resets(int'(arg[0]), int'(arg[1]));

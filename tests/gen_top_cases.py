@@ -31,6 +31,13 @@ TRANSFER_CYCLES = 95
 SLOT_CYCLES = 500000
 FIRST_OFFER = 4
 
+# pass steps of top_blend in cycles, from its unit latencies: a pair, the blend of a pair with a
+# prediction, a user's start and the speed refinement
+PAIR_CYCLES = 152
+BLEND_CYCLES = 27
+USER_CYCLES = 27
+REFINE_CYCLES = 77
+
 STATUS = 0x000
 SLOT_COUNT = 0x001
 WINDOW_DROPS = 0x002
@@ -129,6 +136,24 @@ class Clocks:
         # index of the last core edge before a time
         return (time_ps - 500) // 1000
 
+    def cfg_edge_after(self, time_ps):
+        j = max(0, (time_ps - self.cfg_offset) // (2 * self.cfg_half) - 1)
+        while self.cfg_edge(j) <= time_ps:
+            j += 1
+        return j
+
+    def master_cycle(self, j):
+        # the bench's cycle count where the master acts, a tenth of a period after clk_cfg edge j
+        return self.core_edges_before(self.cfg_edge(j) + round(self.cfg_half / 5)) + 1
+
+    def top_read(self, at, core_cycles=4):
+        # a top register read issued at cycle `at`: the core edge that takes the request, and the bench's
+        # cycle counts at the request and at the acknowledge
+        j = self.cfg_edge_after(self.core_edge(at - 1))
+        take = self.core_edges_before(self.cfg_edge(j + 1)) + 3
+        m = self.cfg_edge_after(self.core_edge(take + core_cycles - 1))
+        return take, self.master_cycle(j), self.master_cycle(m + 2)
+
 
 @dataclass
 class Beat:
@@ -157,6 +182,32 @@ class Beat:
                 | (self.last << 17) | (self.shift << 13) | self.variant)
 
 
+# a blend pass as the register port sees it
+
+@dataclass
+class PassRecord:
+    update: int
+    valid_before: bool
+    old: list
+    new: list
+    pred_valid: list
+    refine: list
+
+    def changes(self):
+        # the cycle from which each increment field reads its new value: its own write, or for the first
+        # pass after a reset the end of the pass, where the valid flag rises
+        writes = {}
+        cycle = self.update
+        for user in range(USERS):
+            cycle += USER_CYCLES
+            for ru in range(RU_COUNT):
+                cycle += PAIR_CYCLES + BLEND_CYCLES * self.pred_valid[ru][user]
+                writes[ru, user] = cycle + 1
+            cycle += 2 + REFINE_CYCLES * self.refine[user]
+        end = cycle
+        return {pair: (change if self.valid_before else end) for pair, change in writes.items()}, writes, end
+
+
 # the whole top, one clock edge at a time
 
 class TopSim:
@@ -174,6 +225,8 @@ class TopSim:
         self.egress_credit = [0] * RU_COUNT
         self.srs_out = (0, False, 0)
         self.presenting = None
+        self.fresh_beat = None
+        self.skid_pushes = []
         self.next_beat = 0
         self.backpressure = 0
         self.pending_meta = [[] for _ in range(RU_COUNT)]
@@ -184,6 +237,7 @@ class TopSim:
         self.inc_switches = [[] for _ in range(RU_COUNT)]
         self.slot_updates = []
         self.pass_results = []
+        self.passes = []
         self.snapshots = {}
         self.align_cycles = []
         self.tick_cycles = []
@@ -269,6 +323,8 @@ class TopSim:
                                                        beat.variant, beat.shift))
                 pin_beat = top_model.Beat(data, beat.dest, beat.stream, beat.pin_index, beat.last)
             was_aligned = self.ingress.timebase.aligned
+            fresh_beat = self.fresh_beat
+            self.fresh_beat = pin_beat if handshake else None
             if top_reset:
                 self.ingress.reset()
                 self.engine = top_model.SlotEngine()
@@ -282,6 +338,10 @@ class TopSim:
                     self.ingress.release()
                 taken = self.ingress.step(pin_beat, [out["dl_credit"] for out in outputs])
                 assert taken == handshake
+                # a beat that does not go on to the check stage in the cycle after it was taken is written
+                # into top_dl_ingress's skid buffer
+                if fresh_beat is not None and (self.ingress.check is None or self.ingress.check[0] is not fresh_beat):
+                    self.skid_pushes.append(edge)
                 if self.ingress.timebase.aligned and not was_aligned:
                     self.align_cycles.append(edge)
             if handshake:
@@ -337,9 +397,17 @@ class TopSim:
             pred_valid.append(list(model.pred_valid))
             pred.append([value & MASK32 for value in model.pred_doppler])
         self.predictions = (pred_valid, pred)
-        valid_before = self.engine.blend.increments_valid
+        blend = self.engine.blend
+        valid_before = blend.increments_valid
+        old = [row[:] for row in blend.increment] if valid_before else [[0] * USERS for _ in range(RU_COUNT)]
         self.engine.slot(pred_valid, pred)
-        self.engine.blend.increments_valid = valid_before
+        blend.increments_valid = valid_before
+        cosine = {(ru, user): value for ru, user, _, _, value, _, _ in blend.trace}
+        refine = [bool(blend.enable) and blend.scale != 0
+                  and any(pred_valid[ru][user] and cosine[ru, user] >= top_model.COS_HALF for ru in range(RU_COUNT))
+                  for user in range(USERS)]
+        self.passes.append(PassRecord(sample_cycle + 1, valid_before, old, [row[:] for row in blend.increment],
+                                      [[int(bool(v)) for v in row] for row in pred_valid], refine))
         self.pass_done = False
         self.pass_end = sample_cycle + 1 + PASS_CYCLES
 
@@ -426,6 +494,7 @@ class Case:
         self.weights = True
         self.figure = None
         self.sim = None
+        self.reads_across = 0
 
     # stimulus
     def ready(self, ru, edge):
@@ -437,7 +506,7 @@ class Case:
 
     def command(self, *words):
         self.script.append(words)
-        if words[0] in ("write", "read"):
+        if words[0] in ("write", "read", "read_change"):
             self.script_end += TRANSFER_CYCLES
         elif words[0] == "reset_core":
             self.script_end += words[1] + 10
@@ -486,6 +555,9 @@ class Case:
 
     def read(self, address, expected, mask=MASK32):
         self.command("read", hex(address), hex(expected & MASK32), hex(mask))
+
+    def read_change(self, address, old, new, change):
+        self.command("read_change", hex(address), hex(old & MASK32), hex(new & MASK32), change)
 
     def read_later(self, cycle, address, value_of, mask=MASK32):
         # value_of(snapshot) gives the expected value from the model at that cycle
@@ -768,7 +840,21 @@ def run_rule_break():
         for stream, block in ((2, 0), (4, 0), (0, 0), (1, 0), (0, 1), (1, 1)):
             case.add_beat(offer, 5, stream, index + 16 * block)
     read_counters(case, timeline.first_cycle(30700))
-    case.simulate(timeline.first_cycle(30700) + 900)
+
+    # a fifth group leaves an odd number of writes in the skid buffer, so that its write pointer is on the
+    # second entry at a core reset, and blocks after the reset pass through the buffer
+    offer = timeline.first_cycle(30848 - 6) + 4
+    for stream, block in ((2, 0), (4, 0), (0, 0), (1, 0), (0, 1), (1, 1)):
+        case.add_beat(offer, 5, stream, 30848 + 16 * block)
+    reset = offer + 150
+    case.command("before", reset)
+    case.reset_core(reset)
+    after = Timeline(reset + CORE_RESET_MIN + 8, 31008)
+    add_stream(case, after, 31008, 6, first_offer=reset + 20)
+    sim = case.simulate(reset + 1500)
+    pushes = [edge for edge in sim.skid_pushes if edge < reset + 2]
+    assert len(pushes) % 2 == 1, f"{len(pushes)} skid buffer writes before the core reset"
+    assert any(edge > reset + 20 for edge in sim.skid_pushes)
     return case
 
 
@@ -894,6 +980,11 @@ def run_trains():
         case.add_beat(align, ru, 2 * (ru % 4) + ru // 4, first_index)
     probe = case.simulate(align + 1200)
     update = probe.slot_updates[0]
+    record = probe.passes[0]
+    reads_across_pass(case, record, update, update + PASS_CYCLES)
+    reads_after_pass(case, record, [(7, 3), (6, 3), (0, 0)])
+    if case.reads_across:
+        case.command("changes_across", case.reads_across)
     reads = update + PASS_CYCLES + 200
     case.read_later(reads, STATUS, status_value, 0xFFFF)
     for ru in range(RU_COUNT):
@@ -1030,6 +1121,50 @@ def run_ru_stall():
     return case
 
 
+def aimed_cycle(case, change, earliest):
+    # the issue cycle whose read is taken two edges before the change, so that the field's write lands in
+    # the first cycle of the access and delays the readback load
+    best = None
+    for at in range(max(earliest, change - 45), change - 4):
+        take = case.clocks.top_read(at)[0]
+        miss = abs(take - (change - 2))
+        if best is None or miss < best[0]:
+            best = (miss, at)
+    return best[1]
+
+
+def reads_across_pass(case, record, first, last):
+    # one read aimed at each increment write from cycle first to last. While the fields are not valid yet,
+    # reads of odd RUs go to MAST_POSITION, and the write of the last field gives way to the valid flag
+    changes, writes, end = record.changes()
+    targets = sorted((write, ru, user) for (ru, user), write in writes.items())
+    if not record.valid_before:
+        targets[-1] = (end,) + targets[-1][1:]
+    earliest = first
+    for target, ru, user in targets:
+        if target < first + 45 or target > last:
+            continue
+        at = aimed_cycle(case, target, earliest)
+        earliest = at + TRANSFER_CYCLES
+        case.at(at)
+        case.command("before", at)
+        if not record.valid_before and ru % 2 and target != end:
+            case.read_later(at, MAST_POSITION + ru, lambda s, r=ru: s["top"][MAST_POSITION + r])
+            continue
+        change = changes[ru, user]
+        case.read_change(top_model.increment_address(ru, user), record.old[ru][user], record.new[ru][user], change)
+        _, request, acknowledge = case.clocks.top_read(at)
+        case.reads_across += request <= change <= acknowledge + 1
+
+
+def reads_after_pass(case, record, pairs):
+    # back to back behind the last aimed read, so the first ones start within the pass's last cycles
+    changes = record.changes()[0]
+    for ru, user in pairs:
+        case.read_change(top_model.increment_address(ru, user), record.old[ru][user], record.new[ru][user],
+                         changes[ru, user])
+
+
 def read_pass(case, cycle):
     case.read_later(cycle, STATUS, status_value, 0xFFFF)
     case.read_later(cycle, SLOT_COUNT, lambda s: s["slot_count"])
@@ -1114,6 +1249,8 @@ def run_slots():
     for _ in range(2):
         for ru in range(RU_COUNT):
             cycle = occasion(cycle, ru)
+    reads_across_pass(case, probe.passes[0], update + 100, update + PASS_CYCLES)
+    reads_after_pass(case, probe.passes[0], [(7, 3), (6, 3), (0, 0)])
     read_pass(case, update + PASS_CYCLES + 200)
 
     # increments loaded at air index 30,720, pending until each read index 0
@@ -1124,8 +1261,17 @@ def run_slots():
         index = 2 * SLOT - 32 + 16 * block
         add_block(case, timeline.first_cycle(index - 40), index)
     switched = timeline.first_cycle(2 * SLOT + 200)
+
+    # the second pass against reads of the fields it overwrites. Its timing follows the predictions, so the
+    # first slot is simulated once more up to the second slot start
+    second = case.simulate(update + SLOT_CYCLES + 10).passes[1]
+    second_update = update + SLOT_CYCLES
+    reads_across_pass(case, second, second_update, switched - TRANSFER_CYCLES)
     for ru in range(RU_COUNT):
         case.read_later(switched, partition_register(ru, downlink.ADDR_DL_STATUS), lambda s, r=ru: s["dl_status"][r])
+    reads_across_pass(case, second, switched + (RU_COUNT + 1) * TRANSFER_CYCLES, second_update + PASS_CYCLES)
+    reads_after_pass(case, second, [(7, 3), (6, 3), (0, 0)])
+    case.command("changes_across", case.reads_across)
     read_pass(case, update + SLOT_CYCLES + PASS_CYCLES + 200)
     sim = case.simulate(update + SLOT_CYCLES + PASS_CYCLES + 800)
 

@@ -305,7 +305,7 @@ All registers are reset by ``rst_core_n``.
 
 ``STATUS.pass_done`` is set at the end of a slot's pass and cleared at the next slot update.
 ``STATUS.increments_valid`` is set at the end of the first pass after a core reset.
-A read returns the value that the register holds in the first ``clk_core`` cycle after the core side took the request.
+A read returns the value that the register holds in the second ``clk_core`` cycle after the core side took the request, or in the third when the pass writes an increment field at the end of the first.
 
 Ordering
 --------

@@ -9,7 +9,7 @@ A run passes when its last line is ``BENCH PASS``, and every error prints a ``BE
 Case files
 ----------
 
-``tests/gen_top_cases.py`` writes the case files (``python3 tests/gen_top_cases.py [RUN ...]``, about 3 minutes for all runs, most of it for ``slots``).
+``tests/gen_top_cases.py`` writes the case files (``python3 tests/gen_top_cases.py [RUN ...]``, about 5 minutes for all runs, most of it for ``slots``).
 It steps a cycle mirror of the whole top: the testbench's own drivers, the cycle models of the time base, downlink ingress and distribution, SRS framing and RU egress from ``dpc_model.top``, eight partitions of ``dpc_model.mast_downlink``, the tracker and blend pass, and ``dpc_model.mast_srs`` for the predictions that the pass samples.
 The connections between these models follow the latencies of the Top level chapter of the specification: a beat taken in cycle t is at the partitions in t + 3, the broadcast register repeats the time base one cycle later, an egress pop returns a credit through one register, and the resets release as given in its Clocks and resets section.
 The broadcast register also carries ``bc_inc_load`` at air index 30,720 of a slot whose pass has ended, with the increments of that pass.
@@ -20,6 +20,32 @@ The mirror therefore knows the cycle of every handshake, so beats, resets, SRS w
 Control port accesses cross between asynchronous clocks, so their core cycle is not known in advance.
 The generator places each write in a stretch in which its exact cycle does not change any output, and the command file checks with ``before`` that the write has finished in time.
 Reads are compared with the model's register values at a point where they are stable.
+
+Reads of ``INCREMENT`` are also aimed at the pass's own writes, in ``trains`` and in both passes of ``slots``.
+The generator knows the cycle from which each field reads its new value, because the pass's steps have fixed lengths in ``top_blend``: 152 cycles for a pair, 27 more when the pair is blended with a prediction, 27 for a user's start and 77 for a speed refinement.
+It also knows the edge at which the core side takes a request issued in a given cycle, since the testbench's clocks are exact.
+Each read is issued so that it is taken two edges before the write of its field, and the write then falls in the first cycle of the access and delays the readback load by one cycle.
+The edge that takes a request moves in steps of a ``clk_cfg`` period, so only some reads hit that cycle exactly, and the others meet the write a few cycles earlier or later in the access.
+Until the first pass after a reset has ended, the fields read 0 and change together when ``STATUS.increments_valid`` rises.
+A ``read_change`` line gives the address, the old and new values and the change cycle, which is the first value of the testbench's cycle count that shows the new value.
+The testbench judges the read by the cycle counts it saw at the request and at the acknowledge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Value that passes
+   * - acknowledge two or more cycles before the change cycle
+     - the old value
+   * - request one or more cycles after the change cycle
+     - the new value
+   * - any other
+     - the old or the new value
+
+The window is widened by one cycle on each side, because the master takes the cycle count a tenth of a ``clk_cfg`` period after its own edges.
+``changes_across N`` fails when fewer than N reads of the run fell across their change, so that a drift of the pass or port timing that leaves the reads off target is seen.
+A ``before`` line after each aimed ``at`` fails when the script reaches the issue cycle late.
+The pass timing is taken from the RTL and not from the specification, which gives only the pass's bound of 6,152 cycles.
 
 Beat data and the SRS estimates are made by a 32-bit hash from the run's salt on both sides, so the beat file holds one line per beat or per block of 64 beats, and each SRS occasion is a header, two phasor lines and a length.
 The expected file stores one 32-bit word per sample, with the layer alternating, and marks zero runs, layer breaks, ``tlast`` and the weight used by the throughput figure separately.
@@ -71,9 +97,9 @@ Runs
      - every sample, ``FIGURE ru_msps`` (bound 983), counters and ``DL_DROPS`` of all RUs, ``SLOT_COUNT`` after the slot start
      - R1, R14
    * - ``rule_break``, seed 2
-     - the same rate with eight beats to each RU in turn, then four times six beats in a row to RU 5 taken with n - a = 6 (users 1 and 2, then both layers of user 0 at two indices), so that the second beat of user 0 is written just before its first read
-     - the exact number of cycles with ``dl_tvalid`` high and ``dl_tready`` low, every sample including those of beats that arrive after their read, which shows whether beats of one user are written in arrival order, ``WINDOW_DROPS`` for the beats taken outside the window
-     - R1
+     - the same rate with eight beats to each RU in turn, then four times six beats in a row to RU 5 taken with n - a = 6 (users 1 and 2, then both layers of user 0 at two indices), so that the second beat of user 0 is written just before its first read. A fifth group leaves an odd number of writes in the ingress skid buffer, then a 16-cycle ``rst_core_n`` and six blocks in the worst order after it
+     - the exact number of cycles with ``dl_tvalid`` high and ``dl_tready`` low, every sample including those of beats that arrive after their read, which shows whether beats of one user are written in arrival order, ``WINDOW_DROPS`` for the beats taken outside the window. Every sample after the reset, which the skid buffer delivers out of order if the reset leaves its write pointer on the second entry
+     - R1, skid buffer pointers against a core reset
    * - ``reset_core``, seed 3
      - traffic aligned near index 29,760, then a 24-cycle ``rst_core_n`` in the middle of a block while the source keeps its own schedule near index 30,000. The held beat is at the pins in the first cycle after the release, and a register write is requested right after it
      - every sample before and after the reset, realignment to the first beat taken, written register after the reset, counters
@@ -91,9 +117,9 @@ Runs
      - outcome of the interrupted write as the interface chapter states (core reset: written value if the request was not yet taken, reset value if ``cfg_ack`` was seen, else either; configuration reset: old value if not taken, new value if acknowledged, else either; both: reset value), every transfer completes afterwards
      - access against each reset
    * - ``trains``, seed 7
-     - masts 1.5 km apart with offsets of 10 to 40 m and one below the 1 m minimum, four trains (two at 83.3 m/s in opposite directions between masts 3 and 4, one at 27.8 m/s exactly at mast 3, one at -27.8 m/s past mast 6), predictions on RUs 1 and 6 from two SRS occasions each, one slot start
-     - ``STATUS`` with the pending reports, all 32 ``INCREMENT`` values after the pass, tracked positions and refined speeds, ``MAST_OFFSET`` clamp
-     - R2
+     - masts 1.5 km apart with offsets of 10 to 40 m and one below the 1 m minimum, four trains (two at 83.3 m/s in opposite directions between masts 3 and 4, one at 27.8 m/s exactly at mast 3, one at -27.8 m/s past mast 6), predictions on RUs 1 and 6 from two SRS occasions each, one slot start. During the pass, a read aimed at each increment write, of the field for even RUs and of ``MAST_POSITION`` for odd RUs, the last one at the end of the pass, then three fields back to back
+     - ``STATUS`` with the pending reports, all 32 ``INCREMENT`` values after the pass, tracked positions and refined speeds, ``MAST_OFFSET`` clamp. Increment reads 0 until the end of the pass and the new value after it, mast reads unchanged by the longer access
+     - R2, increment readback against the pass
    * - ``delays``, seed 8
      - ``delay_r`` 0, 5, 13, 26, 40, 57, 75 and 96 on RUs 0 to 7, written before alignment, traffic across the slot boundary
      - every sample, so each RU repeats the end of the old slot for its own delay and steps to sample 0, ``DL_STATUS`` pending before and active after the switch
@@ -111,9 +137,35 @@ Runs
      - every sample with the exact cycle of listed ones, held samples, ``DL_DROPS`` of every RU, clearing of ``DL_DROPS`` by a write
      - R8, no sample lost or repeated between partition and egress
    * - ``slots``, seed 12
-     - ``delay_r`` from 0 to 192 on RUs 0 to 7, a 1 ms SRS period on RU 1 and ``KALMAN_R`` of 20,000 on RU 6, ``DOPPLER_SCALE`` for 60 GHz and masts and trains placed so that every pair has a cosine of at most 0.95. Three SRS occasions on every RU before the first slot start and two after it, weak and strong estimates, each user's Doppler changing from occasion to occasion. ``KALMAN_Q`` of RU 2 written just after the first slot start. Two slot starts 500,000 cycles apart, and five blocks of beats around the second
-     - ``REPORT_SPEED`` after later writes, all 32 ``INCREMENT`` values, tracked positions and refined speeds after both passes (the refinement divides by more than 2\ :sup:`24`), ``DL_STATUS`` with the increments pending after ``bc_inc_load`` and active after each read index 0, every sample around the second slot start, derotated with the increments of the first pass, ``SLOT_COUNT``
-     - predictions of every partition, increment switch at the top level
+     - ``delay_r`` from 0 to 192 on RUs 0 to 7, a 1 ms SRS period on RU 1 and ``KALMAN_R`` of 20,000 on RU 6, ``DOPPLER_SCALE`` for 60 GHz and masts and trains placed so that every pair has a cosine of at most 0.95. Three SRS occasions on every RU before the first slot start and two after it, weak and strong estimates, each user's Doppler changing from occasion to occasion. ``KALMAN_Q`` of RU 2 written just after the first slot start. Two slot starts 500,000 cycles apart, and five blocks of beats around the second. Reads aimed at the increment writes of both passes as in ``trains``, in the second pass of the written field at every write except five that give way to the ``DL_STATUS`` reads, then three fields back to back after each pass
+     - every aimed read by its window (28 across a change), ``REPORT_SPEED`` after later writes, all 32 ``INCREMENT`` values, tracked positions and refined speeds after both passes (the refinement divides by more than 2\ :sup:`24`), ``DL_STATUS`` with the increments pending after ``bc_inc_load`` and active after each read index 0, every sample around the second slot start, derotated with the increments of the first pass, ``SLOT_COUNT``
+     - predictions of every partition, increment switch at the top level, increment readback against the pass
+
+Assertions
+----------
+
+The RTL's assertions are compiled into every run, and Verilator stops a run at the first one that fails.
+Each checks only once its reset has been high for 16 cycles.
+Three of them stand for the two-cycle paths of the top's constraints and state that the sources of a register did not change at the edge before the register takes them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Sources
+     - Checked at
+   * - ``u_cfg.increment_read``
+     - ``bc_inc`` and the access address
+     - every edge with ``increment_load`` high
+   * - ``u_cfg.read_data`` from a partition answer
+     - the eight answer registers and the access address
+     - every edge in ``CORE_COLLECT``
+   * - ``u_blend.user_valid`` and ``u_blend.user_doppler``
+     - ``user``, ``sample_valid`` and ``sample_doppler``
+     - every edge in ``PAIR_DIFF``, for the load at the edge before
+
+Two more state that the capture registers load at no other edge: ``increment_read`` holds at every edge without ``increment_load``, and ``read_data`` changes only after ``CORE_ISSUE``, ``CORE_READ`` or ``CORE_COLLECT``.
+Each of the five fails on a copy of the RTL with one fault (see the run record Testbenches, coverage, mutants).
 
 Four-state run
 --------------
@@ -141,6 +193,10 @@ Not covered
 
 Only the ``slots`` run reaches a switch of the increments, at its second slot start, so the RU outputs of every other run are derotated with increments of zero.
 No SRS occasion follows that switch, so an unwrap reference other than zero is covered only by the partition testbench.
+
+The testbench sees the length of an access only in ``clk_cfg`` cycles, so it does not check whether a top access took 4 or 5 core cycles.
+The aimed reads reach the 5-cycle access only where the ``clk_cfg`` phase allows it.
+No run resets the core while a partition access waits for its answer or is being collected, so the reset arms of those two states are not reached.
 
 ``SLOT_COUNT`` reaches 2 at most.
 Its bits from 2 up would need 4 slot starts and more (bit 13 needs 8,192 slots, about 4.1 s of ``clk_core``), and no register sets the counter or the slot length.

@@ -414,4 +414,11 @@ module top_cfg (
   assert property (@(posedge clk_core) !($past(cfg_core_reset_n, 16) && cfg_core_reset_n) || core_state != CORE_COLLECT
                    || ($stable(partition_words) && $stable(access_addr)));
 
+  // and the capture registers load at no other edge
+  assert property (@(posedge clk_core) !($past(cfg_core_reset_n, 16) && cfg_core_reset_n) || $past(increment_load)
+                   || $stable(increment_read));
+  assert property (@(posedge clk_core) !($past(cfg_core_reset_n, 16) && cfg_core_reset_n) || $stable(read_data)
+                   || $past(core_state) == CORE_ISSUE || $past(core_state) == CORE_READ
+                   || $past(core_state) == CORE_COLLECT);
+
 endmodule
