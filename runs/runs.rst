@@ -130,6 +130,16 @@ Area is standard cells, taps and macros.
      - not run
      - not read
      - 11,667 flops in 30 chains
+   * - top-pass3
+     - ``dpc_top`` with the two-cycle readback, one site of padding and wide-net drivers at their loads, early views of mast-pass3, 8 threads
+     - global route; first detailed route stage (two passes, 15 threads) see runs/top_pass3.rst
+     - +27.7 placed, +11.2 after the tree, -88.6 on global routing
+     - 0 placed, 0 after the tree, -4,699 on global routing
+     - +1.8 after the tree, -1.5 on global routing
+     - 166 after ten iterations
+     - not run
+     - 219,046 (83%, partitions counted)
+     - 67,844 logic, 11,676 flops
 
 Records of the runs that decided something:
 
@@ -140,4 +150,5 @@ Records of the runs that decided something:
 - ``mast_pass2.rst``: the partition's second pass, with SRAM clock buffers and the ECO stage
 - ``top_pass1.rst``: the top's first pass through placement, clock tree and global route
 - ``mast_pass3.rst``: the partition's third pass, at the frozen outline, with the lane scheduler change
-- ``top_pass2.rst``: the top's second pass, at the frozen outline, with the congestion of the spine and the south margin resolved (picture: ``img/dpc_top_placed.png``), and the register copies that followed it (top-copies)
+- ``top_pass2.rst``: the top's second pass, at the frozen outline, with the congestion of the spine and the south margin resolved, and the register copies that followed it (top-copies)
+- ``top_pass3.rst``: the top's third pass, with the two-cycle readback, the drivers of wide nets at their loads and the detailed route in two saved stages (picture of its placement: ``img/dpc_top_placed.png``)

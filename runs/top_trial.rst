@@ -28,7 +28,7 @@ The crossing bus, the beat distribution and the broadcast meet timing at the pla
 The partition abstracts are from placement, so partition pins have no clock insertion delay, and the paths into partitions rest on that estimate.
 A trial global route of the top reported horizontal overflow at a few places, the largest (usage 12 on a capacity of 3) over the south partitions near x = 268 to 297 um on SRS and broadcast nets, which must be cleared before detailed routing.
 Clock tree, routing and sign-off timing were not run.
-The picture ``img/dpc_top_placed.png`` was made by ``make dpc_top-image``.
+Its picture was made by ``make dpc_top-image``; ``img/dpc_top_placed.png`` now shows the placement of top-pass3.
 
 A second run placed the top with the abstract of the 22-chain partition (187.5 x 133.9 um), a spine of 38.9 um, and a maximum transition of 320 ps and fanout of 32 in the flow's constraints, so that repair builds buffer trees instead of chains.
 

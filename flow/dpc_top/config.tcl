@@ -42,8 +42,8 @@ set global_route_options {-congestion_iterations 10 -allow_congestion}
 # overflow that the first route had left (GRT-0232), so it keeps two and carries the overflow on
 set global_route_incremental_options {-congestion_iterations 2 -allow_congestion}
 
-# detailed route: passes of its first saved stage (about 70 minutes at 12 threads in run top-pass2)
-set route_start_iterations 2
+# detailed route: passes of its first saved stage (about an hour at 12 threads in run top-pass2)
+set route_start_iterations 1
 
 # scan: the partitions own scan_in[0] to scan_in[175], the top's chains follow
 set scan_chains 30

@@ -1,0 +1,125 @@
+====================
+Top, third full pass
+====================
+
+Run ``top-pass3`` takes ``dpc_top`` at the frozen outline from synthesis on, with the register copies of run top-copies and the two-cycle paths below, on the views of ``mast-pass3`` (the early views with the obstruction over the whole outline).
+The flow ran at 8 threads.
+
+Two-cycle paths
+===============
+
+Run top-copies left three structures at the head of the global route's worst paths, each a wide select whose sources lie along the spine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Slack (top-copies, ideal clock, five-iteration global route)
+     - Sources
+   * - ``u_cfg.increment_read``
+     - -169.9 ps
+     - the 32 increment fields, each next to its partition's pins
+   * - ``u_blend.user_doppler``
+     - -126.3 ps
+     - the predictions sampled at the slot start
+   * - ``u_cfg.read_data``
+     - -106.5 ps
+     - the eight answer registers next to the partitions
+
+None of the three needs its value in the cycle after its sources change.
+The readback word now loads only after an edge that left the fields and the address unchanged, and a top access waits for one such load, so it takes 4 core cycles, or 5 when the pass writes a field in the same cycles.
+A partition answer is collected one cycle after its register loads.
+The blend's bank needed no change, since ``PAIR_DIFF`` comes at least two edges after any change of the user or the samples.
+All three are two-cycle paths in the constraints, each with assertions beside its registers (Testbenches, coverage, mutants, section "Two-cycle paths at the top").
+The top's register flops grew from 11,667 to 11,670, still in 30 chains.
+
+First placement and clock tree (top-pass3a)
+===========================================
+
+The first placement of this pass was padded by one site either side of every cell, since most markers of top-pass2's first detailed route pass were M2 end-of-line keep-outs and shorts between neighbouring spine cells.
+It placed at -78.9 ps (TNS -9,385 ps), and the clock tree stage ended at -122.2 ps (TNS -24,545 ps), against -5.5 ps for top-pass2.
+Every one of the worst paths ran from ``core_reset_n_reg`` through the register file's write enables:
+
+.. code-block:: text
+
+   core_reset_n_reg/QN  (408.3, 128.0)       747.3
+   wire13913/Y          (318.9, 321.0)      1065.8
+   _57082_/Y            (411.9, 322.6)      1161.6   INVx11, the inverted core reset
+   wire5290/Y           (403.0, 289.7)      1255.6
+   ...
+   mast_offset[36]_reg/D                    1688.9   slack -122.2
+
+Global placement had left the core reset's inverter at the north edge, with 785 of its 827 loads in the spine, since the position of one driver hardly changes the length of a net that spans the spine.
+Its buffer tree then ran out to the die edge and back.
+The global route of that placement ended its ten congestion iterations at an overflow of 128 (M6 58, M2 40, M4 25), gathered where channel 1 meets the spine, among the ``dl_data`` distribution nets; it was stopped there.
+
+After global placement, each driver of more than 64 loads now moves to the median of its loads before legalization (184 drivers on that placement; the inverter moved to (416.6, 159.8) in the spine and ``core_reset_n_reg`` to (376.3, 168.2)).
+The pass was started again from global placement.
+
+Placement, clock tree and global route
+======================================
+
+With the drivers moved, the placement and the clock tree stage met with room, and the global route stage ended 97 ps better than top-pass2's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's own timing, slow corner)
+     - top-pass2
+     - top-pass3a
+     - top-pass3
+   * - placed setup (ideal clock), TNS
+     - +10.4 ps, 0
+     - -78.9 ps, -9,385 ps
+     - +27.7 ps, 0
+   * - after the clock tree and its repair: setup, TNS, hold
+     - -5.5 ps, -10.2 ps, +5.6 ps
+     - -122.2 ps, -24,545 ps, +8.0 ps
+     - +11.2 ps, 0, +1.8 ps
+   * - global route, overflow after ten congestion iterations
+     - 108
+     - 128
+     - 166 (M6 80, M2 43, M4 35)
+   * - global route stage: setup before repair, after the stage
+     - -186.1 ps, -185.2 ps
+     - -162.9 ps, stopped
+     - -243.0 ps, -88.6 ps (TNS -4,699 ps)
+   * - global route stage: hold at its end
+     - -0.8 ps
+     - stopped
+     - -1.5 ps (TNS -2.8 ps)
+   * - global route stage time (8 threads)
+     - 6,383 s
+     - stopped
+     - 4,948 s
+   * - placed cells
+     - 66,254 logic, 11,214 flops
+     - 67,875 logic, 11,676 flops
+     - 67,844 logic, 11,676 flops, SLVT 1.9%
+
+The setup repair of the global route stage took the worst path from -243.0 ps to -72.2 ps (304 endpoints left), and the hold repair and incremental routes after it ended at -88.6 ps.
+The two-cycle paths no longer appear among the worst.
+The placed top is pictured in ``img/dpc_top_placed.png`` (from ``flow/dpc_top/image.py`` on the detailed placement).
+The worst paths of the stage now are:
+
+.. code-block:: text
+
+   u_dl_ingress.skid_count[1]_reg/QN  slot_count[30]_reg/D             -88.55
+   u_dl_ingress.skid_count[1]_reg/QN  slot_count[28]_reg/D             -87.97
+   ru0_tready (input)                 u_ru_egress0.filled_reg/D        -48.54
+   u_ru_egress0.ru_credit_reg/QN      u_ru_egress0.out_data[1][12]_reg/D  -46.66
+   scan_in[205] (input)               u_cfg.hold_wdata[26]_reg/SI      -46.80   (clk_cfg chain)
+
+The slot counter's enable comes from the time base's alignment, which the downlink ingress in channel 1 decides, so the path crosses half the spine in one cycle.
+A short global route of the clocked database without repair (three iterations, scratch script) showed the increment writes next (``inc_select`` to ``bc_inc``, -92.7 ps before repair), whose 1,024 registers lie along the whole spine.
+The register tree reached 778 ps against 250 ps at the partition pins.
+
+The overflow stays where channel 1 meets the spine, among the ``dl_data`` distribution nets, since the downlink pins, their input register and the distribution to the two western columns all pass there.
+A variant with the downlink pins and input register moved above the spine, over the north partitions, was placed in a worktree and given a five-iteration global route without repair: it overflowed by 1,525 over the north partitions' M6, where the crossing bus also runs, against 41 for this pass's placement routed alike, and was not taken.
+The pass therefore goes to detailed routing with an overflow of 166, left to the detailed router as in top-pass2, whose route of an overflow of 108 reached 2 markers.
+
+Detailed route in two stages
+============================
+
+A routed partition can be resumed: a detailed route of ``mast-pass3``'s global route stopped after three passes at 1,565 markers and was saved, and a second ``detailed_route`` on the saved database kept its wires and ended its own first pass at 1,510 markers, where a route from the global route starts at 18,217 (4 threads, 64 and 14 minutes).
+The top's detailed route, which took more than six hours in top-pass2, now runs as two saved stages, the first of two passes from the global route and the second going on from its wires.

@@ -9,7 +9,8 @@ The target is ASAP7 at 1.0 GHz with 48 SRAM macros.
 
 The design is **not signed off**.
 The partition's third pass (mast-pass3, recorded in `runs/signoff.csv`) passes 27 checks of the sign-off command and leaves one open: setup at -7.5 ps on one downlink input path, which stands in `signoff/pending`.
-The top's second pass (top-pass2) is placed and clocked at the frozen outline, and its global route ends at an overflow of 108 against 47,946 in top-pass1; on the global routing it reads setup -185.2 ps (the blend's pair select and the SRS broadcast to all eight partitions) and hold -0.8 ps; its detailed route reached 2 markers after 36 passes and was stopped unsaved in its 46th pass after six hours, so its ECO, GDS and whole sign-off run are not done (runs/top_pass2.rst).
+The top's third pass (top-pass3) places at +27.7 ps with an ideal clock and reads +11.2 ps after its clock tree, both with a TNS of 0, and its global route stage ends at setup -88.6 ps (TNS -4,699 ps), hold -1.5 ps and an overflow of 166, against -185.2 ps and 108 in top-pass2 (runs/top_pass3.rst).
+Its detailed route now runs in two saved stages, since top-pass2's took more than six hours and was stopped unsaved; the top has no routed database, ECO, GDS or whole sign-off run yet.
 
 ## RTL freeze
 
@@ -18,6 +19,7 @@ From there on an RTL change needs a reason from a report, a review or a failing 
 Two changes have been made since.
 The lane scheduler registers its switch decision and step increments a cycle early, and the SRS accumulators are split, called for by the worst setup path of mast-pass2 (-8.2 ps, runs/mast_pass2.rst).
 At the top, each column of partitions takes the SRS word and start flag from a copy of the output register of its own, and the blend selects the current user's word of each RU a cycle ahead of the pair select, called for by the worst setup paths of top-pass2's global route (-185.2 ps and -181.6 ps, runs/top_pass2.rst); top-pass2 itself was built before this change.
+The configuration port then loads its readback of the increments only after an edge that left them and the address unchanged, and collects a partition's answer a cycle after its register loads, called for by the worst paths of the short global route of run top-copies (-169.9 ps and -106.5 ps, runs/top_pass3.rst); both are two-cycle paths in the constraints, as is the blend's new bank, each with assertions beside its registers.
 
 ## Targets and results
 
@@ -32,27 +34,27 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 | partition static IR drop | at most 1.0% | 0.48% VDD, 0.50% VSS | mast-pass3 |
 | partition DRC, LVS, routing, rtl | clean, equivalent | 0 judged markers, LVS pass, 0 router markers, rtl check pass | mast-pass3 |
 | partition power | | 40.3 mW (workload, TT) | mast-pass3 |
-| top setup at SS | met | +10.4 ps placed (ideal clock); -5.5 ps after the clock tree; -185.2 ps on global routing | top-pass2 |
-| top routing, IR drop, DRC, LVS | see the specification | global route 108 overflow after ten congestion iterations; detailed route at 2 markers after 45 passes, stopped unsaved, sign-off not run | top-pass2 |
+| top setup at SS | met | +27.7 ps placed (ideal clock); +11.2 ps after the clock tree; -88.6 ps on global routing (top-pass2: -185.2 ps) | top-pass3 |
+| top routing, IR drop, DRC, LVS | see the specification | global route 166 overflow after ten congestion iterations; detailed route started in two saved stages; sign-off not run | top-pass3 |
 | partition cells | locked planned size 56,000 (1.5 times allowed in synthesis) | 55,158 cells in the final netlist, buffers and ties aside; 60,102 synthesized | mast-pass3 |
-| top cells | locked planned size 36,000 | 66,254 placed own cells, 11,214 flops | top-pass2 |
+| top cells | locked planned size 36,000 | 67,844 placed own cells, 11,676 flops | top-pass3 |
 | partition utilization | 53% | 52.2% routed at the frozen outline 187.488 x 137.43 um | mast-pass3, `scripts/check_floorplan.py` |
 | die aspect | 2.5:1, long side east-west | 815.40 x 326.16 um (2.50), the frozen outline | top-pass2 floorplan report |
 | plain channels | at most 12 um | 11.664 um | top-pass2 |
-| SLVT share | at most 35%, no SLVT flop | partition 13.5% routed, top 3.9% placed, no SLVT flop | mast-pass3, top-pass2, own floorplan checks |
+| SLVT share | at most 35%, no SLVT flop | partition 13.5% routed, top 1.9% placed, no SLVT flop | mast-pass3, top-pass3, own floorplan checks |
 | scan chains | at most 400 flops, one clock each | partition 22 of at most 369 (mast-pass3), top 30 of at most 384 (29 on `clk_core`, one on `clk_cfg`, top-pass2) | own floorplan check, scan stitch log |
 | scan shift through every chain | pass | partition 22 chains pass on the final database (mast-pass3); top 206 chains over 75,012 flops pass (top-pass1 stitch) | `scripts/scan_shift.sh` |
-| line and branch coverage | 90% | partition 99.4% and 97.6% (mast-pass3), top 99.4% and 98.4% (bench_mutants) | mast-pass3, bench_mutants |
-| mutants caught | 26 of 30, 14 of 20 | partition 28 and 17 (mast-pass3), top 28 and 20 (bench_mutants) | mast-pass3, bench_mutants |
+| line and branch coverage | 90% | partition 99.4% and 97.6% (mast-pass3), top 99.27% and 98.28% (bench-rtl3) | mast-pass3, bench_mutants |
+| mutants caught | 26 of 30, 14 of 20 | partition 28 and 17 (mast-pass3), top 28 and 20 (bench-rtl3) | mast-pass3, bench_mutants |
 | flat timing | met in both modes at SS and FF | not run | |
 
 ## Open
 
-- Partition sign-off miss (signoff/pending): setup -7.5 ps on `dl_data[414]`, whose port budget counts from a register clocked 63 ps after the capturing one and on which hold repair put two delay cells (runs/mast_pass3.rst). Timed at FF on the sign-off command's extraction, the two cells give 84 ps where the hold check needs about 14 ps, and the setup repair of the ECO stage can't resize them because the delay cells are kept out of every repair but hold's. A script that trades such cells for smaller ones while hold keeps its margin took the path from +3.2 to +139.2 ps in the flow's timing on mast-pass3's final database (hold +9.2 ps at FF), but inside the ECO stage, after the repairs, it left a worst setup of -1,075.75 ps whose cause was not found, so it was taken out again (runs/mast_pass3.rst) and the miss stands.
-- The top's next worst structure on a short global route of the changed RTL is the configuration port's read of the increments (`u_cfg.increment_read`, a 32-way select over the 1,024 increment bits, -170 ps with an ideal clock, run top-copies), followed by the blend's new bank (-126 ps).
-- The partition's abstracts of mast-pass3 obstruct only what its contents cover (0.067 um short of the far edge when routed, 0.247 um at the clock tree stage), and top-pass2 was routed on them; the abstract stage now widens every obstruction to the whole outline, which takes effect with the next pass of both levels.
-- The top's register tree reaches 714 ps against 249 ps at the partition pins plus about 346 ps inside them (top-pass2), so the top's registers are clocked about 120 ps after the partitions' own.
-- The top's detailed route takes more than six hours at 12 threads, most of it in passes with a few hundred markers or fewer among the spine's cells, so a whole pass of the top from RTL runs longer than eight hours. The spine holds 56,458 of the top's cells at 30.4% of its area (clock tree database of top-pass2), so the cause is more likely the wiring of the distribution along the spine than the cells' density, and the route time has to come down before the next pass.
+- Partition sign-off miss (signoff/pending): setup -7.5 ps on `dl_data[414]`, whose port budget counts from a register clocked 63 ps after the capturing one and on which hold repair put two delay cells (runs/mast_pass3.rst). Timed at FF on the sign-off command's extraction, the two cells give 84 ps where the hold check needs about 14 ps, and the setup repair of the ECO stage can't resize them because the delay cells are kept out of every repair but hold's. A script that trades such cells for smaller ones while hold keeps its margin took the path from +3.2 to +139.2 ps in the flow's timing on mast-pass3's final database (hold +9.2 ps at FF), but inside the ECO stage, after the repairs, it left a worst setup of -1,075.75 ps whose cause was not found, so it was taken out again (runs/mast_pass3.rst) and the miss stands. On mast-pass3's final database in the flow's own timing, every one of the 39 setup paths below the 30 ps margin is a downlink input into `u_dl_ingress.buffer_data` with two HB4 cells, one from the hold repair of the clock tree stage and one from that of the global route stage, so the next partition pass needs the inputs' hold repaired once, against the arrivals of the routed top.
+- The top's worst paths after its global route stage (top-pass3) are the slot counter's enable from the downlink ingress (-88.6 ps, across half the spine) and the RU egress credit and ready paths (-48 ps); before repair the increment writes (`inc_select` to `bc_inc`, whose registers lie along the whole spine) read -92.7 ps. These are the next RTL candidates.
+- The top's global route still overflows (166) where channel 1 meets the spine, among the downlink distribution nets; moving the downlink pins and input register over the north partitions made it far worse (1,525 against 41 on a short route), so the detailed router is left to clear it, as it took top-pass2's 108 down to 2 markers.
+- The top's register tree reaches 778 ps on the global route against 250 ps at the partition pins plus about 346 ps inside them (top-pass3), so the top's registers are clocked well after the partitions' own.
+- The top's detailed route took more than six hours at 12 threads in top-pass2, so it now runs as two saved stages (`make dpc_top-route-start`, then `make dpc_top-route`), the second going on from the first's wires; whether padding and the new placement shorten it is not yet measured past the first stage.
 - The top's routing, ECO, GDS and whole sign-off run, and flat timing (`scripts/flat_timing.sh`, which reads both sign-off runs' extracted netlists), are not done; the flat timing script has not been seen to fail on its bad input yet, since that needs the top's sign-off run too.
 - The kit-update ECO is not started.
 - Mutant survivors: five at the partition and two at the top; six are equivalent under the inputs that the specification allows and one needs 8,192 slot starts (runs/bench_mutants.rst).
