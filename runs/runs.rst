@@ -132,12 +132,12 @@ Area is standard cells, taps and macros.
      - 11,667 flops in 30 chains
    * - top-pass3
      - ``dpc_top`` with the two-cycle readback, one site of padding and wide-net drivers at their loads, early views of mast-pass3, 8 threads
-     - global route; first detailed route stage (two passes, 15 threads) see runs/top_pass3.rst
+     - first detailed route stage: two passes at 15 threads, 17,677 markers, saved
      - +27.7 placed, +11.2 after the tree, -88.6 on global routing
      - 0 placed, 0 after the tree, -4,699 on global routing
      - +1.8 after the tree, -1.5 on global routing
      - 166 after ten iterations
-     - not run
+     - 17,677 router markers after two passes
      - 219,046 (83%, partitions counted)
      - 67,844 logic, 11,676 flops
 

@@ -123,3 +123,37 @@ Detailed route in two stages
 
 A routed partition can be resumed: a detailed route of ``mast-pass3``'s global route stopped after three passes at 1,565 markers and was saved, and a second ``detailed_route`` on the saved database kept its wires and ended its own first pass at 1,510 markers, where a route from the global route starts at 18,217 (4 threads, 64 and 14 minutes).
 The top's detailed route, which took more than six hours in top-pass2, now runs as two saved stages, the first of two passes from the global route and the second going on from its wires.
+
+The first stage ran its two passes at 15 threads in 3,110 s and saved ``11_detail_route_start.odb``.
+Its markers fell from 61,667 to 17,677, against 66,582 and 20,275 after the same passes of top-pass2 at 12 threads (about 57 minutes), so the padding took off about a tenth of them:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Short                0   1529     79    616     14   1213     15     83
+   eolKeepOut           0   3663      0   1149      0   2607      0    303
+   Metal Spacing       23    440      0   1506      0    731      0     76
+
+Nearly all of them lie in the spine, and most in its western part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Markers after two passes
+   * - spine, column 0 (x below 202.6 um)
+     - 7,543
+   * - spine, column 2
+     - 4,686
+   * - spine, column 1
+     - 2,898
+   * - spine, channel 1
+     - 1,245
+   * - spine, elsewhere
+     - 739
+   * - outside the spine
+     - 566
+
+The spine's western part carries the downlink from its pins to the centre and the distribution back to the two western columns, beside the ingress logic, so the next pass's wiring and logic there are the place to look.
+The second stage (``make dpc_top-route``) was not started, since it would not have ended before this working period; ECO, final database, GDS and the top's whole sign-off run are not done.
+

@@ -10,7 +10,7 @@ The target is ASAP7 at 1.0 GHz with 48 SRAM macros.
 The design is **not signed off**.
 The partition's third pass (mast-pass3, recorded in `runs/signoff.csv`) passes 27 checks of the sign-off command and leaves one open: setup at -7.5 ps on one downlink input path, which stands in `signoff/pending`.
 The top's third pass (top-pass3) places at +27.7 ps with an ideal clock and reads +11.2 ps after its clock tree, both with a TNS of 0, and its global route stage ends at setup -88.6 ps (TNS -4,699 ps), hold -1.5 ps and an overflow of 166, against -185.2 ps and 108 in top-pass2 (runs/top_pass3.rst).
-Its detailed route now runs in two saved stages, since top-pass2's took more than six hours and was stopped unsaved; the top has no routed database, ECO, GDS or whole sign-off run yet.
+Its detailed route now runs in two saved stages, since top-pass2's took more than six hours and was stopped unsaved; the first stage's two passes left 17,677 markers (20,275 in top-pass2), most in the spine's western part, and the second stage, ECO, GDS and whole sign-off run of the top are not done yet.
 
 ## RTL freeze
 
@@ -54,7 +54,7 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 - The top's worst paths after its global route stage (top-pass3) are the slot counter's enable from the downlink ingress (-88.6 ps, across half the spine) and the RU egress credit and ready paths (-48 ps); before repair the increment writes (`inc_select` to `bc_inc`, whose registers lie along the whole spine) read -92.7 ps. These are the next RTL candidates.
 - The top's global route still overflows (166) where channel 1 meets the spine, among the downlink distribution nets; moving the downlink pins and input register over the north partitions made it far worse (1,525 against 41 on a short route), so the detailed router is left to clear it, as it took top-pass2's 108 down to 2 markers.
 - The top's register tree reaches 778 ps on the global route against 250 ps at the partition pins plus about 346 ps inside them (top-pass3), so the top's registers are clocked well after the partitions' own.
-- The top's detailed route took more than six hours at 12 threads in top-pass2, so it now runs as two saved stages (`make dpc_top-route-start`, then `make dpc_top-route`), the second going on from the first's wires; whether padding and the new placement shorten it is not yet measured past the first stage.
+- The top's detailed route took more than six hours at 12 threads in top-pass2, so it now runs as two saved stages (`make dpc_top-route-start`, then `make dpc_top-route`), the second going on from the first's wires; its first stage took 3,110 s at 15 threads for two passes (61,667 and 17,677 markers), and the second is not run yet.
 - The top's routing, ECO, GDS and whole sign-off run, and flat timing (`scripts/flat_timing.sh`, which reads both sign-off runs' extracted netlists), are not done; the flat timing script has not been seen to fail on its bad input yet, since that needs the top's sign-off run too.
 - The kit-update ECO is not started.
 - Mutant survivors: five at the partition and two at the top; six are equivalent under the inputs that the specification allows and one needs 8,192 slot starts (runs/bench_mutants.rst).
