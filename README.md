@@ -16,7 +16,7 @@ Its detailed route now runs in two saved stages, since top-pass2's took more tha
 
 The RTL was frozen at commit 1052aa1.
 From there on an RTL change needs a reason from a report, a review or a failing test, and names it in its commit.
-Two changes have been made since.
+Three changes have been made since.
 The lane scheduler registers its switch decision and step increments a cycle early, and the SRS accumulators are split, called for by the worst setup path of mast-pass2 (-8.2 ps, runs/mast_pass2.rst).
 At the top, each column of partitions takes the SRS word and start flag from a copy of the output register of its own, and the blend selects the current user's word of each RU a cycle ahead of the pair select, called for by the worst setup paths of top-pass2's global route (-185.2 ps and -181.6 ps, runs/top_pass2.rst); top-pass2 itself was built before this change.
 The configuration port then loads its readback of the increments only after an edge that left them and the address unchanged, and collects a partition's answer a cycle after its register loads, called for by the worst paths of the short global route of run top-copies (-169.9 ps and -106.5 ps, runs/top_pass3.rst); both are two-cycle paths in the constraints, as is the blend's new bank, each with assertions beside its registers.
