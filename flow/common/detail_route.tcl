@@ -13,7 +13,11 @@ set part ""
 set iterations $route_iterations
 if {[info exists ::env(ROUTE_PART)]} {
   set part _$::env(ROUTE_PART)
-  set iterations [dict get [dict create start $route_start_iterations rest $route_iterations] $::env(ROUTE_PART)]
+  set rest_iterations $route_iterations
+  if {[info exists route_rest_iterations]} {
+    set rest_iterations $route_rest_iterations
+  }
+  set iterations [dict get [dict create start $route_start_iterations rest $rest_iterations] $::env(ROUTE_PART)]
 } elseif {![grt::have_routes]} {
   error "no global routes in $::env(STAGE_IN)"
 }

@@ -20,6 +20,16 @@ report_check_types -max_slew -violators
 
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 global_route -start_incremental
+
+# delay cells on paths within twice the setup margin are traded down first, on the extracted timing and before
+# any repair; the same trade after the repairs left -1,075.75 ps in mast-pass3's trial, for a cause not found,
+# while before them it gave the same result with and without the incremental route started (-1.07 to +5.46 ps
+# on mast-pass3's routed partition, 602 delay cells, 1,024 steps down, hold unchanged at -12.87 ps)
+source flow/common/hold_trim.tcl
+trim_hold_cells [expr {2 * $setup_margin}] $hold_margin 500
+report_worst_slack -max
+report_worst_slack -min
+
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $hold_cells
@@ -31,6 +41,11 @@ set_dont_use $hold_cells
 # on a scan input with no access point (DRT-1231)
 detailed_placement -incremental
 global_route -end_incremental {*}$global_route_incremental_options -congestion_report_file $report_dir/congestion_eco.rpt
-detailed_route -output_drc $report_dir/eco_route.drc -droute_end_iter $route_iterations -verbose 1
+# a design may bound the passes of this route (the top leaves its last markers to it)
+set eco_iterations $route_iterations
+if {[info exists route_eco_iterations]} {
+  set eco_iterations $route_eco_iterations
+}
+detailed_route -output_drc $report_dir/eco_route.drc -droute_end_iter $eco_iterations -verbose 1
 check_antennas -report_file $report_dir/antenna_eco.txt
 save_stage $::env(STAGE_OUT)
