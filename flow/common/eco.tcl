@@ -26,7 +26,9 @@ global_route -start_incremental
 # while before them it gave the same result with and without the incremental route started (-1.07 to +5.46 ps
 # on mast-pass3's routed partition, 602 delay cells, 1,024 steps down, hold unchanged at -12.87 ps)
 source flow/common/hold_trim.tcl
-trim_hold_cells [expr {2 * $setup_margin}] $hold_margin 500
+# 500 paths left dl_data[414] and its two delay cells out in mast-pass4 (+6.0 ps after the route), so every
+# endpoint below the slack is searched, up to 5,000
+trim_hold_cells [expr {2 * $setup_margin}] $hold_margin 5000
 report_worst_slack -max
 report_worst_slack -min
 
