@@ -48,6 +48,39 @@ set eco_iterations $route_iterations
 if {[info exists route_eco_iterations]} {
   set eco_iterations $route_eco_iterations
 }
-detailed_route -output_drc $report_dir/eco_route.drc -droute_end_iter $eco_iterations -verbose 1
+# the router can stop at its start on a pin with no access point (DRT-1231), on nets that the repairs
+# didn't touch (top-pass3: two of u_mast1's srs_data pins); their wires are then torn up and the route
+# is run again, up to three times, with the pins read from the stage's log
+set log_file $::env(STAGE_DIR)/logs/[file rootname [file tail $::env(STAGE_OUT)]].log
+set attempt 0
+while {[catch {detailed_route -output_drc $report_dir/eco_route.drc -droute_end_iter $eco_iterations -verbose 1} message]} {
+  incr attempt
+  if {![string match *DRT-1231* $message] || $attempt > 3 || ![file exists $log_file]} {
+    error "eco: detailed route failed: $message"
+  }
+  set file [open $log_file]
+  set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} [read $file]]]
+  close $file
+  set nets {}
+  foreach {word pin} [regexp -all -inline {Pin (\S+) does not} [join $pins "\n"]] {
+    set iterm [[ord::get_db_block] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: pin $pin of DRT-1231 not found"
+    }
+    lappend nets [$iterm getNet]
+  }
+  if {$nets eq {}} {
+    error "eco: DRT-1231 without a pin in $log_file"
+  }
+  global_route -start_incremental
+  foreach net [lsort -unique $nets] {
+    puts "eco: wires of [$net getName] torn up after DRT-1231"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental {*}$global_route_incremental_options
+}
 check_antennas -report_file $report_dir/antenna_eco.txt
 save_stage $::env(STAGE_OUT)

@@ -47,5 +47,9 @@ proc trim_hold_cells {setup_margin_ps hold_margin_ps path_count} {
       incr traded
     }
   }
+  # the incremental arrivals after the trades and their reversals can hold a stale worst slack: on mast-pass4's
+  # routed partition report_worst_slack read -1,075.75 ps after the trade while report_checks found no path
+  # below -100 ps, and +5.46 ps once the arrivals were computed again
+  sta::arrivals_invalid
   puts "hold trim: [llength $candidates] delay cells on setup paths, $traded steps down"
 }

@@ -46,9 +46,9 @@ set global_route_incremental_options {-congestion_iterations 2 -allow_congestion
 set route_start_iterations 1
 # the second stage stops after fourteen passes: top-pass2's single route had 79 markers after sixteen passes
 # and then spent over two hours on the last 42 to 2 without saving (about six hours in all at 12 threads);
-# what remains is left to the ECO stage's route, which goes on from those wires and stops after 32 passes
+# what remains is left to the ECO stage's route, which goes on from those wires and stops after 12 passes
 set route_rest_iterations 14
-set route_eco_iterations 32
+set route_eco_iterations 12
 
 # scan: the partitions own scan_in[0] to scan_in[175], the top's chains follow
 set scan_chains 30
