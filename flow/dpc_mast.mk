@@ -11,7 +11,7 @@ MAST_SDC := $(MAST_ROOT)/constraints/dpc_mast.sdc
 MAST_B := $(MAST_ROOT)/$(MAST_DIR)
 
 .PHONY: dpc_mast-synth dpc_mast-floorplan dpc_mast-global-place dpc_mast-place dpc_mast-ci \
-  dpc_mast-cts dpc_mast-global-route dpc_mast-route dpc_mast-eco dpc_mast-final dpc_mast-abstract dpc_mast-abstract-cts dpc_mast-image \
+  dpc_mast-cts dpc_mast-global-route dpc_mast-route dpc_mast-eco dpc_mast-trim dpc_mast-final dpc_mast-abstract dpc_mast-abstract-cts dpc_mast-image \
   dpc_mast-clean mast-force
 
 dpc_mast-synth: $(MAST_B)/1_synth.v
@@ -22,6 +22,7 @@ dpc_mast-cts: $(MAST_B)/10_cts.odb
 dpc_mast-global-route: $(MAST_B)/11_global_route.odb
 dpc_mast-route: $(MAST_B)/12_detail_route.odb
 dpc_mast-eco: $(MAST_B)/13_eco.odb
+dpc_mast-trim: $(MAST_B)/14_trim.odb
 dpc_mast-final: $(MAST_B)/final.odb $(MAST_B)/final.gds
 
 # stamp: $(1) files whose names and content count, with the tool versions; written only when the hash changes
@@ -56,8 +57,8 @@ $(MAST_B)/stamps/%.hash: mast-force
 
 # each stamp reads the one before it, so those are made first
 MAST_STAGES := 1_synth 2_floorplan 3_scan_swap 4_pdn 5_pins 6_global_place 7_scan_stitch 8_repair 9_detail_place \
-  10_cts 11_global_route 12_detail_route 13_eco final gds
-$(foreach index,2 3 4 5 6 7 8 9 10 11 12 13 14 15,$(eval $(MAST_B)/stamps/$(word $(index),$(MAST_STAGES)).hash: \
+  10_cts 11_global_route 12_detail_route 13_eco 14_trim final gds
+$(foreach index,2 3 4 5 6 7 8 9 10 11 12 13 14 15 16,$(eval $(MAST_B)/stamps/$(word $(index),$(MAST_STAGES)).hash: \
   $(MAST_B)/stamps/$(word $(shell expr $(index) - 1),$(MAST_STAGES)).hash))
 $(MAST_B)/stamps/image.hash: $(MAST_B)/stamps/9_detail_place.hash
 $(MAST_B)/stamps/abstract.hash: $(MAST_B)/stamps/final.hash
@@ -127,10 +128,15 @@ MAST_STAMP_13_eco = $(MAST_COMMON) $(MAST_SDC) $(MAST_ROOT)/flow/common/route_se
 $(MAST_B)/13_eco.odb: $(MAST_B)/stamps/13_eco.hash $(MAST_B)/12_detail_route.odb
 	$(call mast_run,13_eco,$(MAST_DIR)/12_detail_route.odb,$(MAST_DIR)/13_eco.odb,sh -c '$(MAST_OPENROAD) flow/common/extract.tcl && $(MAST_OPENROAD) flow/common/eco.tcl')
 
+# delay cells on the paths that the ECO route left short of the setup margin traded down, with a route of their nets
+MAST_STAMP_14_trim = $(MAST_COMMON) $(MAST_SDC) $(MAST_ROOT)/flow/common/route_settings.tcl $(MAST_ROOT)/flow/common/extract.tcl $(MAST_ROOT)/flow/common/trim.tcl $(MAST_ROOT)/flow/common/hold_trim.tcl $(MAST_B)/stamps/13_eco.hash
+$(MAST_B)/14_trim.odb: $(MAST_B)/stamps/14_trim.hash $(MAST_B)/13_eco.odb
+	$(call mast_run,14_trim,$(MAST_DIR)/13_eco.odb,$(MAST_DIR)/14_trim.odb,sh -c '$(MAST_OPENROAD) flow/common/extract.tcl && $(MAST_OPENROAD) flow/common/trim.tcl')
+
 # fill, the final database, netlist, DEF and the flow's own extraction
-MAST_STAMP_final = $(MAST_COMMON) $(MAST_SDC) $(MAST_ROOT)/flow/common/route_settings.tcl $(MAST_ROOT)/flow/common/final.tcl $(MAST_B)/stamps/13_eco.hash
-$(MAST_B)/final.odb: $(MAST_B)/stamps/final.hash $(MAST_B)/13_eco.odb
-	$(call mast_run,final,$(MAST_DIR)/13_eco.odb,$(MAST_DIR)/final.odb,$(MAST_OPENROAD) flow/common/final.tcl)
+MAST_STAMP_final = $(MAST_COMMON) $(MAST_SDC) $(MAST_ROOT)/flow/common/route_settings.tcl $(MAST_ROOT)/flow/common/final.tcl $(MAST_B)/stamps/14_trim.hash
+$(MAST_B)/final.odb: $(MAST_B)/stamps/final.hash $(MAST_B)/14_trim.odb
+	$(call mast_run,final,$(MAST_DIR)/14_trim.odb,$(MAST_DIR)/final.odb,$(MAST_OPENROAD) flow/common/final.tcl)
 
 # stream out, the SRAMs empty
 MAST_STAMP_gds = $(MAST_ROOT)/flow/common/gds.py $(MAST_B)/stamps/final.hash

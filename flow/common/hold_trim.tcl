@@ -31,6 +31,7 @@ proc trim_hold_cells {setup_margin_ps hold_margin_ps path_count} {
   }
 
   set traded 0
+  set ::trimmed_cells {}
   foreach name $candidates {
     set output [get_pins $name/Y]
     set master [get_property [get_cells $name] ref_name]
@@ -45,6 +46,9 @@ proc trim_hold_cells {setup_margin_ps hold_margin_ps path_count} {
         break
       }
       incr traded
+      if {[lsearch -exact $::trimmed_cells $name] < 0} {
+        lappend ::trimmed_cells $name
+      }
     }
   }
   # the incremental arrivals after the trades and their reversals can hold a stale worst slack: on mast-pass4's

@@ -1,0 +1,49 @@
+# delay cell trade on the routed and extracted database, after the ECO stage's route
+# the ECO route moves the downlink input paths by up to 27 ps (mast-pass3), after the ECO stage's own trade
+# had looked at them: on mast-pass5's final database the trade found dl_data[414] at +5.96 ps with its two
+# HB4 cells and took it to +141.24 ps (81 cells, 151 steps, worst hold unchanged), so it is repeated here on
+# the routed wires and only the nets of the traded cells are routed again
+set ::clock_tree_built 1
+source flow/common/load.tcl
+source flow/common/route_settings.tcl
+load_stage $::env(STAGE_IN)
+set_propagated_clock [all_clocks]
+set_dont_use $repair_dont_use
+set report_dir [file dirname $::env(STAGE_OUT)]/reports
+file mkdir $report_dir
+
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $::env(STAGE_IN)].spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+global_route -start_incremental
+source flow/common/hold_trim.tcl
+trim_hold_cells [expr {2 * $setup_margin}] $hold_margin 5000
+report_worst_slack -max
+report_worst_slack -min
+
+# a smaller delay cell keeps its origin and lies inside the old one's sites, so nothing is legalized;
+# its pins have moved, so the wires of both its nets are torn up and routed again
+set nets {}
+foreach name $::trimmed_cells {
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+}
+puts "trim: [llength $::trimmed_cells] cells traded, [llength $nets] nets routed again"
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental {*}$global_route_incremental_options -congestion_report_file $report_dir/congestion_trim.rpt
+detailed_route -output_drc $report_dir/trim_route.drc -droute_end_iter $route_iterations -verbose 1
+check_antennas -report_file $report_dir/antenna_trim.txt
+save_stage $::env(STAGE_OUT)
