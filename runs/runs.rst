@@ -132,14 +132,35 @@ Area is standard cells, taps and macros.
      - 11,667 flops in 30 chains
    * - top-pass3
      - ``dpc_top`` with the two-cycle readback, one site of padding and wide-net drivers at their loads, early views of mast-pass3, 8 threads
-     - first detailed route stage: two passes at 15 threads, 17,677 markers, saved
-     - +27.7 placed, +11.2 after the tree, -88.6 on global routing
-     - 0 placed, 0 after the tree, -4,699 on global routing
-     - +1.8 after the tree, -1.5 on global routing
+     - second detailed route stage (309 markers after 15 passes, saved); ECO stage's route started again from the guides after DRT-1231
+     - +27.7 placed, +11.2 after the tree, -88.6 on global routing, -184.8 extracted at the ECO stage's start (flow's timing), -114.3 after its setup repair
+     - 0 placed, 0 after the tree, -4,699 on global routing, -56,866 extracted, -21,725 after the ECO stage's setup repair
+     - +1.8 after the tree, -1.5 on global routing, -36.9 extracted, -18.9 after the ECO stage's hold repair
      - 166 after ten iterations
-     - 17,677 router markers after two passes
+     - 17,677 router markers after two passes, 309 after the second stage's 15
      - 219,046 (83%, partitions counted)
      - 67,844 logic, 11,676 flops
+
+   * - mast-pass4
+     - ``dpc_mast`` from mast-pass3's routed database, delay cell trade over 500 paths before the ECO stage's repairs, 4 threads
+     - final database, GDS and abstracts; no sign-off run
+     - +4.87 (flow's final timing), ``dl_data[414]`` +6.00
+     - 0 (flow's)
+     - -8.54 (flow's, one scan input)
+     - 0
+     - 0 router markers
+     - not read
+     - 113 hold cells in the ECO stage
+   * - mast-pass5
+     - as mast-pass4, the trade over up to 5,000 endpoints and followed by a fresh timing update, 5 threads
+     - final database, GDS and abstracts; no sign-off run
+     - +4.85 (flow's final timing), ``dl_data[414]`` +5.96
+     - 0 (flow's)
+     - -8.54 (flow's, one scan input)
+     - 0
+     - 0 router markers
+     - not read
+     - 113 hold cells in the ECO stage
 
 Records of the runs that decided something:
 
@@ -152,3 +173,4 @@ Records of the runs that decided something:
 - ``mast_pass3.rst``: the partition's third pass, at the frozen outline, with the lane scheduler change
 - ``top_pass2.rst``: the top's second pass, at the frozen outline, with the congestion of the spine and the south margin resolved, and the register copies that followed it (top-copies)
 - ``top_pass3.rst``: the top's third pass, with the two-cycle readback, the drivers of wide nets at their loads and the detailed route in two saved stages (picture of its placement: ``img/dpc_top_placed.png``)
+- ``mast_pass5.rst``: the partition's fourth and fifth passes, the delay cell trade in the ECO stage and the stale worst slack behind its -1,075.75 ps, and the new trim stage

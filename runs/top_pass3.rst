@@ -155,5 +155,55 @@ Nearly all of them lie in the spine, and most in its western part:
      - 566
 
 The spine's western part carries the downlink from its pins to the centre and the distribution back to the two western columns, beside the ingress logic, so the next pass's wiring and logic there are the place to look.
-The second stage (``make dpc_top-route``) was not started, since it would not have ended before this working period; ECO, final database, GDS and the top's whole sign-off run are not done.
+
+Second detailed route stage
+===========================
+
+The second stage (``make dpc_top-route``) goes on from the first stage's wires.
+Its first run, with the 64 passes of the partition, was stopped after 27 minutes (its first pass went from 17,677 to 17,113 markers), since top-pass2's single route had spent over two hours on its last 42 to 2 markers without saving.
+The stage now stops after 14 passes (``route_rest_iterations``) and leaves what remains to the ECO stage's route.
+It ran at 15 threads, for part of the time beside partition runs at 4 to 6 threads, and took 10,604 s.
+
+.. code-block:: text
+
+   markers after each pass: 17113 17113 17113 4140 2702 2351 1880 1571 1334 1128 776 579 444 386 309
+
+The 309 markers left: 131 end-of-line keep-out, 90 shorts, 39 metal spacing, 28 end-of-line spacing, 20 cut spacing, one cut short (``reports/detail_route_rest.drc``).
+
+ECO stage
+=========
+
+The ECO stage (``make dpc_top-final``) reads the partition's routed abstract, which was mast-pass4's (``runs/mast_pass5.rst``), and runs the stage's delay cell trade as it stood before the arrivals were computed again after it.
+On the extraction of the routed top, timing read far worse than the global route's estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point in the ECO stage
+     - Setup WNS / TNS (ps)
+     - Hold WNS / TNS (ps)
+   * - extracted, before any change
+     - -184.83 / -56,866 (worst ``u_mast7/dl_data[497]``)
+     - -36.86 / -11,159
+   * - after the delay cell trade (220 cells, 290 steps)
+     - -184.83
+     - -36.86
+   * - after repair_design (272 buffers, 12 resized) and setup repair (1,356 resized, 11 cloned)
+     - -114.34 / -21,725 (worst ``bc_inc[702]_reg/D``, 521 endpoints)
+     -
+   * - after hold repair (1,005 delay cells)
+     -
+     - -18.87 / -132 (worst ``u_ub_pipe.stage_data[375]_reg/D``)
+
+The stage's route then stopped at its start on two of ``u_mast1``'s pins with no access point (DRT-1231): ``srs_data[8]`` and ``srs_data[56]``, both 24 nm wide M5 pins on the partition's south edge, whose abstract obstructs the whole outline on every layer, so they can only be reached on M5 from outside.
+The stage now reads such pins from its log, tears up their nets' wires and routes again, up to three times.
+The failed route had already dropped the design's wires from the database, so the second attempt began as a route from the global route's guides: 66,406 markers after its first pass and 20,174 after its second.
+It stops after 12 passes (``route_eco_iterations``) and was still running at the end of this working period, at 10 threads.
+
+Open
+====
+
+- Why the two pins have no access point in the ECO session when the first route reached them; a route that fails on DRT-1231 loses every wire, so the stage's retry costs a full route.
+- The extracted setup of -184.8 ps against -88.6 ps at global route, not analysed yet: the worst endpoint before the repairs is a partition's downlink input (``u_mast7/dl_data[497]``), timed against the routed partition's views where the global route used the clock tree stage's, and after them an increment write (``bc_inc[702]``).
+- Final database, GDS, the top's whole sign-off run, flat timing, top scan shift and floorplan check on the final database: not done.
 

@@ -10,7 +10,10 @@ The target is ASAP7 at 1.0 GHz with 48 SRAM macros.
 The design is **not signed off**.
 The partition's third pass (mast-pass3, recorded in `runs/signoff.csv`) passes 27 checks of the sign-off command and leaves one open: setup at -7.5 ps on one downlink input path, which stands in `signoff/pending`.
 The top's third pass (top-pass3) places at +27.7 ps with an ideal clock and reads +11.2 ps after its clock tree, both with a TNS of 0, and its global route stage ends at setup -88.6 ps (TNS -4,699 ps), hold -1.5 ps and an overflow of 166, against -185.2 ps and 108 in top-pass2 (runs/top_pass3.rst).
-Its detailed route now runs in two saved stages, since top-pass2's took more than six hours and was stopped unsaved; the first stage's two passes left 17,677 markers (20,275 in top-pass2), most in the spine's western part, and the second stage, ECO, GDS and whole sign-off run of the top are not done yet.
+Its detailed route runs in two saved stages, since top-pass2's took more than six hours and was stopped unsaved: 17,677 markers after the first stage's two passes and 309 after the second stage's 15.
+On the routed top's extraction the ECO stage read setup -184.8 ps and hold -36.9 ps in the flow's timing, and its repairs reached -114.3 ps and -18.9 ps; its route then stopped on two partition pins with no access point (DRT-1231), and the retry, which had lost every wire, was routing again from the guides at the end of this working period (runs/top_pass3.rst).
+The top's final database, GDS and whole sign-off run are not done yet.
+The partition's fourth and fifth passes aimed the delay cell trade at its one miss but left that path at +6.0 ps in the flow's timing, since the ECO stage's own route moves it; a new stage after the ECO stage trades the cells on the routed wires (runs/mast_pass5.rst).
 
 ## RTL freeze
 
@@ -35,7 +38,7 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 | partition DRC, LVS, routing, rtl | clean, equivalent | 0 judged markers, LVS pass, 0 router markers, rtl check pass | mast-pass3 |
 | partition power | | 40.3 mW (workload, TT) | mast-pass3 |
 | top setup at SS | met | +27.7 ps placed (ideal clock); +11.2 ps after the clock tree; -88.6 ps on global routing (top-pass2: -185.2 ps) | top-pass3 |
-| top routing, IR drop, DRC, LVS | see the specification | global route 166 overflow after ten congestion iterations; detailed route started in two saved stages; sign-off not run | top-pass3 |
+| top routing, IR drop, DRC, LVS | see the specification | global route 166 overflow after ten congestion iterations; 309 router markers after the two detailed route stages (17 passes); ECO route not finished; sign-off not run | top-pass3 |
 | partition cells | locked planned size 56,000 (1.5 times allowed in synthesis) | 55,158 cells in the final netlist, buffers and ties aside; 60,102 synthesized | mast-pass3 |
 | top cells | locked planned size 36,000 | 67,844 placed own cells, 11,676 flops | top-pass3 |
 | partition utilization | 53% | 52.2% routed at the frozen outline 187.488 x 137.43 um | mast-pass3, `scripts/check_floorplan.py` |
@@ -50,12 +53,14 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 
 ## Open
 
-- Partition sign-off miss (signoff/pending): setup -7.5 ps on `dl_data[414]`, whose port budget counts from a register clocked 63 ps after the capturing one and on which hold repair put two delay cells (runs/mast_pass3.rst). Timed at FF on the sign-off command's extraction, the two cells give 84 ps where the hold check needs about 14 ps, and the setup repair of the ECO stage can't resize them because the delay cells are kept out of every repair but hold's. A script that trades such cells for smaller ones while hold keeps its margin took the path from +3.2 to +139.2 ps in the flow's timing on mast-pass3's final database (hold +9.2 ps at FF), but inside the ECO stage, after the repairs, it left a worst setup of -1,075.75 ps whose cause was not found, so it was taken out again (runs/mast_pass3.rst) and the miss stands. On mast-pass3's final database in the flow's own timing, every one of the 39 setup paths below the 30 ps margin is a downlink input into `u_dl_ingress.buffer_data` with two HB4 cells, one from the hold repair of the clock tree stage and one from that of the global route stage, so the next partition pass needs the inputs' hold repaired once, against the arrivals of the routed top.
+- Partition sign-off miss (signoff/pending): setup -7.5 ps on `dl_data[414]` in mast-pass3, whose port budget counts from a register clocked 63 ps after the capturing one and on which hold repair put two delay cells (runs/mast_pass3.rst); at FF they give 84 ps where the hold check needs about 14 ps. The ECO stage now trades delay cells on paths below 60 ps down while hold keeps its margin, before its repairs, but in mast-pass4 and mast-pass5 the ECO route that follows moved the path back to +6.0 ps in the flow's timing with both cells in place. The same trade on mast-pass5's final database took it to +141.2 ps, so the partition has a trim stage after the ECO stage (`14_trim`), whose first run was under way at the end of this working period. The -1,075.75 ps that an earlier trial of the trade read was a stale worst slack of the incremental timing, not a path (runs/mast_pass5.rst). `dl_valid` into the two buffer clock gates reads +4.85 ps in the flow's timing, with no delay cell to trade.
 - The top's worst paths after its global route stage (top-pass3) are the slot counter's enable from the downlink ingress (-88.6 ps, across half the spine) and the RU egress credit and ready paths (-48 ps); before repair the increment writes (`inc_select` to `bc_inc`, whose registers lie along the whole spine) read -92.7 ps. These are the next RTL candidates.
 - The top's global route still overflows (166) where channel 1 meets the spine, among the downlink distribution nets; moving the downlink pins and input register over the north partitions made it far worse (1,525 against 41 on a short route), so the detailed router is left to clear it, as it took top-pass2's 108 down to 2 markers.
 - The top's register tree reaches 778 ps on the global route against 250 ps at the partition pins plus about 346 ps inside them (top-pass3), so the top's registers are clocked well after the partitions' own.
-- The top's detailed route took more than six hours at 12 threads in top-pass2, so it now runs as two saved stages (`make dpc_top-route-start`, then `make dpc_top-route`), the second going on from the first's wires; its first stage took 3,110 s at 15 threads for two passes (61,667 and 17,677 markers), and the second is not run yet.
-- The top's routing, ECO, GDS and whole sign-off run, and flat timing (`scripts/flat_timing.sh`, which reads both sign-off runs' extracted netlists), are not done; the flat timing script has not been seen to fail on its bad input yet, since that needs the top's sign-off run too.
+- The top's detailed route runs as two saved stages (`make dpc_top-route-start`, then `make dpc_top-route`), the second going on from the first's wires and stopping after 14 passes (3,110 s and 10,604 s at 15 threads in top-pass3, 309 markers left); the ECO stage's route stops after 12.
+- The top's ECO route stopped on DRT-1231 at two of `u_mast1`'s M5 pins on its south edge; a failed route drops every wire, so the stage's retry is a whole route, and the cause is not found.
+- The top's extracted setup (-184.8 ps before the ECO stage's repairs) is far from the global route's -88.6 ps; its worst endpoint is a downlink input of a partition (`u_mast7/dl_data[497]`), and after the repairs an increment write (`bc_inc[702]`). The global route timed the partitions by the clock tree stage's views and the ECO stage by the routed ones; how much of the difference that accounts for has not been analysed.
+- The top's final database, GDS and whole sign-off run, and flat timing (`scripts/flat_timing.sh`, which reads both sign-off runs' extracted netlists), are not done; the flat timing script has not been seen to fail on its bad input yet, since that needs the top's sign-off run too.
 - The kit-update ECO is not started.
 - Mutant survivors: five at the partition and two at the top; six are equivalent under the inputs that the specification allows and one needs 8,192 slot starts (runs/bench_mutants.rst).
 
