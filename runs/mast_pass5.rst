@@ -1,6 +1,6 @@
-=====================================================
-Partition, fourth and fifth passes: delay cell trade
-=====================================================
+===========================================================
+Partition, fourth to sixth passes: delay cell trade and trim
+===========================================================
 
 Runs ``mast-pass4`` and ``mast-pass5`` rebuilt ``dpc_mast`` from mast-pass3's routed database (``12_detail_route.odb``), through the ECO stage, the final database, GDS and the abstracts.
 They aim at mast-pass3's one sign-off miss, setup -7.5 ps on ``dl_data[414]`` to ``u_dl_ingress.buffer_data[926]_reg/D``, whose path carries two HB4 delay cells (about 123 ps each at SS) where the fast corner needs about 14 ps of delay.
@@ -44,10 +44,56 @@ The downlink input paths lose their slack in the ECO stage's own route (27 ps on
 
 So the partition got a stage of its own after the ECO stage, ``14_trim`` (``flow/common/trim.tcl``): the trade on the routed and extracted ECO database, then the wires of the traded cells' nets torn up and routed again.
 A smaller delay cell keeps its origin and lies inside the old cell's sites, so nothing is legalized.
-The stage's first run is mast-pass6.
+
+Sixth pass: the trim stage
+==========================
+
+Run ``mast-pass6`` went on from mast-pass5's ECO database through ``14_trim``, the final database, GDS and abstracts, at 5 threads, and was recorded by the sign-off command (``runs/signoff.csv``).
+The trim stage traded 81 delay cells 151 steps down (68 cells changed), routed the 111 nets of the changed cells again to 0 markers, and took 1,894 s.
+The flow's final timing read setup +4.88 ps and hold -8.70 ps; the downlink data inputs left the list of the worst paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - mast-pass3
+     - mast-pass6
+   * - setup slack, func SS / TT / FF (ps)
+     - -7.5 / +87.0 / +137.7
+     - -5.9 / +83.3 / +134.1
+   * - endpoints below 0 at SS
+     - 3 (``dl_data[414]`` and others)
+     - 1 (``dl_valid`` into ``u_dl_ingress.g_buffer[0].u_buffer_gate.u_icg/ENA``)
+   * - hold slack, worst (ps)
+     - +1.4 (SS, ``scan_in[11]``)
+     - +1.3 (SS, ``scan_in[11]`` to ``dl_credit_reg/SI``)
+   * - port skew at SS (ps)
+     - 25.2
+     - 25.0
+   * - clock slew (ps)
+     - 53.5
+     - 53.5
+   * - static IR drop
+     - 0.48% / 0.50%
+     - 0.50% (3.5 mV)
+   * - power (workload, TT, mW)
+     - 40.3
+     - 40.2
+   * - checks passed / open
+     - 27 / slack
+     - 27 / slack
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 367 s
+           fail setup/func/SS: -0.005877 ns (at least 0), dl_valid to u_dl_ingress.g_buffer[0].u_buffer_gate.u_icg/ENA; 1 of 16714 endpoints miss, by 0.005877 ns in all
+   SIGNOFF OPEN dpc_mast (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The one miss runs from the input port through its input buffer and one OA211x2 (106 ps, 7.05 fF) to the enable of a buffer clock gate whose clock arrives at 159 ps, while the port budget counts from a register clocked at 336 ps; the gate's setup time is 58 ps.
+No delay cell lies on it, and the ECO stage's setup repair did not improve it.
 
 Open
 ====
 
-- ``dl_valid`` into the two buffer clock gates reads +4.85 and +11.47 ps in the flow's timing; the sign-off command's extraction read about 11 ps less than the flow's on the downlink inputs in mast-pass3, so these two may miss at sign-off, and no delay cell on them can be traded.
-- Hold -8.54 ps in the flow's final timing, on ``scan_in[11]`` to ``dl_credit_reg/SI``, as in mast-pass3 (+1.4 ps at sign-off there, with its own port budgets).
+- ``dl_valid`` into the first buffer clock gate misses by 5.9 ps at sign-off (mast-pass6), the second reads +11.47 ps in the flow's timing; the fix lies in the port budget or in the gate's placement and clock, not in delay cells.
+- Hold -8.70 ps in the flow's final timing, on ``scan_in[11]`` to ``dl_credit_reg/SI``, as in mast-pass3; the sign-off command, with its own port budgets, reads +1.3 ps there (mast-pass6).

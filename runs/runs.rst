@@ -161,6 +161,16 @@ Area is standard cells, taps and macros.
      - 0 router markers
      - not read
      - 113 hold cells in the ECO stage
+   * - mast-pass6
+     - ``dpc_mast`` from mast-pass5's ECO database through the trim stage, 5 threads
+     - GDS and a whole sign-off run, recorded
+     - -5.9
+     - -6
+     - +1.3 (SS, one scan input)
+     - 0
+     - 0 (17,725 in rules that stock blocks break)
+     - not read (sign-off cell area 8,965.2 um2, mast-pass3 8,982.7)
+     - 68 delay cells traded down in the trim stage
 
 Records of the runs that decided something:
 
@@ -173,4 +183,4 @@ Records of the runs that decided something:
 - ``mast_pass3.rst``: the partition's third pass, at the frozen outline, with the lane scheduler change
 - ``top_pass2.rst``: the top's second pass, at the frozen outline, with the congestion of the spine and the south margin resolved, and the register copies that followed it (top-copies)
 - ``top_pass3.rst``: the top's third pass, with the two-cycle readback, the drivers of wide nets at their loads and the detailed route in two saved stages (picture of its placement: ``img/dpc_top_placed.png``)
-- ``mast_pass5.rst``: the partition's fourth and fifth passes, the delay cell trade in the ECO stage and the stale worst slack behind its -1,075.75 ps, and the new trim stage
+- ``mast_pass5.rst``: the partition's fourth and fifth passes, the delay cell trade in the ECO stage and the stale worst slack behind its -1,075.75 ps, and the trim stage with its first run, mast-pass6

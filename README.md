@@ -8,12 +8,12 @@ The target is ASAP7 at 1.0 GHz with 48 SRAM macros.
 ![routed partition, mast-pass3](runs/img/dpc_mast_routed.png)
 
 The design is **not signed off**.
-The partition's third pass (mast-pass3, recorded in `runs/signoff.csv`) passes 27 checks of the sign-off command and leaves one open: setup at -7.5 ps on one downlink input path, which stands in `signoff/pending`.
+The partition's sixth pass (mast-pass6, recorded in `runs/signoff.csv`) passes 27 checks of the sign-off command and leaves one open: setup at -5.9 ps on one endpoint, the downlink valid input into a buffer clock gate, which stands in `signoff/pending` (mast-pass3: -7.5 ps on three downlink data paths, now cleared by the trim stage).
 The top's third pass (top-pass3) places at +27.7 ps with an ideal clock and reads +11.2 ps after its clock tree, both with a TNS of 0, and its global route stage ends at setup -88.6 ps (TNS -4,699 ps), hold -1.5 ps and an overflow of 166, against -185.2 ps and 108 in top-pass2 (runs/top_pass3.rst).
 Its detailed route runs in two saved stages, since top-pass2's took more than six hours and was stopped unsaved: 17,677 markers after the first stage's two passes and 309 after the second stage's 15.
 On the routed top's extraction the ECO stage read setup -184.8 ps and hold -36.9 ps in the flow's timing, and its repairs reached -114.3 ps and -18.9 ps; its route then stopped on two partition pins with no access point (DRT-1231), and the retry, which had lost every wire, was routing again from the guides at the end of this working period (runs/top_pass3.rst).
 The top's final database, GDS and whole sign-off run are not done yet.
-The partition's fourth and fifth passes aimed the delay cell trade at its one miss but left that path at +6.0 ps in the flow's timing, since the ECO stage's own route moves it; a new stage after the ECO stage trades the cells on the routed wires (runs/mast_pass5.rst).
+The partition's fourth and fifth passes aimed the delay cell trade at mast-pass3's miss but left that path at +6.0 ps in the flow's timing, since the ECO stage's own route moves it; the sixth pass traded the cells on the routed wires in a new trim stage, which cleared it (runs/mast_pass5.rst).
 
 ## RTL freeze
 
@@ -31,12 +31,12 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | throughput `ru_msps` | at least 983 | 983.04 at both levels | bench runs of the sign-off command |
-| partition setup at SS, routed | met, 30 ps kept for the kit update | -7.5 ps on one downlink input path, three endpoints (sign-off); -8.2 ps in mast-pass2 | mast-pass3 |
-| partition hold | met | +1.4 ps at SS (-5.1 ps in mast-pass2) | mast-pass3 |
-| partition clock slew and port skew | 60 ps at TT, 50 ps at SS | 53.5 ps, port skew 25.2 ps (103.5 ps and 33.1 ps in mast-pass2) | mast-pass3 |
-| partition static IR drop | at most 1.0% | 0.48% VDD, 0.50% VSS | mast-pass3 |
-| partition DRC, LVS, routing, rtl | clean, equivalent | 0 judged markers, LVS pass, 0 router markers, rtl check pass | mast-pass3 |
-| partition power | | 40.3 mW (workload, TT) | mast-pass3 |
+| partition setup at SS, routed | met, 30 ps kept for the kit update | -5.9 ps on one endpoint, `dl_valid` into a buffer clock gate (sign-off); -7.5 ps on three downlink data paths in mast-pass3 | mast-pass6 |
+| partition hold | met | +1.3 ps at SS (+1.4 ps in mast-pass3) | mast-pass6 |
+| partition clock slew and port skew | 60 ps at TT, 50 ps at SS | 53.5 ps, port skew 25.0 ps (103.5 ps and 33.1 ps in mast-pass2) | mast-pass6 |
+| partition static IR drop | at most 1.0% | 0.50% (3.5 mV) | mast-pass6 |
+| partition DRC, LVS, routing, rtl | clean, equivalent | 0 judged markers, LVS pass, 0 router markers, rtl check pass | mast-pass6 |
+| partition power | | 40.2 mW (workload, TT) | mast-pass6 |
 | top setup at SS | met | +27.7 ps placed (ideal clock); +11.2 ps after the clock tree; -88.6 ps on global routing (top-pass2: -185.2 ps) | top-pass3 |
 | top routing, IR drop, DRC, LVS | see the specification | global route 166 overflow after ten congestion iterations; 309 router markers after the two detailed route stages (17 passes); ECO route not finished; sign-off not run | top-pass3 |
 | partition cells | locked planned size 56,000 (1.5 times allowed in synthesis) | 55,158 cells in the final netlist, buffers and ties aside; 60,102 synthesized | mast-pass3 |
@@ -53,7 +53,7 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 
 ## Open
 
-- Partition sign-off miss (signoff/pending): setup -7.5 ps on `dl_data[414]` in mast-pass3, whose port budget counts from a register clocked 63 ps after the capturing one and on which hold repair put two delay cells (runs/mast_pass3.rst); at FF they give 84 ps where the hold check needs about 14 ps. The ECO stage now trades delay cells on paths below 60 ps down while hold keeps its margin, before its repairs, but in mast-pass4 and mast-pass5 the ECO route that follows moved the path back to +6.0 ps in the flow's timing with both cells in place. The same trade on mast-pass5's final database took it to +141.2 ps, so the partition has a trim stage after the ECO stage (`14_trim`), whose first run was under way at the end of this working period. The -1,075.75 ps that an earlier trial of the trade read was a stale worst slack of the incremental timing, not a path (runs/mast_pass5.rst). `dl_valid` into the two buffer clock gates reads +4.85 ps in the flow's timing, with no delay cell to trade.
+- Partition sign-off miss (signoff/pending): setup -5.9 ps at SS on one endpoint in mast-pass6, `dl_valid` through its input buffer and one OA211x2 (106 ps) into the enable of `u_dl_ingress.g_buffer[0].u_buffer_gate.u_icg`, a gate clocked at 159 ps while the port budget counts from a register clocked at 336 ps; no delay cell lies on it, and the ECO stage's setup repair left it. mast-pass3's -7.5 ps on `dl_data[414]` came from two HB4 delay cells from two hold repairs; the ECO stage now trades delay cells down before its repairs, but its route moves the downlink paths again, so a trim stage after it trades them on the routed wires (`14_trim`, mast-pass6: 68 cells, 111 nets routed again, the data inputs cleared). The -1,075.75 ps that an earlier trial of the trade read was a stale worst slack of the incremental timing, not a path (runs/mast_pass5.rst).
 - The top's worst paths after its global route stage (top-pass3) are the slot counter's enable from the downlink ingress (-88.6 ps, across half the spine) and the RU egress credit and ready paths (-48 ps); before repair the increment writes (`inc_select` to `bc_inc`, whose registers lie along the whole spine) read -92.7 ps. These are the next RTL candidates.
 - The top's global route still overflows (166) where channel 1 meets the spine, among the downlink distribution nets; moving the downlink pins and input register over the north partitions made it far worse (1,525 against 41 on a short route), so the detailed router is left to clear it, as it took top-pass2's 108 down to 2 markers.
 - The top's register tree reaches 778 ps on the global route against 250 ps at the partition pins plus about 346 ps inside them (top-pass3), so the top's registers are clocked well after the partitions' own.
