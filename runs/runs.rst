@@ -132,12 +132,12 @@ Area is standard cells, taps and macros.
      - 11,667 flops in 30 chains
    * - top-pass3
      - ``dpc_top`` with the two-cycle readback, one site of padding and wide-net drivers at their loads, early views of mast-pass3, 8 threads
-     - second detailed route stage (309 markers after 15 passes, saved); ECO stage's route started again from the guides after DRT-1231
-     - +27.7 placed, +11.2 after the tree, -88.6 on global routing, -184.8 extracted at the ECO stage's start (flow's timing), -114.3 after its setup repair
-     - 0 placed, 0 after the tree, -4,699 on global routing, -56,866 extracted, -21,725 after the ECO stage's setup repair
-     - +1.8 after the tree, -1.5 on global routing, -36.9 extracted, -18.9 after the ECO stage's hold repair
+     - final database and GDS (357 router markers; the ECO stage's route started again from the guides after DRT-1231); sign-off run started
+     - +27.7 placed, +11.2 after the tree, -88.6 on global routing, -184.8 extracted at the ECO stage's start (flow's timing), -114.3 after its setup repair, -116.4 final (flow's)
+     - 0 placed, 0 after the tree, -4,699 on global routing, -56,866 extracted, -21,725 after the ECO stage's setup repair, -20,948 final (flow's)
+     - +1.8 after the tree, -1.5 on global routing, -36.9 extracted, -18.9 after the ECO stage's hold repair, -6.3 final (flow's)
      - 166 after ten iterations
-     - 17,677 router markers after two passes, 309 after the second stage's 15
+     - 17,677 router markers after two passes, 309 after the second stage's 15, 357 after the ECO stage's 13
      - 219,046 (83%, partitions counted)
      - 67,844 logic, 11,676 flops
 
@@ -182,5 +182,5 @@ Records of the runs that decided something:
 - ``top_pass1.rst``: the top's first pass through placement, clock tree and global route
 - ``mast_pass3.rst``: the partition's third pass, at the frozen outline, with the lane scheduler change
 - ``top_pass2.rst``: the top's second pass, at the frozen outline, with the congestion of the spine and the south margin resolved, and the register copies that followed it (top-copies)
-- ``top_pass3.rst``: the top's third pass, with the two-cycle readback, the drivers of wide nets at their loads and the detailed route in two saved stages (picture of its placement: ``img/dpc_top_placed.png``)
+- ``top_pass3.rst``: the top's third pass, with the two-cycle readback, the drivers of wide nets at their loads, the detailed route in two saved stages, the ECO stage and the first final database (pictures: ``img/dpc_top_placed.png``, ``img/dpc_top_routed.png``)
 - ``mast_pass5.rst``: the partition's fourth and fifth passes, the delay cell trade in the ECO stage and the stale worst slack behind its -1,075.75 ps, and the trim stage with its first run, mast-pass6

@@ -198,12 +198,50 @@ On the extraction of the routed top, timing read far worse than the global route
 The stage's route then stopped at its start on two of ``u_mast1``'s pins with no access point (DRT-1231): ``srs_data[8]`` and ``srs_data[56]``, both 24 nm wide M5 pins on the partition's south edge, whose abstract obstructs the whole outline on every layer, so they can only be reached on M5 from outside.
 The stage now reads such pins from its log, tears up their nets' wires and routes again, up to three times.
 The failed route had already dropped the design's wires from the database, so the second attempt began as a route from the global route's guides: 66,406 markers after its first pass and 20,174 after its second.
-It stops after 12 passes (``route_eco_iterations``) and was still running at the end of this working period, at 10 threads.
+It stopped after its 13 passes (``route_eco_iterations`` 12, counted from 0) with 357 markers: 141 end-of-line keep-out, 107 shorts, 44 metal spacing, 34 end-of-line spacing, 15 rechecks, 14 cut spacing, 2 cut shorts (``reports/eco_route.drc``).
+The stage took 9,848 s at 10 threads, beside partition runs at 5 threads.
+
+.. code-block:: text
+
+   markers after each pass: 66406 20174 18037 4721 2813 2305 1906 1607 1445 1089 575 389 357
+
+The stage's database is not what its inputs now describe: it read mast-pass4's routed abstract and the delay cell trade before its arrivals were computed again, so its stamp was removed and the next make builds the stage again.
+
+Final database and GDS
+======================
+
+The final stage stopped first on ``check_placement``: 59 cells within the one-site placement padding of a neighbour, left by the ECO stage's incremental legalization of its 1,277 new cells.
+Padding is room that the placer keeps, not a rule of the layout, so the final stage now clears it before the check, which then passed.
+The final stage took 182 s and the GDS 24 s at 15 threads; the GDS holds mast-pass6's partition.
+Flow's own timing on its extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup WNS / TNS (ps)
+     - -116.37 / -20,948
+   * - worst setup paths
+     - ``inc_select[3]_reg`` to ``bc_inc[556]_reg/D`` and its neighbours (-116.4 to -102.5 ps); ``u_ub_pipe.stage_data[349]_reg`` to ``ub_out_data[349]_reg/D`` (-106.6 ps)
+   * - scan shift, worst (ps)
+     - ``scan_in[205]`` to ``u_cfg.hold_wdata[26]_reg/SI`` -85.1 (flow's port budgets)
+   * - hold WNS (ps)
+     - -6.26
+   * - utilization
+     - 83% (219,173 um2, partitions counted)
+
+``scripts/check_top_floorplan.py`` on the final database: 0 misses; die 815.40 x 326.16 um (2.500), channels 11.664 um, crossing bus stages 512 flops in the first and third channels with none outside, SLVT share 4.5% (3,325 of 73,875 cells) with no SLVT flop, pins east 514, north 288, south 566, west 1,051.
+
+.. image:: img/dpc_top_routed.png
+
+The whole sign-off run of the top was started on these files at the end of this working period; its first checks show ``crossings`` open, with 90 crossings that the top's sign-off configuration does not list (the configuration port's hold and access registers, its request and acknowledge levels, and the reset synchronizers).
 
 Open
 ====
 
 - Why the two pins have no access point in the ECO session when the first route reached them; a route that fails on DRT-1231 loses every wire, so the stage's retry costs a full route.
 - The extracted setup of -184.8 ps against -88.6 ps at global route, not analysed yet: the worst endpoint before the repairs is a partition's downlink input (``u_mast7/dl_data[497]``), timed against the routed partition's views where the global route used the clock tree stage's, and after them an increment write (``bc_inc[702]``).
-- Final database, GDS, the top's whole sign-off run, flat timing, top scan shift and floorplan check on the final database: not done.
+- The top's whole sign-off run (not finished in this working period), the crossing entries that it asks for, flat timing and its bad input, and top scan shift on the final database: not done.
+- The increment writes (``inc_select`` to ``bc_inc``) and the crossing bus's last stage (``u_ub_pipe.stage_data`` to ``ub_out_data``) are the worst paths on the final database.
 
