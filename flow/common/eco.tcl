@@ -80,7 +80,9 @@ while {[catch {detailed_route -output_drc $report_dir/eco_route.drc -droute_end_
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental {*}$global_route_incremental_options
+  # without a report file of its own the route wrote its congestion report under an unreadable name (top-pass3)
+  global_route -end_incremental {*}$global_route_incremental_options \
+    -congestion_report_file $report_dir/congestion_eco_retry$attempt.rpt
 }
 check_antennas -report_file $report_dir/antenna_eco.txt
 save_stage $::env(STAGE_OUT)
