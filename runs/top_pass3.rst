@@ -235,13 +235,48 @@ Flow's own timing on its extraction:
 
 .. image:: img/dpc_top_routed.png
 
-The whole sign-off run of the top was started on these files at the end of this working period; its first checks show ``crossings`` open, with 90 crossings that the top's sign-off configuration does not list (the configuration port's hold and access registers, its request and acknowledge levels, and the reset synchronizers).
+
+First whole sign-off run
+========================
+
+The sign-off command (``signoff run signoff/dpc_top.toml -j 12 --record``) was started on these files at the end of this working period, with mast-pass6's partition as its macro.
+These checks had ended when this record was written (``signoff_top3`` log, times from the run's start); ``drc``, ``routing``, ``rtl``, ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``levels`` had not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, structure, placement, bench, grid, equiv, design, coverage, gatesim, parasitics, corners, macros, power, mutants
+     - pass
+   * - crossings
+     - fail: 90 crossings with no ``[[crossing]]`` entry (reset inputs into their synchronizers, the configuration port's request and acknowledge levels, its hold to access registers)
+   * - electrical
+     - fail: slew over 320 ps on 224 pins at SS (worst 673 ps at ``_70892_/A``), in both modes
+   * - slack
+     - fail: setup func SS -116.4 ps (``inc_select[3]_reg`` to ``bc_inc[556]_reg/D``, 401 of 29,735 endpoints, 20.54 ns in all); output setup -8.9 ps (``u_ru_egress5.shown_reg`` to ``ru5_tdata[11]``); hold -0.3 ps at SS and -13.1 ps at FF (60 endpoints, ``srs_data[63]`` to ``u_srs_ingress.input_data[63]_reg/D``); shift mode setup -2.02 ns on ``scan_in[205]`` to ``u_cfg.hold_wdata[26]_reg/SI`` and output setup -1.53 ns to ``scan_out[205]``
+   * - ir
+     - fail: static drop 16.4% on VDD (114 mV at ``u_mast7``) and 24.7% on VSS (173 mV), against 2%, fed at the 315 bump points
+   * - lvs
+     - fail: 57 shorts, among them VDD and VSS to signal nets, where the 357 router markers lie
+
+.. code-block:: text
+
+   FAIL  slack        22 of 36 items passed, 611 s
+           fail setup/func/SS: -0.11637 ns (at least 0), inc_select[3]_reg/QN to bc_inc[556]_reg/D; 401 of 29735 endpoints miss, by 20.54 ns in all
+   FAIL  ir           0 of 2 items passed, 915 s
+           fail drop/VDD: 16.352 % (at most 2), 114 mV at u_mast7 (661.033, 85.606)
+           fail drop/VSS: 24.729 % (at most 2), 173 mV at wire6348 (471.15, 144.72)
+   FAIL  lvs          6 of 7 items passed, 1317 s
+           fail shorts: 57 shorts: VDD to _04168_ to _04199_ to _09437_, VSS to dl_data[105] to dl_data[285] to dl_data[405], ...
+
+The top's grid is the first thing that this run puts in question: a drop of 16 to 25% is not a matter of closure but of the grid's straps and their connection to the bumps and the partitions.
 
 Open
 ====
 
 - Why the two pins have no access point in the ECO session when the first route reached them; a route that fails on DRT-1231 loses every wire, so the stage's retry costs a full route.
 - The extracted setup of -184.8 ps against -88.6 ps at global route, not analysed yet: the worst endpoint before the repairs is a partition's downlink input (``u_mast7/dl_data[497]``), timed against the routed partition's views where the global route used the clock tree stage's, and after them an increment write (``bc_inc[702]``).
-- The top's whole sign-off run (not finished in this working period), the crossing entries that it asks for, flat timing and its bad input, and top scan shift on the final database: not done.
+- The top's first sign-off run: IR drop of 16.4% and 24.7%, 57 shorts, 224 slew misses, the crossing entries, the shift-mode scan port paths of -2 ns, hold at FF; its remaining checks had not ended. Flat timing and its bad input, and top scan shift on the final database: not done.
 - The increment writes (``inc_select`` to ``bc_inc``) and the crossing bus's last stage (``u_ub_pipe.stage_data`` to ``ub_out_data``) are the worst paths on the final database.
 

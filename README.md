@@ -12,7 +12,7 @@ The partition's sixth pass (mast-pass6, recorded in `runs/signoff.csv`) passes 2
 The top's third pass (top-pass3) places at +27.7 ps with an ideal clock and reads +11.2 ps after its clock tree, both with a TNS of 0, and its global route stage ends at setup -88.6 ps (TNS -4,699 ps), hold -1.5 ps and an overflow of 166, against -185.2 ps and 108 in top-pass2 (runs/top_pass3.rst).
 Its detailed route runs in two saved stages, since top-pass2's took more than six hours and was stopped unsaved: 17,677 markers after the first stage's two passes and 309 after the second stage's 15.
 On the routed top's extraction the ECO stage read setup -184.8 ps and hold -36.9 ps in the flow's timing, and its repairs reached -114.3 ps and -18.9 ps; its route stopped on two partition pins with no access point (DRT-1231), and the retry, which had lost every wire, routed again from the guides to 357 markers.
-The top's first final database and GDS followed (flow's timing -116.4 ps, TNS -20,948 ps, hold -6.3 ps; floorplan check 0 misses), and its first whole sign-off run was under way at the end of this working period, with `crossings` already open on 90 unlisted crossings (runs/top_pass3.rst).
+The top's first final database and GDS followed (flow's timing -116.4 ps, TNS -20,948 ps, hold -6.3 ps; floorplan check 0 misses), and its first whole sign-off run was under way at the end of this working period: among the checks that had ended, slack (-116.4 ps), IR drop (16.4% VDD, 24.7% VSS against 2%), LVS (57 shorts), slew (224 pins) and crossings (90 unlisted) fail, and fifteen pass (runs/top_pass3.rst).
 The partition's fourth and fifth passes aimed the delay cell trade at mast-pass3's miss but left that path at +6.0 ps in the flow's timing, since the ECO stage's own route moves it; the sixth pass traded the cells on the routed wires in a new trim stage, which cleared it (runs/mast_pass5.rst).
 
 ## RTL freeze
@@ -37,8 +37,8 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 | partition static IR drop | at most 1.0% | 0.50% (3.5 mV) | mast-pass6 |
 | partition DRC, LVS, routing, rtl | clean, equivalent | 0 judged markers, LVS pass, 0 router markers, rtl check pass | mast-pass6 |
 | partition power | | 40.2 mW (workload, TT) | mast-pass6 |
-| top setup at SS | met | +27.7 ps placed (ideal clock); +11.2 ps after the clock tree; -88.6 ps on global routing (top-pass2: -185.2 ps); -116.4 ps on the final database in the flow's timing, sign-off not finished | top-pass3 |
-| top routing, IR drop, DRC, LVS | see the specification | global route 166 overflow after ten congestion iterations; 309 router markers after the two detailed route stages (17 passes), 357 after the ECO stage's route from the guides; sign-off not finished | top-pass3 |
+| top setup at SS | met | +27.7 ps placed (ideal clock); +11.2 ps after the clock tree; -88.6 ps on global routing (top-pass2: -185.2 ps); -116.4 ps on the final database (flow's timing and first sign-off run alike) | top-pass3 |
+| top routing, IR drop, DRC, LVS | see the specification | global route 166 overflow after ten congestion iterations; 309 router markers after the two detailed route stages (17 passes), 357 after the ECO stage's route from the guides; IR drop 16.4% VDD, 24.7% VSS; LVS 57 shorts; DRC not ended (first sign-off run) | top-pass3 |
 | partition cells | locked planned size 56,000 (1.5 times allowed in synthesis) | 55,158 cells in the final netlist, buffers and ties aside; 60,102 synthesized | mast-pass3 |
 | top cells | locked planned size 36,000 | 67,844 placed own cells, 11,676 flops | top-pass3 |
 | partition utilization | 53% | 52.2% routed at the frozen outline 187.488 x 137.43 um | mast-pass3, `scripts/check_floorplan.py` |
@@ -60,7 +60,8 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 - The top's detailed route runs as two saved stages (`make dpc_top-route-start`, then `make dpc_top-route`), the second going on from the first's wires and stopping after 14 passes (3,110 s and 10,604 s at 15 threads in top-pass3, 309 markers left); the ECO stage's route stops after 12.
 - The top's ECO route stopped on DRT-1231 at two of `u_mast1`'s M5 pins on its south edge; a failed route drops every wire, so the stage's retry is a whole route, and the cause is not found.
 - The top's extracted setup (-184.8 ps before the ECO stage's repairs) is far from the global route's -88.6 ps; its worst endpoint is a downlink input of a partition (`u_mast7/dl_data[497]`), and after the repairs an increment write (`bc_inc[702]`). The global route timed the partitions by the clock tree stage's views and the ECO stage by the routed ones; how much of the difference that accounts for has not been analysed.
-- The top's whole sign-off run (started on top-pass3's first final database), the `[[crossing]]` entries of the top's configuration port and resets that its `crossings` check asks for, and flat timing (`scripts/flat_timing.sh`, which reads both sign-off runs' extracted netlists), are not done; the flat timing script has not been seen to fail on its bad input yet, since that needs the top's sign-off run too.
+- The top's power grid: static IR drop of 16.4% on VDD and 24.7% on VSS in the first top sign-off run, against 2%.
+- The top's whole sign-off run (started on top-pass3's first final database, not ended), the `[[crossing]]` entries of the top's configuration port and resets that its `crossings` check asks for, and flat timing (`scripts/flat_timing.sh`, which reads both sign-off runs' extracted netlists), are not done; the flat timing script has not been seen to fail on its bad input yet, since that needs the top's sign-off run too.
 - The kit-update ECO is not started.
 - Mutant survivors: five at the partition and two at the top; six are equivalent under the inputs that the specification allows and one needs 8,192 slot starts (runs/bench_mutants.rst).
 
