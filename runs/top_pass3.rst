@@ -240,15 +240,17 @@ First whole sign-off run
 ========================
 
 The sign-off command (``signoff run signoff/dpc_top.toml -j 12 --record``) was started on these files at the end of this working period, with mast-pass6's partition as its macro.
-These checks had ended when this record was written (``signoff_top3`` log, times from the run's start); ``drc``, ``routing``, ``rtl``, ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``levels`` had not.
+These checks had ended when this record was written (``signoff_top3`` log, times from the run's start); ``drc``, ``routing``, ``rtl`` and ``levels`` had not.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - lock, size, structure, placement, bench, grid, equiv, design, coverage, gatesim, parasitics, corners, macros, power, mutants
+   * - lock, size, structure, placement, bench, grid, equiv, design, coverage, gatesim, parasitics, corners, macros, power, mutants, exceptions, constrained, sdc
      - pass
+   * - clocks
+     - fail: port skew of ``clk_core`` 174.7 ps at SS against 50 ps (477 of 2,252 port registers over, the RU egress output registers latest at 861 ps against a mean of 686 ps); clock slew 291.6 ps on one pin, ``u_ru_egress1.out_data[1][28]_reg/CLK``
    * - crossings
      - fail: 90 crossings with no ``[[crossing]]`` entry (reset inputs into their synchronizers, the configuration port's request and acknowledge levels, its hold to access registers)
    * - electrical
@@ -277,6 +279,6 @@ Open
 
 - Why the two pins have no access point in the ECO session when the first route reached them; a route that fails on DRT-1231 loses every wire, so the stage's retry costs a full route.
 - The extracted setup of -184.8 ps against -88.6 ps at global route, not analysed yet: the worst endpoint before the repairs is a partition's downlink input (``u_mast7/dl_data[497]``), timed against the routed partition's views where the global route used the clock tree stage's, and after them an increment write (``bc_inc[702]``).
-- The top's first sign-off run: IR drop of 16.4% and 24.7%, 57 shorts, 224 slew misses, the crossing entries, the shift-mode scan port paths of -2 ns, hold at FF; its remaining checks had not ended. Flat timing and its bad input, and top scan shift on the final database: not done.
+- The top's first sign-off run: IR drop of 16.4% and 24.7%, 57 shorts, 224 slew misses, port skew of 175 ps at the RU egress registers, the crossing entries, the shift-mode scan port paths of -2 ns, hold at FF; its remaining checks had not ended. Flat timing and its bad input, and top scan shift on the final database: not done.
 - The increment writes (``inc_select`` to ``bc_inc``) and the crossing bus's last stage (``u_ub_pipe.stage_data`` to ``ub_out_data``) are the worst paths on the final database.
 
