@@ -240,14 +240,14 @@ First whole sign-off run
 ========================
 
 The sign-off command (``signoff run signoff/dpc_top.toml -j 12 --record``) was started on these files at the end of this working period, with mast-pass6's partition as its macro.
-These checks had ended when this record was written (``signoff_top3`` log, times from the run's start); ``drc``, ``routing``, ``rtl`` and ``levels`` had not.
+These checks had ended when this record was written (``signoff_top3`` log, times from the run's start); ``drc``, ``routing`` and ``levels`` had not.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - lock, size, structure, placement, bench, grid, equiv, design, coverage, gatesim, parasitics, corners, macros, power, mutants, exceptions, constrained, sdc
+   * - lock, size, structure, placement, bench, grid, equiv, design, coverage, gatesim, parasitics, corners, macros, power, mutants, exceptions, constrained, sdc, rtl
      - pass
    * - clocks
      - fail: port skew of ``clk_core`` 174.7 ps at SS against 50 ps (477 of 2,252 port registers over, the RU egress output registers latest at 861 ps against a mean of 686 ps); clock slew 291.6 ps on one pin, ``u_ru_egress1.out_data[1][28]_reg/CLK``
