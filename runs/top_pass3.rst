@@ -240,7 +240,7 @@ First whole sign-off run
 ========================
 
 The sign-off command (``signoff run signoff/dpc_top.toml -j 12 --record``) was started on these files at the end of this working period, with mast-pass6's partition as its macro.
-These checks had ended when this record was written (``signoff_top3`` log, times from the run's start); ``drc``, ``routing`` and ``levels`` had not.
+These checks had ended when this record was written (``signoff_top3`` log, times from the run's start); ``drc`` and ``levels`` had not.
 
 .. list-table::
    :header-rows: 1
@@ -259,6 +259,8 @@ These checks had ended when this record was written (``signoff_top3`` log, times
      - fail: setup func SS -116.4 ps (``inc_select[3]_reg`` to ``bc_inc[556]_reg/D``, 401 of 29,735 endpoints, 20.54 ns in all); output setup -8.9 ps (``u_ru_egress5.shown_reg`` to ``ru5_tdata[11]``); hold -0.3 ps at SS and -13.1 ps at FF (60 endpoints, ``srs_data[63]`` to ``u_srs_ingress.input_data[63]_reg/D``); shift mode setup -2.02 ns on ``scan_in[205]`` to ``u_cfg.hold_wdata[26]_reg/SI`` and output setup -1.53 ns to ``scan_out[205]``
    * - ir
      - fail: static drop 16.4% on VDD (114 mV at ``u_mast7``) and 24.7% on VSS (173 mV), against 2%, fed at the 315 bump points
+   * - routing
+     - fail: 23 of 27 items, the router's markers by rule and layer; those listed lie around x = 200 um, y = 157 to 177 um, where the spine meets the first channel
    * - lvs
      - fail: 57 shorts, among them VDD and VSS to signal nets, where the 357 router markers lie
 

@@ -12,7 +12,7 @@ The partition's sixth pass (mast-pass6, recorded in `runs/signoff.csv`) passes 2
 The top's third pass (top-pass3) places at +27.7 ps with an ideal clock and reads +11.2 ps after its clock tree, both with a TNS of 0, and its global route stage ends at setup -88.6 ps (TNS -4,699 ps), hold -1.5 ps and an overflow of 166, against -185.2 ps and 108 in top-pass2 (runs/top_pass3.rst).
 Its detailed route runs in two saved stages, since top-pass2's took more than six hours and was stopped unsaved: 17,677 markers after the first stage's two passes and 309 after the second stage's 15.
 On the routed top's extraction the ECO stage read setup -184.8 ps and hold -36.9 ps in the flow's timing, and its repairs reached -114.3 ps and -18.9 ps; its route stopped on two partition pins with no access point (DRT-1231), and the retry, which had lost every wire, routed again from the guides to 357 markers.
-The top's first final database and GDS followed (flow's timing -116.4 ps, TNS -20,948 ps, hold -6.3 ps; floorplan check 0 misses), and its first whole sign-off run was under way at the end of this working period: among the checks that had ended, slack (-116.4 ps), IR drop (16.4% VDD, 24.7% VSS against 2%), LVS (57 shorts), slew (224 pins), clocks (port skew 175 ps against 50 ps) and crossings (90 unlisted) fail, and nineteen pass (runs/top_pass3.rst).
+The top's first final database and GDS followed (flow's timing -116.4 ps, TNS -20,948 ps, hold -6.3 ps; floorplan check 0 misses), and its first whole sign-off run was under way at the end of this working period: among the checks that had ended, slack (-116.4 ps), IR drop (16.4% VDD, 24.7% VSS against 2%), LVS (57 shorts), slew (224 pins), clocks (port skew 175 ps against 50 ps), routing (the router's markers, around the first channel's junction with the spine) and crossings (90 unlisted) fail, and nineteen pass (runs/top_pass3.rst).
 The partition's fourth and fifth passes aimed the delay cell trade at mast-pass3's miss but left that path at +6.0 ps in the flow's timing, since the ECO stage's own route moves it; the sixth pass traded the cells on the routed wires in a new trim stage, which cleared it (runs/mast_pass5.rst).
 
 ## RTL freeze
