@@ -25,10 +25,48 @@ trim_hold_cells [expr {2 * $setup_margin}] $hold_margin 5000
 report_worst_slack -max
 report_worst_slack -min
 
+# clock gates whose enable misses the setup margin take the low-Vt flavour of their cell (mast-pass6's
+# sign-off miss, -5.9 ps at the enable of a downlink buffer's gate); their faster clock to output moves the
+# gated registers earlier, which costs hold on the paths out of them (5.2 ps against the 8 ps margin in the
+# trial on mast-pass6's final database), so hold is repaired after the swap
+source flow/common/gate_swap.tcl
+set swapped [swap_clock_gates $setup_margin L]
+set added {}
+if {[llength $swapped]} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_cells
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added [$inst getName]
+    }
+  }
+  puts "trim: [llength $added] cells added by the hold repair after the gate swap"
+  # only the cells in the way of the new ones move; every moved cell's nets are routed again with the new ones'
+  if {[llength $added]} {
+    detailed_placement -incremental
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation]} {
+        lappend added $name
+      }
+    }
+    puts "trim: [llength $added] cells added or moved"
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # a smaller delay cell keeps its origin and lies inside the old one's sites, so nothing is legalized;
-# its pins have moved, so the wires of both its nets are torn up and routed again
+# its pins have moved, so the wires of both its nets are torn up and routed again, as are those of the
+# cells that the hold repair added or moved
 set nets {}
-foreach name $::trimmed_cells {
+foreach name [concat $::trimmed_cells $added] {
   foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $nets $net] < 0} {
@@ -36,7 +74,7 @@ foreach name $::trimmed_cells {
     }
   }
 }
-puts "trim: [llength $::trimmed_cells] cells traded, [llength $nets] nets routed again"
+puts "trim: [llength $::trimmed_cells] cells traded, [llength $added] added or moved, [llength $nets] nets routed again"
 foreach net $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
