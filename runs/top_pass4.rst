@@ -251,7 +251,47 @@ The ECO stage started on the routed database and was still routing at the end of
      - 475 at SS (own measure; sign-off 477)
      - 287 and 137 (from -44.3 to +73.6 ps at SS), 19 leaves padded
 
-The global route read -63.5 ps and the extraction -174.7 ps, again at a partition's downlink input; the gap is not analysed.
+The global route read -63.5 ps and the extraction -174.7 ps, again at a partition's downlink input.
+Part of the gap lies in the partition's views: the stages up to the detailed route time the partitions by the views written from the partition's clock tree stage, and the ECO stage by those of the routed partition.
+Their setup constraints at SS differ as follows (routed view minus clock tree view, the larger of rise and fall, mast-pass6 against its own clock tree stage; read from the two Liberty files):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Pins
+     - Smallest
+     - Mean
+     - Largest
+   * - ``dl_data``
+     - 512
+     - -78.4 ps
+     - +30.8 ps
+     - +73.5 ps
+   * - ``dl_index``, ``dl_stream``
+     - 7
+     - +69.9 ps
+     - +74.8 ps
+     - +89.2 ps
+   * - ``bc_inc``
+     - 128
+     - +8.9 ps
+     - +13.2 ps
+     - +20.1 ps
+   * - ``srs_data``
+     - 64
+     - -5.8 ps
+     - +14.0 ps
+     - +111.6 ps
+   * - ``pcfg_wdata``
+     - 32
+     - +16.7 ps
+     - +41.7 ps
+     - +130.5 ps
+
+At ``u_mast6/dl_data[231]`` the setup constraint is -147.8 ps in the clock tree view and -98.9 ps in the routed one (49 ps), and the hold constraint 192.8 and 153.0 ps.
+The routed partition's input paths carry its hold cells and its longer wires, which the early view doesn't know, so every stage of the top before the ECO stage saw the partition inputs too optimistic, by up to 73.5 ps on the downlink data and 130.5 ps on a configuration input.
+The next top pass reads the routed views from placement on (the early views stay available by ``TOP_ABSTRACT``); the rest of the gap (top wires at global route against extraction) is not separated.
 The route after the repairs began with about 40,000 markers in its first pass, so it is far from incremental, and it had not ended.
 
 Not done
