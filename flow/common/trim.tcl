@@ -50,6 +50,30 @@ if {[llength $swapped]} {
   # only the cells in the way of the new ones move; every moved cell's nets are routed again with the new ones'
   if {[llength $added]} {
     detailed_placement -incremental
+
+    # the placer keeps a new cell that already sits on free sites as the repair put it (R0), also in a mirrored
+    # row, which shorts its rails (mast-pass7's first trim: four hold cells, LVS shorts and opens at sign-off)
+    set row_orients {}
+    foreach row [$block getRows] {
+      dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+    }
+    set turned 0
+    foreach name $added {
+      set inst [$block findInst $name]
+      set box [$inst getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+      if {![dict exists $row_orients $y]} {
+        error "trim: $name at ($x, $y) lies on no row"
+      }
+      set orient [dict get $row_orients $y]
+      if {[$inst getOrient] ne $orient} {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr turned
+      }
+    }
+    puts "trim: $turned new cells turned to their row's orientation"
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation]} {
