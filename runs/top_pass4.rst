@@ -227,10 +227,10 @@ The second stage held at 9,777 for two passes and then cleared them: 1,199, 435,
      - 309 (10,604 s)
      - 0 (4,656 s)
 
-ECO stage, before its route
-===========================
+ECO stage
+=========
 
-The ECO stage started on the routed database and was still routing at the end of the working period; its figures before the route, in the flow's timing on the extraction at SS:
+The ECO stage's figures before its route, in the flow's timing on the extraction at SS:
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +293,72 @@ At ``u_mast6/dl_data[231]`` the setup constraint is -147.8 ps in the clock tree 
 The routed partition's input paths carry its hold cells and its longer wires, which the early view doesn't know, so every stage of the top before the ECO stage saw the partition inputs too optimistic, by up to 73.5 ps on the downlink data and 130.5 ps on a configuration input.
 The next top pass reads the routed views from placement on (the early views stay available by ``TOP_ABSTRACT``); the rest of the gap (top wires at global route against extraction) is not separated.
 The route after the repairs began with about 40,000 markers in its first pass, so it is far from incremental, and it had not ended.
+
+First ECO stage and its final database
+======================================
+
+The first ECO stage (views of mast-pass6, 12 threads) routed in 5,589 s: 64,592 markers after its first pass, 9,611 and 6,516 after the next two, and 12 after its twelfth, where the stage stops.
+Its final database read -195.9 ps in the flow's timing (``ub_in_data[345]`` to ``u_ub_pipe.stage_data[345]_reg/D``), against -35.9 ps after the stage's repairs.
+A run of the sign-off command on it with parasitics, slack, clocks, electrical, corners, ir, grid, routing, crossings, levels and exceptions only (run top-pass4-eco1, no sign-off) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-pass3 (whole run)
+     - top-pass4, first ECO stage
+   * - setup at SS
+     - -116.4 ps, 401 endpoints
+     - -148.3 ps, 87 endpoints (``ub_in_data[345]``), outputs -94.6 ps on 58
+   * - hold
+     - -13.1 ps at FF
+     - +3.7 ps
+   * - slew at SS
+     - 224 pins over 320 ps
+     - 408 pins over, worst 487 ps (``wire10563/A``)
+   * - port skew at SS
+     - 174.7 ps, 477 registers over 50 ps
+     - 79.5 ps, 287 of 2,255 over
+   * - routing
+     - markers and 57 shorts at the first channel's junction
+     - 12 markers and 4 shorts at x = 417 to 433 um, y = 148 to 152 um
+   * - ir, grid, crossings
+     - ir 16.4% and 24.7%, crossings 90 unlisted
+     - all pass
+
+The worst path shows the cause.
+Its wire buffers from the ECO stage's ``repair_design`` are BUFx2 cells driving 30 to 40 fF at slews of 206 to 266 ps, each adding 75 to 90 ps of wire delay:
+
+.. code-block:: text
+
+   wire26934/Y (BUFx2_ASAP7_75t_L)    40.0 fF   266.1 ps   85.2 ps
+   wire18141/A                                  358.9 ps   89.3 ps
+   wire26920/Y (BUFx2_ASAP7_75t_L)    30.8 fF   205.7 ps   74.5 ps
+   u_ub_pipe.stage_data[345]_reg/D              266.3 ps   62.6 ps
+
+The stage read the extraction but never estimated parasitics, so every net that its repairs added or changed had no wire at all (EST-0027, wire load models), and the repairs sized their buffers for pin loads.
+An estimate from placement ahead of the extraction gives such nets wire from their pins, while the extraction still holds for every other net.
+The delay cell trade replaces cells outside the resizer, after which the next buffer stopped with EST-0104 (inconsistent parasitics state), so the estimate and the extraction are read again after the trade.
+A trial of the amended stage's repairs on the same routed database (without its route) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the ECO stage's repairs
+     - Without the estimate
+     - With it
+   * - setup at SS
+     - -35.9 ps (``u_ru_egress5.filled_reg``), TNS -90 ps
+     - -57.1 ps (``slot_count[31]``), TNS -692 ps
+   * - ``ub_in_data[345]`` to ``stage_data[345]``
+     - met before the route, -195.9 ps after it
+     - +100.0 ps (BUFx16f on 22 fF)
+   * - hold
+     - -6.1 ps, 1,425 hold cells
+     - +3.4 ps, 1,327 hold cells
+
+The slot counter's enable, now the worst path, is changed in the next top pass.
+The ECO stage was then run again with the estimate (run top-pass4), on mast-pass7's views.
 
 Not done
 ========
