@@ -201,6 +201,26 @@ Area is standard cells, taps and macros.
      - 40,079 router markers after the first pass, 10,352 after the first stage's two, 0 after the second stage's 14 (4,656 s)
      - not read
      - 11,967 flops in 32 top chains
+   * - top-pass4-eco1
+     - top-pass4's first ECO stage (no parasitic estimate for repaired nets), views of mast-pass6
+     - final database and GDS, sign-off checks for timing, clocks, power grid and routing only
+     - -148.3
+     - -2,372
+     - +3.7
+     - not read
+     - 12 router markers after the ECO route's 12 passes; drc not run
+     - not read
+     - 408 pins over the slew limit, port skew 79.5 ps
+   * - mast-pass7
+     - ``dpc_mast`` from mast-pass6's ECO database through the trim stage with the clock gate swap, 3 threads
+     - GDS and a whole sign-off run, recorded: SIGNOFF PASS
+     - +10.2
+     - 0
+     - +0.7 (SS, one scan input)
+     - 0
+     - 0 judged markers
+     - not read (sign-off cell area 8,966.2 um2)
+     - both downlink buffer gates LVT, 10 hold cells
 
 Records of the runs that decided something:
 
@@ -215,3 +235,4 @@ Records of the runs that decided something:
 - ``top_pass3.rst``: the top's third pass, with the two-cycle readback, the drivers of wide nets at their loads, the detailed route in two saved stages, the ECO stage and the first final database (pictures: ``img/dpc_top_placed.png``, ``img/dpc_top_routed.png``)
 - ``top_pass4.rst``: top-pass3's sign-off findings worked through on its databases (power grid and bump file, port registers' clock trees, crossings, the increment write stage), and the start of the top's fourth pass
 - ``mast_pass5.rst``: the partition's fourth and fifth passes, the delay cell trade in the ECO stage and the stale worst slack behind its -1,075.75 ps, and the trim stage with its first run, mast-pass6
+- ``mast_pass7.rst``: the clock gate Vt swap in the trim stage, the mis-oriented hold cells of its first run, and the partition's first SIGNOFF PASS
