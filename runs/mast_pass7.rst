@@ -91,6 +91,8 @@ The flow's final timing read setup +15.4 ps and hold -4.8 ps (``scan_in[11]`` in
      - OPEN (slack)
      - PASS, 28 checks
 
+The own checks on the final database: ``scripts/check_floorplan.py`` reads 52.1% utilization (13,370 of 25,665 um2, target 53%), an SLVT share of 13.4% with no SLVT flop, six SRAMs with their pins to the west, 22 chains of at most 369 flops on ``clk_core``, and 0 misses; ``scripts/scan_shift.sh dpc_mast`` passes every chain (22 chains, 8,109 flops, 433 cycles, 52 s).
+
 Open
 ====
 

@@ -5,10 +5,10 @@ Each of eight partitions (`dpc_mast`) estimates every user's Doppler shift from 
 A shared top (`dpc_top`) tracks the trains, blends each mast's geometric Doppler with the prediction, and broadcasts the corrections so that every mast switches on the same sample.
 The target is ASAP7 at 1.0 GHz with 48 SRAM macros.
 
-![routed partition, mast-pass3](runs/img/dpc_mast_routed.png)
+![routed partition, mast-pass7](runs/img/dpc_mast_routed.png)
 
-The design is **not signed off**.
-The partition's sixth pass (mast-pass6, recorded in `runs/signoff.csv`) passes 27 checks of the sign-off command and leaves one open: setup at -5.9 ps on one endpoint, the downlink valid input into a buffer clock gate, which stands in `signoff/pending` (mast-pass3: -7.5 ps on three downlink data paths, now cleared by the trim stage).
+The design is **not signed off** as a whole.
+The partition is signed off: its seventh pass (mast-pass7, recorded in `runs/signoff.csv`) ends its whole sign-off run in SIGNOFF PASS, with setup +10.2 ps and hold +0.7 ps at SS (runs/mast_pass7.rst). Its last miss, setup into the enable of a downlink buffer's clock gate (-5.9 ps in mast-pass6), was closed by the gate's LVT flavour in the trim stage. The top is not signed off.
 The top's third pass (top-pass3) places at +27.7 ps with an ideal clock and reads +11.2 ps after its clock tree, both with a TNS of 0, and its global route stage ends at setup -88.6 ps (TNS -4,699 ps), hold -1.5 ps and an overflow of 166, against -185.2 ps and 108 in top-pass2 (runs/top_pass3.rst).
 Its detailed route runs in two saved stages, since top-pass2's took more than six hours and was stopped unsaved: 17,677 markers after the first stage's two passes and 309 after the second stage's 15.
 On the routed top's extraction the ECO stage read setup -184.8 ps and hold -36.9 ps in the flow's timing, and its repairs reached -114.3 ps and -18.9 ps; its route stopped on two partition pins with no access point (DRT-1231), and the retry, which had lost every wire, routed again from the guides to 357 markers.
@@ -33,12 +33,12 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | throughput `ru_msps` | at least 983 | 983.04 at both levels | bench runs of the sign-off command |
-| partition setup at SS, routed | met, 30 ps kept for the kit update | -5.9 ps on one endpoint, `dl_valid` into a buffer clock gate (sign-off); -7.5 ps on three downlink data paths in mast-pass3 | mast-pass6 |
-| partition hold | met | +1.3 ps at SS (+1.4 ps in mast-pass3) | mast-pass6 |
-| partition clock slew and port skew | 60 ps at TT, 50 ps at SS | 53.5 ps, port skew 25.0 ps (103.5 ps and 33.1 ps in mast-pass2) | mast-pass6 |
-| partition static IR drop | at most 1.0% | 0.50% (3.5 mV) | mast-pass6 |
-| partition DRC, LVS, routing, rtl | clean, equivalent | 0 judged markers, LVS pass, 0 router markers, rtl check pass | mast-pass6 |
-| partition power | | 40.2 mW (workload, TT) | mast-pass6 |
+| partition setup at SS, routed | met, 30 ps kept for the kit update | +10.2 ps at sign-off, +15.4 ps in the flow's timing (`dl_valid` into a buffer clock gate), so the 30 ps kept for the kit update is not reached; mast-pass6 -5.9 ps | mast-pass7 |
+| partition hold | met | +0.7 ps at SS, one scan input (mast-pass6 +1.3 ps) | mast-pass7 |
+| partition clock slew and port skew | 60 ps at TT, 50 ps at SS | 53.5 ps, port skew 30.1 ps (103.5 ps and 33.1 ps in mast-pass2) | mast-pass7 |
+| partition static IR drop | at most 1.0% | 0.48% VDD, 0.50% VSS (3.5 mV) | mast-pass7 |
+| partition DRC, LVS, routing, rtl | clean, equivalent | 0 judged markers, LVS pass, 0 router markers, rtl check pass; whole sign-off run SIGNOFF PASS | mast-pass7 |
+| partition power | | 40.2 mW (workload, TT) | mast-pass7 |
 | top setup at SS | met | +27.7 ps placed (ideal clock); +11.2 ps after the clock tree; -88.6 ps on global routing (top-pass2: -185.2 ps); -116.4 ps on the final database (flow's timing and first sign-off run alike) | top-pass3 |
 | top routing, IR drop, DRC, LVS | see the specification | global route 166 overflow after ten congestion iterations; 309 router markers after the two detailed route stages (17 passes), 357 after the ECO stage's route from the guides; IR drop 16.4% VDD, 24.7% VSS; LVS 57 shorts; DRC not ended (first sign-off run) | top-pass3 |
 | top routing (top-pass4) | no overflow, no marker | global route 0 overflow with no congestion iteration; 0 router markers after the detailed route's second stage (before the ECO stage) | top-pass4 |
@@ -47,21 +47,20 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 | top crossings | every crossing listed | `crossings` check passes, 7 of 7 items | top-pass3 |
 | partition cells | locked planned size 56,000 (1.5 times allowed in synthesis) | 55,158 cells in the final netlist, buffers and ties aside; 60,102 synthesized | mast-pass3 |
 | top cells | locked planned size 36,000 | 67,844 placed own cells, 11,676 flops | top-pass3 |
-| partition utilization | 53% | 52.2% routed at the frozen outline 187.488 x 137.43 um | mast-pass3, `scripts/check_floorplan.py` |
+| partition utilization | 53% | 52.1% routed at the frozen outline 187.488 x 137.43 um | mast-pass7, `scripts/check_floorplan.py` |
 | die aspect | 2.5:1, long side east-west | 815.40 x 326.16 um (2.50), the frozen outline | top-pass2 floorplan report |
 | plain channels | at most 12 um | 11.664 um | top-pass2 |
-| SLVT share | at most 35%, no SLVT flop | partition 13.5% routed, top 1.9% placed, no SLVT flop | mast-pass3, top-pass3, own floorplan checks |
+| SLVT share | at most 35%, no SLVT flop | partition 13.4% routed, top 1.9% placed, no SLVT flop | mast-pass7, top-pass3, own floorplan checks |
 | scan chains | at most 400 flops, one clock each | partition 22 of at most 369 (mast-pass3), top 30 of at most 384 (29 on `clk_core`, one on `clk_cfg`, top-pass2) | own floorplan check, scan stitch log |
-| scan shift through every chain | pass | partition 22 chains pass on the final database (mast-pass3); top 206 chains over 75,012 flops pass (top-pass1 stitch) | `scripts/scan_shift.sh` |
+| scan shift through every chain | pass | partition 22 chains (8,109 flops) pass on the final database (mast-pass7); top 206 chains over 75,012 flops pass (top-pass1 stitch) | `scripts/scan_shift.sh` |
 | line and branch coverage | 90% | partition 99.4% and 97.6% (mast-pass3), top 99.27% and 98.28% (bench-rtl3) | mast-pass3, bench_mutants |
 | mutants caught | 26 of 30, 14 of 20 | partition 28 and 17 (mast-pass3), top 28 and 20 (bench-rtl3) | mast-pass3, bench_mutants |
 | flat timing | met in both modes at SS and FF | register to register: func SS setup -116.4 ps, func FF hold -5.1 ps (a partition's `ru_data` into the top's RU egress), shift SS met, shift FF hold -5.1 ps | top-pass3 with mast-pass6, `scripts/flat_timing.sh` |
 
 ## Open
 
-- A trial on mast-pass6's final database with its extraction: one BUFx2 in front of the clock of the gate whose enable misses (below) takes the enable from +4.9 to +24.0 ps in the flow's timing, while hold into that buffer bank falls from +6.7 to -3.0 ps and its outgoing setup from +215 to +195 ps; a trim-stage step with a hold repair of the bank's inputs would follow, and is not written.
 - The slot counter's enable, the top's worst path at top-pass4's clock tree and global route stages (-32.1 and -63.5 ps), gets a registered flag for the last sample index on branch slot-count (also in top-pass5) (top bench 16 of 16, its assertion seen to fail on a faulty copy; a fault in the flag's load at alignment passes every run, since no run aligns onto index 61439). It is not merged while top-pass4 routes, because the RTL is in the top's synthesis stamp.
-- Partition sign-off miss (signoff/pending): setup -5.9 ps at SS on one endpoint in mast-pass6, `dl_valid` through its input buffer and one OA211x2 (106 ps) into the enable of `u_dl_ingress.g_buffer[0].u_buffer_gate.u_icg`, a gate clocked at 159 ps while the port budget counts from a register clocked at 336 ps; no delay cell lies on it, and the ECO stage's setup repair left it. mast-pass3's -7.5 ps on `dl_data[414]` came from two HB4 delay cells from two hold repairs; the ECO stage now trades delay cells down before its repairs, but its route moves the downlink paths again, so a trim stage after it trades them on the routed wires (`14_trim`, mast-pass6: 68 cells, 111 nets routed again, the data inputs cleared). The -1,075.75 ps that an earlier trial of the trade read was a stale worst slack of the incremental timing, not a path (runs/mast_pass5.rst).
+- The partition meets setup by 10.2 ps at sign-off and 15.4 ps in the flow's timing, short of the 30 ps that the frozen design keeps for the kit update, and hold by 0.7 ps on one scan input (`scan_in[11]` into `dl_credit_reg/SI`, -4.8 ps in the flow's timing, which its hold repair does not mend). mast-pass7 was built before the ECO and trim stages gained their parasitic estimate, so the next `make` builds the partition again from its ECO stage.
 - The top's worst paths after its global route stage (top-pass3) were the slot counter's enable from the downlink ingress (-88.6 ps, across half the spine) and the RU egress credit and ready paths (-48 ps); on the final database the increment writes (-116.4 ps) and the crossing bus's middle stage (-106.6 ps in the flow's timing). The slot counter and the increment writes are changed for top-pass4; the RU egress paths and the crossing bus are not.
 - Top-pass4 is under way: its global route left no overflow (top-pass3: 166) and read -63.5 ps at the slot counter, and its detailed route ended with no marker after the second stage's 14 passes (top-pass3: 309 left, and 357 after the ECO stage), in 4,656 s against 10,604 s; its ECO stage was running at the end of this working period. Its port registers are on the one register tree, with their early leaves padded after the tree and again in the ECO stage; the late ones on the north and south strips are not mended, so port skew is expected to fail again. Moving the RU egress registers from the north strip to the spine took the port registers beyond 50 ps from 271 to 40 of 2,199 in a trial on top-pass4's placement, with the RU outputs repaired to -2.1 ps (runs/top_pass4.rst); the floorplan step that lines them up there is written on branch top-pass5, together with the slot counter flag, and neither is merged while top-pass4 routes.
 - The top's global route still overflows (166) where channel 1 meets the spine, among the downlink distribution nets; moving the downlink pins and input register over the north partitions made it far worse (1,525 against 41 on a short route), so the detailed router is left to clear it, as it took top-pass2's 108 down to 2 markers.
