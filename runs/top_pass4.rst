@@ -358,7 +358,12 @@ A trial of the amended stage's repairs on the same routed database (without its 
      - +3.4 ps, 1,327 hold cells
 
 The slot counter's enable, now the worst path, is changed in the next top pass.
-The ECO stage was then run again with the estimate (run top-pass4), on mast-pass7's views.
+
+The ECO stage was then run again with the estimate, on mast-pass7's views (12 threads).
+It read -182.5 ps on the extraction before repair (the gate swap changed the partitions' input views), and its repairs matched the trial: -57.1 ps at ``slot_count[31]``, 512 wire buffers, 2,302 resized cells, 1,327 hold cells, 2,000 cells legalized.
+Its route did not converge as the first one had: 89,398 markers after its first pass, 52,974 and 49,973 after the next two (first ECO stage: 64,592, 9,611 and 6,516).
+At about 10 minutes a pass, its twelve passes would have needed another 90 minutes and left markers, and no whole sign-off run could have followed in the working period, so it was stopped in its fourth pass, and the whole sign-off run below was made on the first ECO stage's final database.
+Why the second route converges so much more slowly is not known; the number of cells that moved is about the same (2,000 against 2,208).
 
 Not done
 ========
