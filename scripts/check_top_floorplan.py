@@ -127,6 +127,7 @@ if clock and len(south) == 4:
 
 
 # crossing bus data: stage 1 in the first channel and stage 2 in the third, found from the pins through buffers
+# an ECO stage's repairs put up to six buffers and an inverter between a stage's flop and its pin (top-pass4)
 def passes(inst):
     return re.match(r"(BUF|INV|HB)", inst.getMaster().getName()) is not None
 
@@ -135,7 +136,7 @@ def is_flop(inst):
     return re.match(r"(DFF|SDF)", inst.getMaster().getName()) is not None
 
 
-def flops_after(net, depth=6):
+def flops_after(net, depth=12):
     found = set()
     for iterm in net.getITerms() if net else []:
         inst = iterm.getInst()
@@ -148,7 +149,7 @@ def flops_after(net, depth=6):
     return found
 
 
-def flop_before(net, depth=6):
+def flop_before(net, depth=12):
     drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
     if len(drivers) != 1 or depth == 0:
         return None
