@@ -365,10 +365,81 @@ Its route did not converge as the first one had: 89,398 markers after its first 
 At about 10 minutes a pass, its twelve passes would have needed another 90 minutes and left markers, and no whole sign-off run could have followed in the working period, so it was stopped in its fourth pass, and the whole sign-off run below was made on the first ECO stage's final database.
 Why the second route converges so much more slowly is not known; the number of cells that moved is about the same (2,000 against 2,208).
 
+Whole sign-off run
+==================
+
+The whole sign-off run was made on the first ECO stage's final database, with its GDS streamed again by hand with mast-pass7's GDS (the make rule would have run the ECO stage again, whose script had changed), and the views of mast-pass7, at 12 cores in 2,891 s (recorded in ``runs/signoff.csv``).
+Its stamps for the ECO stage, the final database and the GDS were deleted, so the next ``make`` builds them again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-pass3
+     - top-pass4
+   * - slack
+     - -116.4 ps on 401 endpoints, hold -13.1 ps at FF
+     - -148.3 ps on 87 endpoints and outputs -94.6 ps on 58 (crossing bus), -3.0 ps at TT; hold +3.7 ps
+   * - electrical
+     - 224 slew pins over
+     - 408 slew pins over, worst 487 ps
+   * - clocks
+     - port skew 174.7 ps, clock slew 291.6 ps at one pin
+     - port skew 79.5 ps (287 of 2,255 over 50 ps), clock slew 101.8 ps at TT on 3 pins (``u_dl_ingress.credit_return[3]_reg/CLK``)
+   * - routing
+     - markers at the first channel's junction
+     - 12 markers, 4 shorts, at x = 417 to 433 um, y = 148 to 152 um
+   * - lvs
+     - 57 shorts
+     - 3 shorts at the same spot
+   * - ir
+     - 16.4% VDD, 24.7% VSS
+     - pass
+   * - crossings
+     - 90 unlisted
+     - pass, 7 of 7
+   * - drc, levels
+     - not ended
+     - pass
+   * - verdict
+     - FAIL, 19 passed
+     - FAIL, 21 passed; open: slack, electrical, clocks, routing, lvs
+
+The ir, drc and levels checks failed only on their pending rows, which no longer had a miss under them, and those rows were removed.
+
+Own checks on the final database
+================================
+
+``scripts/check_top_floorplan.py`` first read one miss, 505 flops in the crossing bus's third-channel stage: the ECO stage's repairs had put six buffers and an inverter between seven of its flops and their pins, deeper than the script's trace of six.
+With a trace of twelve it reads 0 misses (die 815.40 x 326.16 um, aspect 2.500, channels 11.664 um, both crossing bus stages 512 flops inside their channels, SLVT 6.4% with no SLVT flop), and it fails on a copy with one stage flop moved out of the third channel.
+
+Flat timing (``scripts/flat_timing.sh`` with top-pass4's and mast-pass7's sign-off extractions, register to register judged, ports reported):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - top-pass3 with mast-pass6
+     - top-pass4 with mast-pass7
+   * - func, SS, setup
+     - -116.4 ps
+     - -144.2 ps (fail)
+   * - func, FF, hold
+     - -5.1 ps (``ru_data`` into the RU egress)
+     - +3.3 ps
+   * - shift, SS, setup and hold
+     - met
+     - +549.7 and +23.6 ps
+   * - shift, FF, hold
+     - -5.1 ps
+     - +8.1 ps
+   * - ports (reported), func SS setup and FF hold
+     -
+     - -167.9 ps (``ub_out_data[379]``) and -29.2 ps (``srs_data[63]``)
+
 Not done
 ========
 
-- The ECO stage, the final database and the whole sign-off run of top-pass4.
-- The late port registers (north strip) are not mended in top-pass4; the clocks check is expected to fail on port skew again.
-- The slot counter path (-63.5 ps at the global route) is not changed in top-pass4.
-- The partition's open endpoint (``dl_valid`` into a buffer clock gate) is unchanged.
+- The second ECO stage, with the parasitic estimate, was stopped unconverged; top-pass4's final database is the first ECO stage's.
+- The slot counter flag, the RU egress registers in the spine and the routed partition views come in top-pass5.
+- The router's markers in the spine and the clock slew at ``u_dl_ingress.credit_return[3]_reg/CLK`` are not traced.

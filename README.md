@@ -9,12 +9,11 @@ The target is ASAP7 at 1.0 GHz with 48 SRAM macros.
 
 The design is **not signed off** as a whole.
 The partition is signed off: its seventh pass (mast-pass7, recorded in `runs/signoff.csv`) ends its whole sign-off run in SIGNOFF PASS, with setup +10.2 ps and hold +0.7 ps at SS (runs/mast_pass7.rst). Its last miss, setup into the enable of a downlink buffer's clock gate (-5.9 ps in mast-pass6), was closed by the gate's LVT flavour in the trim stage. The top is not signed off.
-The top's third pass (top-pass3) places at +27.7 ps with an ideal clock and reads +11.2 ps after its clock tree, both with a TNS of 0, and its global route stage ends at setup -88.6 ps (TNS -4,699 ps), hold -1.5 ps and an overflow of 166, against -185.2 ps and 108 in top-pass2 (runs/top_pass3.rst).
-Its detailed route runs in two saved stages, since top-pass2's took more than six hours and was stopped unsaved: 17,677 markers after the first stage's two passes and 309 after the second stage's 15.
-On the routed top's extraction the ECO stage read setup -184.8 ps and hold -36.9 ps in the flow's timing, and its repairs reached -114.3 ps and -18.9 ps; its route stopped on two partition pins with no access point (DRT-1231), and the retry, which had lost every wire, routed again from the guides to 357 markers.
-The top's first final database and GDS followed (flow's timing -116.4 ps, TNS -20,948 ps, hold -6.3 ps; floorplan check 0 misses), and its first whole sign-off run was under way at the end of this working period: among the checks that had ended, slack (-116.4 ps), IR drop (16.4% VDD, 24.7% VSS against 2%), LVS (57 shorts), slew (224 pins), clocks (port skew 175 ps against 50 ps), routing (the router's markers, around the first channel's junction with the spine) and crossings (90 unlisted) fail, and nineteen pass (runs/top_pass3.rst).
-That run's findings were then worked through on top-pass3's own databases (runs/top_pass4.rst). A rebuilt power grid with a bump file taken from it passes the sign-off command's `ir` check on the final database (1.76% VDD, 1.99% VSS), the listed crossings pass the `crossings` check, and port registers on clock trees of their own, one for each region, came within 37 ps early and 42 ps late of the mean on the placed database, against 17 ps early to 143 ps late with one tree. On top-pass4's own placement those trees needed 92 delay buffers and left 10,288 hold misses, so top-pass4 keeps one tree and pads only the early port registers. The top's fourth pass (top-pass4), with the grid, the crossings, the downlink input register in the west margin and the increment write stage, started in this working period and had not finished its route.
-The partition's fourth and fifth passes aimed the delay cell trade at mast-pass3's miss but left that path at +6.0 ps in the flow's timing, since the ECO stage's own route moves it; the sixth pass traded the cells on the routed wires in a new trim stage, which cleared it (runs/mast_pass5.rst).
+The top's fourth pass (top-pass4, runs/top_pass4.rst) is routed and streamed, and its whole sign-off run is recorded in `runs/signoff.csv`: 21 checks pass, among them ir (the rebuilt grid and bump file; top-pass3 dropped 16.4% and 24.7%), drc, grid, crossings, levels, rtl and gatesim, and five stay open in `signoff/pending`.
+These are slack (setup -148.3 ps at SS on 87 endpoints of the crossing bus and -94.6 ps on 58 of its outputs, hold met at +3.7 ps), electrical (408 pins over the slew limit), clocks (port skew 79.5 ps against 50 ps, top-pass3 174.7 ps, and a clock slew of 101.8 ps at 3 pins), routing (12 router markers and 4 shorts at one spot of the spine) and lvs (3 shorts there).
+The slack and slew misses come from the ECO stage, whose repairs had no parasitics for the nets that they added and so left BUFx2 cells on 30 to 40 fF of wire. The stage now estimates those nets from placement, and a trial of its repairs on the same routed database read -57.1 ps at the slot counter in place of the -35.9 ps that became -195.9 ps after the route; a second ECO stage with the estimate was stopped when its route did not converge within the working period.
+The top's fifth pass (top-pass5, branch top-pass5) adds the slot counter's registered flag, the RU egress registers lined up in the spine and the routed partition's views from placement on, since the clock tree stage's views were up to 73.5 ps looser at the downlink inputs. It reached its clock tree stage at -1.7 ps with 121 port registers beyond 50 ps (top-pass4: -32.1 ps and 271) and a global route with no overflow, whose repair was running at the end of this working period.
+runs/runs.rst lists every earlier pass and its record.
 
 ## RTL freeze
 
@@ -39,12 +38,11 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 | partition static IR drop | at most 1.0% | 0.48% VDD, 0.50% VSS (3.5 mV) | mast-pass7 |
 | partition DRC, LVS, routing, rtl | clean, equivalent | 0 judged markers, LVS pass, 0 router markers, rtl check pass; whole sign-off run SIGNOFF PASS | mast-pass7 |
 | partition power | | 40.2 mW (workload, TT) | mast-pass7 |
-| top setup at SS | met | +27.7 ps placed (ideal clock); +11.2 ps after the clock tree; -88.6 ps on global routing (top-pass2: -185.2 ps); -116.4 ps on the final database (flow's timing and first sign-off run alike) | top-pass3 |
-| top routing, IR drop, DRC, LVS | see the specification | global route 166 overflow after ten congestion iterations; 309 router markers after the two detailed route stages (17 passes), 357 after the ECO stage's route from the guides; IR drop 16.4% VDD, 24.7% VSS; LVS 57 shorts; DRC not ended (first sign-off run) | top-pass3 |
-| top routing (top-pass4) | no overflow, no marker | global route 0 overflow with no congestion iteration; 0 router markers after the detailed route's second stage (before the ECO stage) | top-pass4 |
-| top static IR drop | at most 2.0% | 1.76% VDD, 1.99% VSS with top-pass4's grid on top-pass3's final database (`ir` check passes); 16.4% and 24.7% with top-pass3's grid | top-pass3, scratch grid |
-| top port skew | 50 ps at each corner | 174.7 ps at SS (sign-off); -37 to +42 ps at SS with a tree for each region on top-pass3's placement, but -47 to +98 ps and 10,288 hold misses on top-pass4's, so not used | top-pass3, top-pass4 clock tree trial |
-| top crossings | every crossing listed | `crossings` check passes, 7 of 7 items | top-pass3 |
+| top setup at SS | met | -148.3 ps on 87 endpoints at sign-off (the crossing bus behind the ECO stage's undersized repair buffers), hold +3.7 ps; top-pass3 -116.4 ps and hold -13.1 ps at FF | top-pass4 |
+| top routing, DRC, LVS | see the specification | global route 0 overflow with no congestion iteration; 0 router markers after the detailed route, 12 markers and 4 shorts after the ECO stage's route; drc passes; LVS 3 shorts at those markers (top-pass3: 57) | top-pass4 |
+| top static IR drop | at most 2.0% | `ir` check passes on the final database (top-pass3: 16.4% VDD, 24.7% VSS) | top-pass4 |
+| top port skew | 50 ps at each corner | 79.5 ps at SS, 287 of 2,255 port registers over (top-pass3: 174.7 ps); 121 beyond 50 ps after top-pass5's clock tree with the RU egress registers in the spine | top-pass4, top-pass5 clock tree stage |
+| top crossings | every crossing listed | `crossings` check passes, 7 of 7 items | top-pass4 |
 | partition cells | locked planned size 56,000 (1.5 times allowed in synthesis) | 55,158 cells in the final netlist, buffers and ties aside; 60,102 synthesized | mast-pass3 |
 | top cells | locked planned size 36,000 | 67,844 placed own cells, 11,676 flops | top-pass3 |
 | partition utilization | 53% | 52.1% routed at the frozen outline 187.488 x 137.43 um | mast-pass7, `scripts/check_floorplan.py` |
@@ -55,23 +53,18 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 | scan shift through every chain | pass | partition 22 chains (8,109 flops) pass on the final database (mast-pass7); top 206 chains over 75,012 flops pass (top-pass1 stitch) | `scripts/scan_shift.sh` |
 | line and branch coverage | 90% | partition 99.4% and 97.6% (mast-pass3), top 99.27% and 98.28% (bench-rtl3) | mast-pass3, bench_mutants |
 | mutants caught | 26 of 30, 14 of 20 | partition 28 and 17 (mast-pass3), top 28 and 20 (bench-rtl3) | mast-pass3, bench_mutants |
-| flat timing | met in both modes at SS and FF | register to register: func SS setup -116.4 ps, func FF hold -5.1 ps (a partition's `ru_data` into the top's RU egress), shift SS met, shift FF hold -5.1 ps | top-pass3 with mast-pass6, `scripts/flat_timing.sh` |
+| flat timing | met in both modes at SS and FF | register to register: func SS setup -144.2 ps, func FF hold +3.3 ps, shift SS +549.7 and +23.6 ps, shift FF hold +8.1 ps (top-pass3: func FF hold -5.1 ps) | top-pass4 with mast-pass7, `scripts/flat_timing.sh` |
 
 ## Open
 
-- The slot counter's enable, the top's worst path at top-pass4's clock tree and global route stages (-32.1 and -63.5 ps), gets a registered flag for the last sample index on branch slot-count (also in top-pass5) (top bench 16 of 16, its assertion seen to fail on a faulty copy; a fault in the flag's load at alignment passes every run, since no run aligns onto index 61439). It is not merged while top-pass4 routes, because the RTL is in the top's synthesis stamp.
 - The partition meets setup by 10.2 ps at sign-off and 15.4 ps in the flow's timing, short of the 30 ps that the frozen design keeps for the kit update, and hold by 0.7 ps on one scan input (`scan_in[11]` into `dl_credit_reg/SI`, -4.8 ps in the flow's timing, which its hold repair does not mend). mast-pass7 was built before the ECO and trim stages gained their parasitic estimate, so the next `make` builds the partition again from its ECO stage.
-- The top's worst paths after its global route stage (top-pass3) were the slot counter's enable from the downlink ingress (-88.6 ps, across half the spine) and the RU egress credit and ready paths (-48 ps); on the final database the increment writes (-116.4 ps) and the crossing bus's middle stage (-106.6 ps in the flow's timing). The slot counter and the increment writes are changed for top-pass4; the RU egress paths and the crossing bus are not.
-- Top-pass4 is under way: its global route left no overflow (top-pass3: 166) and read -63.5 ps at the slot counter, and its detailed route ended with no marker after the second stage's 14 passes (top-pass3: 309 left, and 357 after the ECO stage), in 4,656 s against 10,604 s; its ECO stage was running at the end of this working period. Its port registers are on the one register tree, with their early leaves padded after the tree and again in the ECO stage; the late ones on the north and south strips are not mended, so port skew is expected to fail again. Moving the RU egress registers from the north strip to the spine took the port registers beyond 50 ps from 271 to 40 of 2,199 in a trial on top-pass4's placement, with the RU outputs repaired to -2.1 ps (runs/top_pass4.rst); the floorplan step that lines them up there is written on branch top-pass5, together with the slot counter flag, and neither is merged while top-pass4 routes.
-- The top's global route still overflows (166) where channel 1 meets the spine, among the downlink distribution nets; moving the downlink pins and input register over the north partitions made it far worse (1,525 against 41 on a short route), so the detailed router is left to clear it, as it took top-pass2's 108 down to 2 markers.
-- The top's register tree reaches 778 ps on the global route against 250 ps at the partition pins plus about 346 ps inside them (top-pass3), so the top's registers are clocked well after the partitions' own.
-- The top's detailed route runs as two saved stages (`make dpc_top-route-start`, then `make dpc_top-route`), the second going on from the first's wires and stopping after 14 passes (3,110 s and 10,604 s at 15 threads in top-pass3, 309 markers left); the ECO stage's route stops after 12.
-- The top's ECO route stopped on DRT-1231 at two of `u_mast1`'s M5 pins on its south edge; a failed route drops every wire, so the stage's retry is a whole route, and the cause is not found.
-- The top's extracted setup (-184.8 ps before the ECO stage's repairs) is far from the global route's -88.6 ps; its worst endpoint is a downlink input of a partition (`u_mast7/dl_data[497]`), and after the repairs an increment write (`bc_inc[702]`). The global route timed the partitions by the clock tree stage's views and the ECO stage by the routed ones; how much of the difference that accounts for has not been analysed.
-- The top's power grid passes the `ir` check with top-pass4's grid on top-pass3's database, with 0.01 points to spare on VSS; top-pass4's own figure is not measured yet.
-- The top's whole sign-off run on top-pass3 did not end (drc and levels).
-- Flat timing (`scripts/flat_timing.sh`) first ran on top-pass3 and showed that the script had never judged a slack (it read the labels of its result line) and failed on the tree builder's dummy loads, so its earlier bad-input result proved nothing; both are mended, and it now judges register-to-register paths and reports the port paths, whose budgets in a flat session count from a mean that takes in the partitions' registers (runs/top_pass4.rst). On its bad input (top-pass3's extraction with twenty times the capacitance) it fails in every mode, shift at SS among them, which passes on the true extraction. The hold miss at FF between a partition's `ru_data` register and the top's RU egress (-5.1 ps) was not covered by the top's 8 ps hold margin, which is 15 ps from top-pass4's clock tree stage on.
-- The first channel holds both the downlink input registers and the crossing bus's input registers, and top-pass3's router left its markers (and the 57 shorts) where that channel meets the spine; top-pass4 keeps this floorplan.
+- Top sign-off (signoff/pending): slack, electrical, clocks, routing and lvs in top-pass4, as above. Top-pass5 carries the fixes for the slot counter path, the late RU egress registers and the partition views, and the ECO stage's estimate; it has reached its global route stage and is not routed.
+- The slot counter flag's load at alignment can never be 1 from the pins: index 61439 would need an alignment beat of index 26 or 61466, which the index check refuses, so a fault in that load is invisible (on branch top-pass5, bench run `window` checks that such beats are dropped and leave the time base unaligned). The slot counter's increment at alignment (index 27) is unreachable for the same reason.
+- The second ECO stage of top-pass4 (with the estimate) routed far more slowly than the first (49,973 markers after three passes against 6,516), for a reason not found.
+- The router's 12 markers in top-pass4's spine (x = 417 to 433 um, y = 148 to 152 um) and the clock slew of 101.8 ps at `u_dl_ingress.credit_return[3]_reg/CLK` are not traced.
+- The top's register tree reaches about 680 ps at the port registers at SS (mean in top-pass4's ECO stage, on its extraction), against about 310 ps inside a partition, so the top's registers are clocked well after the partitions' own.
+- The top's ECO route stopped on DRT-1231 at two of `u_mast1`'s pins in top-pass3; the stage retries after tearing those nets up, and the cause is not found.
+- Flat timing's port paths count their budgets from a flat mean that takes in the partitions' registers, so they are reported and not judged (func SS -167.9 ps at `ub_out_data[379]`, FF hold -29.2 ps at `srs_data[63]` in top-pass4).
 - The kit-update ECO is not started.
 - Mutant survivors: five at the partition and three at the top; the top's third, in the increment write stage's reset, changes nothing that the pins can see (runs/bench_mutants.rst); six of the others are equivalent under the inputs that the specification allows and one needs 8,192 slot starts.
 
