@@ -437,6 +437,8 @@ Flat timing (``scripts/flat_timing.sh`` with top-pass4's and mast-pass7's sign-o
      -
      - -167.9 ps (``ub_out_data[379]``) and -29.2 ps (``srs_data[63]``)
 
+``scripts/scan_shift.sh dpc_top`` on the final database with mast-pass7's final netlist in every partition: 208 chains over 76,839 flops shift from their scan inputs to their scan outputs (448 cycles, 310 s).
+
 Not done
 ========
 
