@@ -238,6 +238,67 @@ The middle column is from the sign-off run on the new RTL with the old case file
 The 5-cycle accesses were counted on the monitor build.
 In ``benchgen`` the RTL simulation of all runs took 11.2 s, and the mutants drawn and their verdicts are the same as in the run before it.
 
+Slot counter flag
+-----------------
+
+At the clock tree stage of top-pass4 the top's worst setup path ended at the slot counter (timing at SS on placement parasitics):
+
+::
+
+    air[13]_reg/QN ... slot_count[31]_reg/D  -32.1 ps
+
+The path ran from the air index register through two long wires into the compare with the last index (61439) and then the 32-bit increment, about 850 ps of logic and wire.
+``top_timebase`` now keeps that compare in a register of its own, ``air_last``, which is loaded in the same cycles as ``air`` (from ``align_air`` at alignment and from ``air_next`` at each tick) and cleared by the core reset.
+It enables the slot counter and selects the wrap of ``air_next`` in place of the compare.
+An assertion states that ``air_last`` equals ``air == 61439`` once the reset has been high for 16 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - With ``air_last``
+   * - bench items
+     - 16 of 16
+     - 16 of 16
+   * - lines covered
+     - 1,634 of 1,646
+     - 1,637 of 1,649
+   * - branches covered
+     - 748 of 761
+     - 748 of 761
+   * - mutants caught, all modules
+     - 28 of 30, survivors 13 and 22
+     - 28 of 30, survivors 13 and 22
+   * - mutants caught, control logic
+     - 19 of 20, survivor 101
+     - 19 of 20, survivor 101
+   * - flops after synthesis
+     - 11,967
+     - 11,968
+   * - cells after synthesis
+     - 55,154
+     - 55,393
+   * - area after synthesis
+     - 7,335.6 um\ :sup:`2`
+     - 7,355.3 um\ :sup:`2`
+
+The sign-off figures are from run ``slot`` (``--only lock,design,bench,coverage,mutants``), in which lock was not applicable, and the draw gave no mutant in ``air_last``.
+Before technology mapping the netlist grows by 5 cells.
+The 239 mapped cells are spread over cell types of the whole top, as ABC's mapping of the flattened design moves with any change, and a synthesis of the previous RTL with the same settings gives the flow's 55,154 cells again.
+The timing of the new path has not been checked, since that needs a new placement.
+
+On a copy of the RTL that loads ``air_last`` from the old air index at each tick, ``workload`` stops at the first slot boundary:
+
+::
+
+    [2452000] %Error: top_timebase.sv:33: Assertion failed in dpc_top_tb.dut.u_timebase: 'assert' failed.
+
+A copy that leaves ``air_last`` unchanged at alignment passes all twelve runs.
+The flag is set at alignment only when the time base is aligned onto index 61439 (``align_index`` 26 or 61466), and no run does that.
+A bench of ``top_timebase`` alone, not kept, that aligns at index 26 stops on the assertion with that fault (``[42000] ... top_timebase.sv:33``), and without it counts the slot start at the first tick.
+Note that the fault is visible at the pins, because the air index runs on past 61439 and the slot start is lost.
+
 Survivors of the current draw
 -----------------------------
 
@@ -248,7 +309,7 @@ The reasons for the partition are given in the partition testbench manual (Parti
 ::
 
     note: survivor 29 (all): rtl/mast/mast_kalman.sv:167: '~op_predict' stuck at 1, in the logic of u_kalman.occasion_done
-    note: survivor 23 (all): rtl/top/top_timebase.sv:43: bit 13 of the value after 'end else if (!aligned) begin' stuck at 0, in the logic of u_timebase.slot_count (Yosys's $mux, pin Y, bit 13 of 32)
+    note: survivor 22 (all): rtl/top/top_timebase.sv:51: bit 13 of the value after 'end else if (!aligned) begin' stuck at 0, in the logic of u_timebase.slot_count (Yosys's $mux, pin Y, bit 13 of 32)
     note: survivor 101 (control): rtl/top/top_bcast.sv:44: u_blend.inc_write stuck at 1 in 'stage_write[group] <= 1'b0;', in the logic of u_bcast.stage_write
 
 .. list-table::
@@ -275,7 +336,7 @@ The reasons for the partition are given in the partition testbench manual (Parti
    * - ``dpc_top`` 101
      - ``top_bcast``, reset value of the staged write strobe ``stage_write`` at 1
      - equivalent at the pins. It changes increment fields only during a core reset, and those fields are not seen before the first pass has written all 32 again
-   * - ``dpc_top`` 23
+   * - ``dpc_top`` 22
      - ``top_timebase``, bit 13 of ``slot_count`` held at 0
      - not equivalent. ``SLOT_COUNT`` differs from the 8,192nd slot start after alignment on, which is 4.1 s of ``clk_core``
 
@@ -319,4 +380,5 @@ Not covered
 
 The partition runs never reach the gain limit of the Kalman divider (``mast_kalman.sv`` lines 436 and 437) or a negative gain below it (line 439).
 The top runs reach the negative limit and negative gains, but no run reaches the positive limit.
-At the top, the time base is never aligned at air index 0, so the increment of ``slot_count`` at alignment (``top_timebase.sv`` line 49) is not covered, and a mutant there would survive.
+At the top, the time base is never aligned at air index 0, so the increment of ``slot_count`` at alignment (``top_timebase.sv`` line 61) is not covered, and a mutant there would survive.
+Nor is it ever aligned onto index 61439, so a fault in the load of ``air_last`` at alignment passes every run.

@@ -190,6 +190,12 @@ The testbench itself sees the write stage only through the change cycles of the 
 Only ``slots`` reaches a ``bc_inc_load``, once, so the two ``top_bcast`` assertions are checked at that one load.
 The first ``top_bcast`` assertion fails on a copy of the RTL whose staged write strobe is held at 1 out of reset, and the other three have not been run on a faulty copy.
 
+``top_timebase.sv`` has two more.
+At every alignment, ``align_air`` must be 0 exactly when ``align_index`` equals the alignment offset of 27.
+In every cycle, the register ``air_last``, which enables the slot counter, must equal ``air == 61439``.
+The second fails in ``workload`` on a copy of the RTL that loads ``air_last`` from the old air index at each tick.
+A copy that does not load it at alignment passes every run (see Not covered).
+
 Four-state run
 --------------
 
@@ -220,6 +226,8 @@ No SRS occasion follows that switch, so an unwrap reference other than zero is c
 The testbench sees the length of an access only in ``clk_cfg`` cycles, so it does not check whether a top access took 4 or 5 core cycles.
 The aimed reads reach the 5-cycle access only where the ``clk_cfg`` phase allows it, which is 4 times in ``trains`` and 6 times in ``slots``.
 No run resets the core while a partition access waits for its answer or is being collected, so the reset arms of those two states are not reached.
+
+No run aligns the time base onto index 61439 (``align_index`` 26 or 61466), so no run checks the load of ``air_last`` at alignment, at the pins or by its assertion.
 
 ``SLOT_COUNT`` reaches 2 at most.
 Its bits from 2 up would need 4 slot starts and more (bit 13 needs 8,192 slots, about 4.1 s of ``clk_core``), and no register sets the counter or the slot length.

@@ -20,13 +20,17 @@ module top_timebase (
   logic        wrap;
   logic [15:0] align_air;
   logic [15:0] air_next;
+  logic        air_last;
 
   assign phase_sum = phase + PHASE_STEP;
   assign wrap = phase_sum >= PHASE_MODULO;
   // the two ways of reaching a slot's first sample agree (checked at every alignment)
   assert property (@(posedge clk) !(rst_n && !aligned && align) || ((align_air == 16'd0) == (align_index == ALIGN_OFFSET)));
 
-  assign air_next = (air == LAST_INDEX) ? 16'd0 : air + 16'd1;
+  // air_last is loaded together with air, so the slot counter's enable needs no compare of air (slot_count was the top's
+  // worst setup path at cts in top-pass4, -32.1 ps)
+  assign air_next = air_last ? 16'd0 : air + 16'd1;
+  assert property (@(posedge clk) !($past(rst_n, 16) && rst_n) || (air_last == (air == LAST_INDEX)));
 
   always_comb begin
     if (align_index >= ALIGN_OFFSET) begin
@@ -41,6 +45,7 @@ module top_timebase (
       aligned <= 1'b0;
       phase <= '0;
       air <= '0;
+      air_last <= 1'b0;
       tick <= 1'b0;
       slot_count <= '0;
     end else if (!aligned) begin
@@ -49,7 +54,8 @@ module top_timebase (
         aligned <= 1'b1;
         phase <= '0;
         air <= align_air;
-        // align_air is zero only for align_index == ALIGN_OFFSET (below it, the sum stays in 27..61439), so the
+        air_last <= align_air == LAST_INDEX;
+        // align_air is zero only for align_index == ALIGN_OFFSET (below it, the sum lies in 61413..61439), so the
         // count's enable compares the index alone and skips the subtraction (the slot counter's enable path was the
         // top's worst at global route in top-pass3, -88.6 ps)
         if (align_index == ALIGN_OFFSET) begin
@@ -59,8 +65,9 @@ module top_timebase (
     end else if (wrap) begin
       phase <= phase_sum - PHASE_MODULO;
       air <= air_next;
+      air_last <= air_next == LAST_INDEX;
       tick <= 1'b1;
-      if (air == LAST_INDEX) begin
+      if (air_last) begin
         slot_count <= slot_count + 32'd1;
       end
     end else begin
