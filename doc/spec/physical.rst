@@ -155,7 +155,7 @@ Clocking
 The top tree is balanced against each partition's insertion delay, so that the broadcast, distribution, RU and crossing-bus registers meet skew at the port registers and hold at the fast corner in flat timing.
 The top's port registers lie along the die edges and in the first channel, where a single tree clocked them from 75 ps early to 175 ps late against the mean arrival of all registers (run ``top-pass3``), against the 50 ps that sign-off allows.
 A leaf whose port registers are early gets a buffer in front of them, as long as its latest register stays inside the window at both corners, once after the tree on placement parasitics and once on the extraction in the ECO stage.
-The late ones, on leaves at the end of long wires along the north and south strips, are not yet mended.
+The RU egress registers stand in the spine's top rows below their pins, so that their leaves are not at the end of long wires along the north strip, and their outputs cross the partitions on M7.
 Trees of their own for each region (the strips north and south of the partitions, each channel, the spine) met the window on top-pass3's placement, but on top-pass4's the tree builder balanced them with 92 delay buffers, to a mean latency of 979 ps, and left 10,288 hold misses, among them the scan paths between port registers and their neighbours on the other trees; the flow can still build them (``port_clock_regions``), and the top does not.
 ``clk_cfg`` clocks only the control port and its synchronizers in the south part of the spine.
 

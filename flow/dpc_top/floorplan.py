@@ -317,18 +317,72 @@ for name, (members, (low, high)) in lined_up.items():
     right = um(high - 1.0)
     for y, flop in sorted(members, key=lambda item: item[0]):
         row = int(um(y) // row_dbu)
-        width = flop.getMaster().getWidth() + 4 * site_dbu
+        cell = flop.getMaster().getWidth() + 4 * site_dbu
         while True:
             x = occupied.get((left, row), left)
-            if x + width <= right and row_dbu * (row + 1) <= um(height - inset):
+            if x + cell <= right and row_dbu * (row + 1) <= um(height - inset):
                 break
             row += 1
-        occupied[(left, row)] = x + width
+        occupied[(left, row)] = x + cell
         # the orientation turns the cell about its origin, so it is set before the lower-left corner
         flop.setOrient("R0" if row % 2 == 0 else "MX")
         flop.setLocation(x, row * row_dbu + um(inset) % row_dbu)
         flop.setPlacementStatus("FIRM")
         odb.dbStringProperty_create(flop, "placement_group", name)
+
+
+
+def last_flops(bterm, depth=3, limit=4):
+    # flops whose output reaches the port through at most depth cells
+    found = set()
+    frontier = [bterm.getNet()]
+    for level in range(depth + 1):
+        following = []
+        for net in frontier:
+            if net is None:
+                continue
+            for iterm in net.getITerms():
+                if not iterm.isOutputSignal():
+                    continue
+                inst = iterm.getInst()
+                if is_flop(inst):
+                    found.add(inst)
+                elif level < depth and inst.getMaster().getName() != "dpc_mast":
+                    following += [other.getNet() for other in inst.getITerms() if other.isInputSignal()]
+        frontier = following
+    return found if len(found) <= limit else set()
+
+
+# the RU egress registers stand in the spine's top rows below their pins: at the north edge their leaves
+# hung at the end of long clock wires and were up to 175 ps late against the mean (top-pass3), while in
+# the spine they were within 50 ps in a trial, with their outputs crossing the partition on M7
+egress_top_row = int(um(spine_top - halo) // row_dbu) - 1
+egress = {}
+for index in range(8):
+    for bterm in ports((f"ru{index}_tdata", f"ru{index}_tuser", f"ru{index}_tlast", f"ru{index}_tvalid")):
+        for flop in last_flops(bterm):
+            if flop.getPlacementStatus() != "FIRM" and flop.getName() not in egress:
+                egress[flop.getName()] = (index, pin_position[bterm.getName()], flop)
+egress_count = 0
+for index in range(8):
+    members = sorted((position, flop.getName(), flop) for ru, position, flop in egress.values() if ru == index)
+    if not members:
+        sys.exit(f"floorplan: no egress register found for RU {index}")
+    low = um(members[0][0] - 2.0)
+    high = um(members[-1][0] + 2.0)
+    row = egress_top_row
+    x = low
+    for position, _, flop in members:
+        cell = flop.getMaster().getWidth() + 4 * site_dbu
+        if x + cell > high:
+            row -= 1
+            x = low
+        flop.setOrient("R0" if row % 2 == 0 else "MX")
+        flop.setLocation(x, row * row_dbu + um(inset) % row_dbu)
+        flop.setPlacementStatus("FIRM")
+        odb.dbStringProperty_create(flop, "placement_group", "ru_egress")
+        x += cell
+        egress_count += 1
 
 report = {"die_um": [round(width, 3), round(height, 3)], "columns_um": [round(c, 3) for c in columns],
           "south_row_um": round(south_y, 3), "north_row_um": round(north_y, 3),
@@ -336,6 +390,7 @@ report = {"die_um": [round(width, 3), round(height, 3)], "columns_um": [round(c,
           "channel_um": round(column_pitch - part_width, 3), "lined_up": {}}
 for name, (members, _) in lined_up.items():
     report["lined_up"][name] = len(members)
+report["lined_up"]["ru_egress"] = egress_count
 
 report_dir = os.path.join(os.path.dirname(os.environ["STAGE_OUT"]), "reports")
 os.makedirs(report_dir, exist_ok=True)

@@ -22,6 +22,7 @@ colours = {
     "crossing_bus_1": (210, 60, 60),
     "crossing_bus_3": (230, 150, 30),
     "downlink_input": (40, 90, 220),
+    "ru_egress": (60, 170, 90),
     "pin": (0, 0, 0),
 }
 
