@@ -208,9 +208,56 @@ A trial on top-pass4's placed database moved the 422 of them that stood there to
 The RU outputs then run 140 um over a partition on M7 to their pins. Before repair they missed by up to 144 ps (``ru3_tdata[0]``); after ``repair_design`` and ``repair_timing`` the worst RU output read -2.1 ps (``ru5_tlast``) and ``ru3_tdata[0]`` +41.5 ps, and the trial's worst path elsewhere was -43.0 ps.
 Lining the RU egress registers up in the spine is therefore the next floorplan step; the remaining 40 are not yet traced.
 
+Detailed route
+==============
+
+The first stage's markers no longer gathered in the first channel: of its 10,352, most lay in the spine between x = 250 and 500 um (1,702 in the 50 um around the second channel, where the clock enters and the downlink distribution sits), and 884 in the west margin beside the downlink input register.
+The second stage held at 9,777 for two passes and then cleared them: 1,199, 435, 295, 63 and 12 markers, and none after its fourteenth pass (4,656 s at 12 threads; top-pass3: 309 left after 10,604 s at 15 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-pass3
+     - top-pass4
+   * - first detailed route stage, markers after two passes
+     - 17,677 (3,110 s, 15 threads)
+     - 10,352 (3,249 s, 12 threads)
+   * - second stage, markers at its end
+     - 309 (10,604 s)
+     - 0 (4,656 s)
+
+ECO stage, before its route
+===========================
+
+The ECO stage started on the routed database and was still routing at the end of the working period; its figures before the route, in the flow's timing on the extraction at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-pass3
+     - top-pass4
+   * - setup on the extraction, before repair
+     - -184.8 ps (``u_mast7/dl_data[497]``)
+     - -174.7 ps (``u_mast6/dl_data[231]``), TNS -101,636 ps
+   * - setup after repair
+     - -114.3 ps (``bc_inc[702]``)
+     - -35.9 ps (``u_ru_egress5.filled_reg``), TNS -90 ps
+   * - hold on the extraction, before and after repair
+     - -36.9 and -18.9 ps
+     - -32.2 and -6.1 ps (1,425 hold cells)
+   * - port registers beyond 50 ps of the mean, SS and FF
+     - 475 at SS (own measure; sign-off 477)
+     - 287 and 137 (from -44.3 to +73.6 ps at SS), 19 leaves padded
+
+The global route read -63.5 ps and the extraction -174.7 ps, again at a partition's downlink input; the gap is not analysed.
+The route after the repairs began with about 40,000 markers in its first pass, so it is far from incremental, and it had not ended.
+
 Not done
 ========
 
-- The downlink input registers and the crossing bus's input registers still share the first channel, where the router left its markers in top-pass3.
-- The late port registers (north and south strips) are not mended; the clocks check is expected to fail on port skew again.
+- The ECO stage, the final database and the whole sign-off run of top-pass4.
+- The late port registers (north strip) are not mended in top-pass4; the clocks check is expected to fail on port skew again.
+- The slot counter path (-63.5 ps at the global route) is not changed in top-pass4.
 - The partition's open endpoint (``dl_valid`` into a buffer clock gate) is unchanged.
