@@ -12,10 +12,14 @@ TOP_COMMON := $(addprefix $(TOP_ROOT)/flow/common/,platform.tcl settings.tcl loa
   $(TOP_ROOT)/flow/dpc_top/config.tcl
 TOP_SDC := $(TOP_ROOT)/constraints/dpc_top.sdc
 
-# the partition's views: the top is placed, clocked and routed on the early views from the partition's
-# clock tree stage, so that both levels route side by side; the ECO and the final database read the
-# views of the routed partition, whose pins must be the same; both obstruct the whole outline
-TOP_ABSTRACT ?= build/dpc_mast/abstract_cts
+# the partition's views: the top is placed, clocked and routed on the views of the routed partition by
+# default, since the clock tree stage's views had looser input constraints: at u_mast6/dl_data[231] a
+# setup constraint of -147.8 ps against -98.9 ps in the routed view, and a hold constraint of 192.8 ps
+# against 153.0 ps (mast-pass6), part of the gap between top-pass4's global route (-63.5 ps) and its
+# extraction (-174.7 ps at that pin); TOP_ABSTRACT=build/dpc_mast/abstract_cts still lets both levels
+# run side by side. The ECO and the final database read the routed views, whose pins must be the same;
+# both obstruct the whole outline
+TOP_ABSTRACT ?= build/dpc_mast/abstract
 TOP_ABSTRACT_FILES := $(addprefix $(TOP_ROOT)/$(TOP_ABSTRACT)/,dpc_mast.lef dpc_mast_slow.lib dpc_mast_fast.lib dpc_mast_typical.lib)
 TOP_ROUTED_ABSTRACT ?= build/dpc_mast/abstract
 TOP_PARTITION_GDS ?= build/dpc_mast/final.gds
