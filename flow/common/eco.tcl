@@ -9,6 +9,10 @@ file mkdir $report_dir
 
 # the routed clock tree's real skew and the long nets' slew show only in extraction, so both are
 # repaired again on it; each corner reads the parasitics on its own, or the fast one takes slow delays
+# the placement estimate comes first, so that a net that the repairs change or add is estimated from its
+# pins; without it such nets had no wire at all (EST-0027), and in top-pass4 the repairs left BUFx2 cells
+# that drove 30 to 40 fF of wire after the route (-35.9 ps after repair, -195.9 ps on the final database)
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $::env(STAGE_IN)].spef
 }

@@ -12,6 +12,8 @@ set_dont_use $repair_dont_use
 set report_dir [file dirname $::env(STAGE_OUT)]/reports
 file mkdir $report_dir
 
+# nets that the hold repair adds are estimated from their pins (see the ECO stage)
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $::env(STAGE_IN)].spef
 }
