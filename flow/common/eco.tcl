@@ -33,6 +33,13 @@ source flow/common/hold_trim.tcl
 # 500 paths left dl_data[414] and its two delay cells out in mast-pass4 (+6.0 ps after the route), so every
 # endpoint below the slack is searched, up to 5,000
 trim_hold_cells [expr {2 * $setup_margin}] $hold_margin 5000
+
+# a cell replaced outside the resizer leaves its estimate out of step (EST-0104 at the next buffer), so the
+# estimate and the extraction are read again
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $::env(STAGE_IN)].spef
+}
 report_worst_slack -max
 report_worst_slack -min
 

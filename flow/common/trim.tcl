@@ -34,6 +34,13 @@ report_worst_slack -min
 source flow/common/gate_swap.tcl
 set swapped [swap_clock_gates $setup_margin L]
 set added {}
+if {[llength $swapped] || [llength $::trimmed_cells]} {
+  # cells replaced outside the resizer leave its estimate out of step (EST-0104), see the ECO stage
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file rootname $::env(STAGE_IN)].spef
+  }
+}
 if {[llength $swapped]} {
   set block [ord::get_db_block]
   set before {}
