@@ -297,7 +297,76 @@ On a copy of the RTL that loads ``air_last`` from the old air index at each tick
 A copy that leaves ``air_last`` unchanged at alignment passes all twelve runs.
 The flag is set at alignment only when the time base is aligned onto index 61439 (``align_index`` 26 or 61466), and no run does that.
 A bench of ``top_timebase`` alone, not kept, that aligns at index 26 stops on the assertion with that fault (``[42000] ... top_timebase.sv:33``), and without it counts the slot start at the first tick.
-Note that the fault is visible at the pins, because the air index runs on past 61439 and the slot start is lost.
+In that bench the air index runs on past 61439 and the slot start is lost, but no input at the top's pins leads there (see Alignment onto the last index).
+
+Alignment onto the last index
+-----------------------------
+
+With the alignment offset of 27, the time base reaches index 61439 at alignment only for ``align_index`` 26 or 61466.
+``top_dl_ingress`` raises ``align`` only for a beat that passes the index check, whose index is a multiple of 16 no greater than 61424, as the specification requires (Top level, section "Arrival checks").
+Neither index passes, and every index that does gives an ``align_air`` of 61413 (index 0), 61429 (index 16) or at most 61397.
+``air_last`` therefore loads 0 at every alignment, which is the value that the core reset left in it, since nothing else loads it while the time base is unaligned.
+A copy of the RTL that does not load it at alignment is equivalent at the pins, so no run that the specification allows can catch it, and the gap cannot be closed with a new stimulus.
+
+``window`` now checks the premise of that argument at the pins, which no run did before.
+Before its aligning beat at cycle 1,000 it offers a beat with index 26 to RU 2 at cycle 560 and one with index 61466 to RU 5 at cycle 600.
+A read at cycle 650 expects ``STATUS.aligned`` at 0 and ``WINDOW_DROPS`` at 2, and the final ``WINDOW_DROPS`` read expects 6 instead of 4.
+The case files were regenerated with ``tests/gen_top_cases.py window``, which changed ``top_window.txt`` and ``top_window_dl.hex`` and left the expected samples unchanged.
+
+Three faults were put into copies of the RTL under ``build/``, and the twelve runs were made on each with the sign-off command's Verilator build line and macro models.
+The repository's RTL was left unchanged, and the same build of the repository's RTL passes all twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs that fail
+     - First failure
+   * - ``air_last`` not loaded at alignment
+     - none
+     - none
+   * - ``align`` without the index check (``pop & ~aligned``)
+     - ``window``
+     - RU sample check at cycle 604, then the ``STATUS`` read
+   * - both faults together
+     - ``window``
+     - assertion of ``top_timebase.sv`` line 33
+
+::
+
+    BENCH FAIL at 604.500 ns: ru0 sample 1 at cycle 604: expected 00000000 tuser 1 tlast 0, got 00000000 tuser 1 tlast 1
+    BENCH FAIL at 740.010 ns: read of 0000 at cycle 740: expected 00000000, got 000c0001 (mask 0000ffff)
+    [563000] %Error: top_timebase.sv:33: Assertion failed in dpc_top_tb.dut.u_timebase: 'assert' failed.
+
+Without the index check, the beat with index 26 aligns the time base onto 61439, so the first samples of every RU are those of read index 61439, with ``tlast`` set.
+With both faults the assertion fails in cycle 563, as soon as the time base holds index 61439, so it does check the load at alignment once an input can reach it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run ``slot``
+     - bench-align
+   * - bench items
+     - 16 of 16
+     - 16 of 16
+   * - lines covered
+     - 1,637 of 1,649
+     - 1,637 of 1,649
+   * - branches covered
+     - 748 of 761
+     - 748 of 761
+   * - mutants caught, all modules
+     - 28 of 30, survivors 13 and 22
+     - 28 of 30, survivors 13 and 22
+   * - mutants caught, control logic
+     - 19 of 20, survivor 101
+     - 19 of 20, survivor 101
+
+Run bench-align was made with ``--only design,bench,coverage,mutants``.
+The draw gives no mutant in ``air_last`` or in ``align``, so the new check has not been counted by a mutant.
+The RTL simulation of all runs took 8.0 s, at the lowest priority on cores that a layout job partly shared, so the time does not compare with earlier runs.
+The increment of ``slot_count`` at alignment (``top_timebase.sv`` line 61) needs ``align_index`` 27, which also fails the index check, so that line stays uncovered for the same reason.
 
 Survivors of the current draw
 -----------------------------
@@ -380,5 +449,5 @@ Not covered
 
 The partition runs never reach the gain limit of the Kalman divider (``mast_kalman.sv`` lines 436 and 437) or a negative gain below it (line 439).
 The top runs reach the negative limit and negative gains, but no run reaches the positive limit.
-At the top, the time base is never aligned at air index 0, so the increment of ``slot_count`` at alignment (``top_timebase.sv`` line 61) is not covered, and a mutant there would survive.
-Nor is it ever aligned onto index 61439, so a fault in the load of ``air_last`` at alignment passes every run.
+At the top, the time base can be aligned neither at air index 0 nor onto index 61439, because both need an index that fails the index check (27, and 26 or 61466).
+The increment of ``slot_count`` at alignment (``top_timebase.sv`` line 61) is therefore not covered, and neither a mutant there nor a fault in the load of ``air_last`` at alignment can be caught at the pins (see Alignment onto the last index).

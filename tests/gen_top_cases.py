@@ -1031,6 +1031,15 @@ def run_window():
         case.partition_write(40 + ru, ru, downlink.ADDR_DL_DELAY, 192, 700)
     align = 1000
     first_index = 61392
+
+    # indices 26 and 61466 would put the time base on air index 61439, but they fail the index check and
+    # must leave it unaligned
+    case.add_beat(560, 2, 1, 26)
+    case.add_beat(600, 5, 3, 61466, wrap=False)
+    case.read_later(650, STATUS, status_value, 0xFFFF)
+    case.read_later(650, WINDOW_DROPS, lambda s: s["window_drops"])
+    case.command("before", align)
+
     timeline = Timeline(align, first_index)
     case.add_beat(align, 0, 0, first_index, shift=15)
     late_ru, early_ru = 0, 4

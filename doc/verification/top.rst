@@ -128,9 +128,9 @@ Runs
      - every sample, so each RU repeats the end of the old slot for its own delay and steps to sample 0, ``DL_STATUS`` pending before and active after the switch
      - R4
    * - ``window``, seed 9
-     - ``delay_r`` 0 on RUs 0 to 3 and 192 on RUs 4 to 7, beats taken in the last cycle with n - a = 6 and the first with n - a = 48, beats one tick outside each edge, beats n + 256 at n - a = 48 over beats still read with delay 192, an index that is not a multiple of 16, one above 61424, and two wrong ``dl_tlast``
-     - every sample (late beats read, early beats overwrite nothing that is still read, dropped beats read as zero), ``WINDOW_DROPS``, ``LAST_DROPS``
-     - R5, index and ``dl_tlast`` checks, zero samples for unwritten beats
+     - beats with indices 26 and 61466 while the time base is unaligned, then ``delay_r`` 0 on RUs 0 to 3 and 192 on RUs 4 to 7, beats taken in the last cycle with n - a = 6 and the first with n - a = 48, beats one tick outside each edge, beats n + 256 at n - a = 48 over beats still read with delay 192, an index that is not a multiple of 16, one above 61424, and two wrong ``dl_tlast``
+     - ``STATUS.aligned`` low and ``WINDOW_DROPS`` of 2 before the aligning beat, every sample (late beats read, early beats overwrite nothing that is still read, dropped beats read as zero), ``WINDOW_DROPS``, ``LAST_DROPS``
+     - R5, index and ``dl_tlast`` checks, zero samples for unwritten beats, no alignment by a beat that fails the index check
    * - ``srs_reset``, seed 10
      - a core reset released in the middle of an occasion while its words keep coming, then back-to-back occasions for RUs 2 and 6 with one idle cycle between them, one cut short and one of 520 words, all trains at the masts so that the blend passes the predictions on unchanged
      - ``INCREMENT`` of RUs 2, 3 and 6 equal to the negated predictions, ``SRS_SHORT``, ``SRS_EXCESS_WORDS``
@@ -194,7 +194,8 @@ The first ``top_bcast`` assertion fails on a copy of the RTL whose staged write 
 At every alignment, ``align_air`` must be 0 exactly when ``align_index`` equals the alignment offset of 27.
 In every cycle, the register ``air_last``, which enables the slot counter, must equal ``air == 61439``.
 The second fails in ``workload`` on a copy of the RTL that loads ``air_last`` from the old air index at each tick.
-A copy that does not load it at alignment passes every run (see Not covered).
+A copy that does not load it at alignment also passes every run, because no beat that aligns the time base can place it on index 61439 (see Not covered).
+With the index check also removed from ``align``, the beat with index 26 in ``window`` aligns the time base onto 61439, and the assertion fails there.
 
 Four-state run
 --------------
@@ -227,7 +228,11 @@ The testbench sees the length of an access only in ``clk_cfg`` cycles, so it doe
 The aimed reads reach the 5-cycle access only where the ``clk_cfg`` phase allows it, which is 4 times in ``trains`` and 6 times in ``slots``.
 No run resets the core while a partition access waits for its answer or is being collected, so the reset arms of those two states are not reached.
 
-No run aligns the time base onto index 61439 (``align_index`` 26 or 61466), so no run checks the load of ``air_last`` at alignment, at the pins or by its assertion.
+The load of ``air_last`` at alignment is never 1 for any input at the pins.
+Index 61439 would need ``align_index`` 26 or 61466, and a beat only aligns the time base when it passes the index check, which requires a multiple of 16 no greater than 61424 (Top level, section "Arrival checks").
+The flag therefore loads 0 at every alignment, which equals its reset value, so a fault in that load changes neither the pins nor the assertion.
+``window`` offers beats with both indices before its aligning beat and checks that they are dropped and leave the time base unaligned.
+The increment of ``slot_count`` at alignment needs ``align_index`` 27 and cannot be reached either.
 
 ``SLOT_COUNT`` reaches 2 at most.
 Its bits from 2 up would need 4 slot starts and more (bit 13 needs 8,192 slots, about 4.1 s of ``clk_core``), and no register sets the counter or the slot length.
