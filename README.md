@@ -12,18 +12,19 @@ The partition is signed off: its seventh pass (mast-pass7, recorded in `runs/sig
 The top's fourth pass (top-pass4, runs/top_pass4.rst) is routed and streamed, and its whole sign-off run is recorded in `runs/signoff.csv`: 21 checks pass, among them ir (the rebuilt grid and bump file; top-pass3 dropped 16.4% and 24.7%), drc, grid, crossings, levels, rtl and gatesim, and five stay open in `signoff/pending`.
 These are slack (setup -148.3 ps at SS on 87 endpoints of the crossing bus and -94.6 ps on 58 of its outputs, hold met at +3.7 ps), electrical (408 pins over the slew limit), clocks (port skew 79.5 ps against 50 ps, top-pass3 174.7 ps, and a clock slew of 101.8 ps at 3 pins), routing (12 router markers and 4 shorts at one spot of the spine) and lvs (3 shorts there).
 The slack and slew misses come from the ECO stage, whose repairs had no parasitics for the nets that they added and so left BUFx2 cells on 30 to 40 fF of wire. The stage now estimates those nets from placement, and a trial of its repairs on the same routed database read -57.1 ps at the slot counter in place of the -35.9 ps that became -195.9 ps after the route; a second ECO stage with the estimate was stopped when its route did not converge within the working period.
-The top's fifth pass (top-pass5, branch top-pass5) adds the slot counter's registered flag, the RU egress registers lined up in the spine and the routed partition's views from placement on, since the clock tree stage's views were up to 73.5 ps looser at the downlink inputs. It reached its clock tree stage at -1.7 ps with 121 port registers beyond 50 ps (top-pass4: -32.1 ps and 271) and a global route with no overflow, whose repair was running at the end of this working period.
+The top's fifth pass (top-pass5, the current commit's design) adds the slot counter's registered flag, the RU egress registers lined up in the spine and the routed partition's views from placement on, since the clock tree stage's views were up to 73.5 ps looser at the downlink inputs. It reached its clock tree stage at -1.7 ps with 121 port registers beyond 50 ps (top-pass4: -32.1 ps and 271) and a global route with no overflow, whose repair was running at the end of this working period.
 runs/runs.rst lists every earlier pass and its record.
 
 ## RTL freeze
 
 The RTL was frozen at commit 1052aa1.
 From there on an RTL change needs a reason from a report, a review or a failing test, and names it in its commit.
-Five changes have been made since.
+Six changes have been made since.
 The lane scheduler registers its switch decision and step increments a cycle early, and the SRS accumulators are split, called for by the worst setup path of mast-pass2 (-8.2 ps, runs/mast_pass2.rst).
 At the top, each column of partitions takes the SRS word and start flag from a copy of the output register of its own, and the blend selects the current user's word of each RU a cycle ahead of the pair select, called for by the worst setup paths of top-pass2's global route (-185.2 ps and -181.6 ps, runs/top_pass2.rst); top-pass2 itself was built before this change.
 The configuration port then loads its readback of the increments only after an edge that left them and the address unchanged, and collects a partition's answer a cycle after its register loads, called for by the worst paths of the short global route of run top-copies (-169.9 ps and -106.5 ps, runs/top_pass3.rst); both are two-cycle paths in the constraints, as is the blend's new bank, each with assertions beside its registers.
 Increment writes then pass a register stage for each RU group next to its partitions, called for by the worst setup path of top-pass3's final database and sign-off run (`inc_select[3]` to `bc_inc[556]`, -116.4 ps, runs/top_pass4.rst), and the slot counter's enable compares the alignment index alone, called for by top-pass3's global route (-88.6 ps, runs/top_pass3.rst).
+The time base then registers the compare of the air index with its last value (`air_last`), loaded together with the index, for the slot counter's enable, called for by the worst setup path of top-pass4's clock tree and global route stages (`air[13]` to `slot_count[31]`, -32.1 ps and -63.5 ps, runs/top_pass4.rst).
 
 ## Targets and results
 
@@ -51,15 +52,15 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 | SLVT share | at most 35%, no SLVT flop | partition 13.4% routed, top 1.9% placed, no SLVT flop | mast-pass7, top-pass3, own floorplan checks |
 | scan chains | at most 400 flops, one clock each | partition 22 of at most 369 (mast-pass3), top 30 of at most 384 (29 on `clk_core`, one on `clk_cfg`, top-pass2) | own floorplan check, scan stitch log |
 | scan shift through every chain | pass | partition 22 chains (8,109 flops) pass on the final database (mast-pass7); top 208 chains over 76,839 flops pass on the final database (top-pass4, 310 s) | `scripts/scan_shift.sh` |
-| line and branch coverage | 90% | partition 99.4% and 97.6% (mast-pass3), top 99.27% and 98.28% (bench-rtl3) | mast-pass3, bench_mutants |
-| mutants caught | 26 of 30, 14 of 20 | partition 28 and 17 (mast-pass3), top 28 and 20 (bench-rtl3) | mast-pass3, bench_mutants |
+| line and branch coverage | 90% | partition 99.4% and 97.6% (mast-pass3 and mast-pass7), top 1,637 of 1,649 lines and 748 of 761 branches (bench-align) | mast-pass7, bench_mutants |
+| mutants caught | 26 of 30, 14 of 20 | partition 28 and 17 (mast-pass7), top 28 and 19 (bench-align; survivor 101 in the increment write stage's reset) | mast-pass7, bench_mutants |
 | flat timing | met in both modes at SS and FF | register to register: func SS setup -144.2 ps, func FF hold +3.3 ps, shift SS +549.7 and +23.6 ps, shift FF hold +8.1 ps (top-pass3: func FF hold -5.1 ps) | top-pass4 with mast-pass7, `scripts/flat_timing.sh` |
 
 ## Open
 
 - The partition meets setup by 10.2 ps at sign-off and 15.4 ps in the flow's timing, short of the 30 ps that the frozen design keeps for the kit update, and hold by 0.7 ps on one scan input (`scan_in[11]` into `dl_credit_reg/SI`, -4.8 ps in the flow's timing, which its hold repair does not mend). mast-pass7 was built before the ECO and trim stages gained their parasitic estimate, so the next `make` builds the partition again from its ECO stage.
 - Top sign-off (signoff/pending): slack, electrical, clocks, routing and lvs in top-pass4, as above. Top-pass5 carries the fixes for the slot counter path, the late RU egress registers and the partition views, and the ECO stage's estimate; it has reached its global route stage and is not routed.
-- The slot counter flag's load at alignment can never be 1 from the pins: index 61439 would need an alignment beat of index 26 or 61466, which the index check refuses, so a fault in that load is invisible (on branch top-pass5, bench run `window` checks that such beats are dropped and leave the time base unaligned). The slot counter's increment at alignment (index 27) is unreachable for the same reason.
+- The slot counter flag's load at alignment can never be 1 from the pins: index 61439 would need an alignment beat of index 26 or 61466, which the index check refuses, so a fault in that load is invisible (bench run `window` checks that such beats are dropped and leave the time base unaligned). The slot counter's increment at alignment (index 27) is unreachable for the same reason.
 - The second ECO stage of top-pass4 (with the estimate) routed far more slowly than the first (49,973 markers after three passes against 6,516), for a reason not found.
 - The router's 12 markers in top-pass4's spine (x = 417 to 433 um, y = 148 to 152 um) and the clock slew of 101.8 ps at `u_dl_ingress.credit_return[3]_reg/CLK` are not traced.
 - The top's register tree reaches about 680 ps at the port registers at SS (mean in top-pass4's ECO stage, on its extraction), against about 310 ps inside a partition, so the top's registers are clocked well after the partitions' own.
