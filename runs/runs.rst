@@ -193,7 +193,7 @@ Area is standard cells, taps and macros.
      - port registers -37 to +42 ps against the mean at SS, 0 of 2,201 beyond 50 ps (one tree: -17 to +143 ps, 403 of 1,609)
    * - top-pass4
      - ``dpc_top`` with the increment write stage, 32 top chains, the downlink input register in the west margin, the new grid, one register tree with padded port leaves, 15 ps hold margin and 25% slew margin; early views of mast-pass6, 12 threads
-     - detailed route to 0 markers; ECO stage running at the end of the working period
+     - GDS and a whole sign-off run, recorded (first ECO stage's final database; the second ECO stage was stopped unconverged)
      - -32.1 after the tree, -63.5 on global routing (flow's)
      - -1,070 on global routing (flow's)
      - +12.5 after the tree, +2.0 on global routing (588 hold cells)
@@ -201,6 +201,16 @@ Area is standard cells, taps and macros.
      - 40,079 router markers after the first pass, 10,352 after the first stage's two, 0 after the second stage's 14 (4,656 s)
      - not read
      - 11,967 flops in 32 top chains
+   * - top-pass5
+     - ``dpc_top`` with the slot counter flag, the RU egress registers in the spine, the routed views of mast-pass7 from placement on, and the ECO stage's parasitic estimate; 3 threads to the global route, 6 from the detailed route
+     - global route; first detailed route stage running at the end of the working period
+     - -1.7 after the tree, -20.0 on global routing (flow's)
+     - -353.7 on global routing (flow's)
+     - +13.2 after the tree, -13.0 on global routing (SRS inputs)
+     - 0
+     - not run
+     - not read
+     - 121 of 2,204 port registers beyond 50 ps after the tree (top-pass4: 271)
    * - top-pass4-eco1
      - top-pass4's first ECO stage (no parasitic estimate for repaired nets), views of mast-pass6
      - final database and GDS, sign-off checks for timing, clocks, power grid and routing only
@@ -235,4 +245,5 @@ Records of the runs that decided something:
 - ``top_pass3.rst``: the top's third pass, with the two-cycle readback, the drivers of wide nets at their loads, the detailed route in two saved stages, the ECO stage and the first final database (pictures: ``img/dpc_top_placed.png``, ``img/dpc_top_routed.png``)
 - ``top_pass4.rst``: top-pass3's sign-off findings worked through on its databases (power grid and bump file, port registers' clock trees, crossings, the increment write stage), and the start of the top's fourth pass
 - ``mast_pass5.rst``: the partition's fourth and fifth passes, the delay cell trade in the ECO stage and the stale worst slack behind its -1,075.75 ps, and the trim stage with its first run, mast-pass6
+- ``top_pass5.rst``: the top's fifth pass to its global route stage
 - ``mast_pass7.rst``: the clock gate Vt swap in the trim stage, the mis-oriented hold cells of its first run, and the partition's first SIGNOFF PASS
