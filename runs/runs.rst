@@ -201,16 +201,6 @@ Area is standard cells, taps and macros.
      - 40,079 router markers after the first pass, 10,352 after the first stage's two, 0 after the second stage's 14 (4,656 s)
      - not read
      - 11,967 flops in 32 top chains
-   * - top-pass5
-     - ``dpc_top`` with the slot counter flag, the RU egress registers in the spine, the routed views of mast-pass7 from placement on, and the ECO stage's parasitic estimate; 3 threads to the global route, 6 from the detailed route
-     - global route; first detailed route stage running at the end of the working period
-     - -1.7 after the tree, -20.0 on global routing (flow's)
-     - -353.7 on global routing (flow's)
-     - +13.2 after the tree, -13.0 on global routing (SRS inputs)
-     - 0
-     - not run
-     - not read
-     - 121 of 2,204 port registers beyond 50 ps after the tree (top-pass4: 271)
    * - top-pass4-eco1
      - top-pass4's first ECO stage (no parasitic estimate for repaired nets), views of mast-pass6
      - final database and GDS, sign-off checks for timing, clocks, power grid and routing only
@@ -231,6 +221,16 @@ Area is standard cells, taps and macros.
      - 0 judged markers
      - not read (sign-off cell area 8,966.2 um2)
      - both downlink buffer gates LVT, 10 hold cells
+   * - top-pass5
+     - ``dpc_top`` with the slot counter flag, the RU egress registers in the spine, the routed views of mast-pass7 from placement on, and the ECO stage's parasitic estimate; 3 threads to the global route, 6 from the detailed route
+     - global route; first detailed route stage running at the end of the working period
+     - -1.7 after the tree, -20.0 on global routing (flow's)
+     - -353.7 on global routing (flow's)
+     - +13.2 after the tree, -13.0 on global routing (SRS inputs)
+     - 0
+     - not run
+     - not read
+     - 121 of 2,204 port registers beyond 50 ps after the tree (top-pass4: 271)
 
 Records of the runs that decided something:
 
