@@ -62,6 +62,11 @@ if {[info exists port_clock]} {
   pad_port_leaves $port_clock {slow fast} 50 $port_pad_buffer 1 $port_registers 0 port_eco
 }
 
+# a register clock pin with a slow edge on the extracted tree gets a buffer of its own (see clock_slew.tcl);
+# the limit at the slow corner stays under sign-off's 60 ps at the typical one
+source flow/common/clock_slew.tcl
+buffer_slow_clock_pins 55 [lindex $clock_buffers 0] clock_slew
+
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $hold_cells
@@ -72,6 +77,8 @@ set_dont_use $hold_cells
 # legalization left 174 markers after eleven passes and the router's stubborn-tile pass then stopped
 # on a scan input with no access point (DRT-1231)
 detailed_placement -incremental
+source flow/common/orient.tcl
+turn_cells_to_rows
 global_route -end_incremental {*}$global_route_incremental_options -congestion_report_file $report_dir/congestion_eco.rpt
 # a design may bound the passes of this route (the top leaves its last markers to it)
 set eco_iterations $route_iterations
