@@ -121,5 +121,29 @@ while {[catch {detailed_route -output_drc $report_dir/eco_route.drc -droute_end_
   global_route -end_incremental {*}$global_route_incremental_options \
     -congestion_report_file $report_dir/congestion_eco_retry$attempt.rpt
 }
+
+# markers left after the bounded passes (top-pass4: 12, all metal spacing on M3 between signal nets and the
+# supplies at one spot of the spine) get a second bounded route, which goes on from these wires; on a routed
+# database the router's first three passes route only the nets without wires, so it runs three passes more
+proc count_markers {report} {
+  if {![file exists $report]} {
+    error "eco: no route report $report"
+  }
+  set file [open $report]
+  set count [llength [regexp -all -inline -line {^violation type:} [read $file]]]
+  close $file
+  return $count
+}
+set markers [count_markers $report_dir/eco_route.drc]
+puts "eco: $markers markers after the route"
+if {$markers > 0} {
+  # a stop at the start (DRT-1231) leaves the wires as they are
+  if {[catch {detailed_route -output_drc $report_dir/eco_route_second.drc -droute_end_iter [expr {$eco_iterations + 3}] \
+                -verbose 1} message]} {
+    puts "eco: the second route stopped at its start, the first route's wires stay: $message"
+  } else {
+    puts "eco: [count_markers $report_dir/eco_route_second.drc] markers after the second route"
+  }
+}
 check_antennas -report_file $report_dir/antenna_eco.txt
 save_stage $::env(STAGE_OUT)
