@@ -124,7 +124,7 @@ $(MAST_B)/12_detail_route.odb: $(MAST_B)/stamps/12_detail_route.hash $(MAST_B)/1
 	$(call mast_run,12_detail_route,$(MAST_DIR)/11_global_route.odb,$(MAST_DIR)/12_detail_route.odb,$(MAST_OPENROAD) flow/common/detail_route.tcl)
 
 # hold repair on the extracted routing, with an incremental route of the nets it touched
-MAST_STAMP_13_eco = $(MAST_COMMON) $(MAST_SDC) $(MAST_ROOT)/flow/common/route_settings.tcl $(MAST_ROOT)/flow/common/extract.tcl $(MAST_ROOT)/flow/common/eco.tcl $(MAST_ROOT)/flow/common/hold_trim.tcl $(MAST_ROOT)/flow/common/port_skew.tcl $(MAST_ROOT)/flow/common/port_leaves.tcl $(MAST_ROOT)/flow/common/clock_slew.tcl $(MAST_ROOT)/flow/common/orient.tcl $(MAST_B)/stamps/12_detail_route.hash
+MAST_STAMP_13_eco = $(MAST_COMMON) $(MAST_SDC) $(MAST_ROOT)/flow/common/route_settings.tcl $(MAST_ROOT)/flow/common/extract.tcl $(MAST_ROOT)/flow/common/eco.tcl $(MAST_ROOT)/flow/common/hold_trim.tcl $(MAST_ROOT)/flow/common/port_skew.tcl $(MAST_ROOT)/flow/common/clock_slew.tcl $(MAST_ROOT)/flow/common/orient.tcl $(MAST_B)/stamps/12_detail_route.hash
 $(MAST_B)/13_eco.odb: $(MAST_B)/stamps/13_eco.hash $(MAST_B)/12_detail_route.odb
 	$(call mast_run,13_eco,$(MAST_DIR)/12_detail_route.odb,$(MAST_DIR)/13_eco.odb,sh -c '$(MAST_OPENROAD) flow/common/extract.tcl && $(MAST_OPENROAD) flow/common/eco.tcl')
 

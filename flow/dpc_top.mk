@@ -137,7 +137,7 @@ TOP_STAMP_11_detail_route = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/rou
 $(TOP_B)/11_detail_route.odb: $(TOP_B)/stamps/11_detail_route.hash $(TOP_B)/11_detail_route_start.odb
 	$(call top_run,11_detail_route,$(TOP_DIR)/11_detail_route_start.odb,$(TOP_DIR)/11_detail_route.odb,ROUTE_PART=rest $(TOP_OPENROAD) flow/common/detail_route.tcl)
 
-TOP_STAMP_12_eco = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/route_settings.tcl $(TOP_ROOT)/flow/common/extract.tcl $(TOP_ROOT)/flow/common/eco.tcl $(TOP_ROOT)/flow/common/hold_trim.tcl $(TOP_ROOT)/flow/common/port_skew.tcl $(TOP_ROOT)/flow/common/port_leaves.tcl $(TOP_ROOT)/flow/common/clock_slew.tcl $(TOP_ROOT)/flow/common/orient.tcl $(TOP_ROUTED_FILES) $(TOP_B)/stamps/11_detail_route.hash
+TOP_STAMP_12_eco = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/route_settings.tcl $(TOP_ROOT)/flow/common/extract.tcl $(TOP_ROOT)/flow/common/eco.tcl $(TOP_ROOT)/flow/common/hold_trim.tcl $(TOP_ROOT)/flow/common/port_skew.tcl $(TOP_ROOT)/flow/common/clock_slew.tcl $(TOP_ROOT)/flow/common/orient.tcl $(TOP_ROUTED_FILES) $(TOP_B)/stamps/11_detail_route.hash
 $(TOP_B)/12_eco.odb: $(TOP_B)/stamps/12_eco.hash $(TOP_B)/11_detail_route.odb $(TOP_ROUTED_FILES)
 	@diff -q <(sed '/^  OBS/,/^  END$$/d' $(TOP_ROOT)/$(TOP_ABSTRACT)/dpc_mast.lef) \
 	  <(sed '/^  OBS/,/^  END$$/d' $(TOP_ROOT)/$(TOP_ROUTED_ABSTRACT)/dpc_mast.lef) > /dev/null || \

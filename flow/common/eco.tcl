@@ -34,18 +34,8 @@ source flow/common/hold_trim.tcl
 # endpoint below the slack is searched, up to 5,000
 trim_hold_cells [expr {2 * $setup_margin}] $hold_margin 5000
 
-# port registers that come late on the extracted tree get a larger leaf buffer (see port_leaves.tcl)
-if {[info exists port_clock]} {
-  source flow/common/port_skew.tcl
-  source flow/common/port_leaves.tcl
-  set port_registers [lsort [port_registers]]
-  report_port_skew $port_clock slow $port_registers "extracted, slow"
-  report_port_skew $port_clock fast $port_registers "extracted, fast"
-  speed_port_leaves $port_clock {slow fast} 50 $port_registers $clock_buffers
-}
-
-# a cell replaced outside the resizer (the trade above, the leaf buffers) leaves its estimate out of step
-# (EST-0104 at the next buffer), so the estimate and the extraction are read again
+# a cell replaced outside the resizer leaves its estimate out of step (EST-0104 at the next buffer), so the
+# estimate and the extraction are read again
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $::env(STAGE_IN)].spef
@@ -55,10 +45,13 @@ report_worst_slack -min
 
 # port registers: on the extracted tree, a leaf whose port registers are early at both corners gets one
 # buffer in front of them, while its latest stays inside the window, ahead of the repairs that follow;
-# the late ones were sped above
+# the late ones are left (a trial that gave the late leaves the next buffer size up, on top-pass5's
+# extraction, left the latest at +87.2 ps against +86.8 and its setup repair then stopped with GRT-0703)
 if {[info exists port_clock]} {
-  report_port_skew $port_clock slow $port_registers "late leaves sped, slow"
-  report_port_skew $port_clock fast $port_registers "late leaves sped, fast"
+  source flow/common/port_skew.tcl
+  set port_registers [lsort [port_registers]]
+  report_port_skew $port_clock slow $port_registers "extracted, slow"
+  report_port_skew $port_clock fast $port_registers "extracted, fast"
   pad_port_leaves $port_clock {slow fast} 50 $port_pad_buffer 1 $port_registers 0 port_eco
 }
 
