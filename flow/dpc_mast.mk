@@ -124,9 +124,9 @@ $(MAST_B)/12_detail_route.odb: $(MAST_B)/stamps/12_detail_route.hash $(MAST_B)/1
 	$(call mast_run,12_detail_route,$(MAST_DIR)/11_global_route.odb,$(MAST_DIR)/12_detail_route.odb,$(MAST_OPENROAD) flow/common/detail_route.tcl)
 
 # hold repair on the extracted routing, with an incremental route of the nets it touched
-MAST_STAMP_13_eco = $(MAST_COMMON) $(MAST_SDC) $(MAST_ROOT)/flow/common/route_settings.tcl $(MAST_ROOT)/flow/common/extract.tcl $(MAST_ROOT)/flow/common/eco.tcl $(MAST_ROOT)/flow/common/hold_trim.tcl $(MAST_ROOT)/flow/common/port_skew.tcl $(MAST_ROOT)/flow/common/clock_slew.tcl $(MAST_ROOT)/flow/common/orient.tcl $(MAST_B)/stamps/12_detail_route.hash
+MAST_STAMP_13_eco = $(MAST_COMMON) $(MAST_SDC) $(MAST_ROOT)/flow/common/route_settings.tcl $(MAST_ROOT)/flow/common/extract.tcl $(MAST_ROOT)/flow/common/eco.tcl $(MAST_ROOT)/flow/common/eco_route.tcl $(MAST_ROOT)/flow/common/eco_route.sh $(MAST_ROOT)/flow/common/hold_trim.tcl $(MAST_ROOT)/flow/common/port_skew.tcl $(MAST_ROOT)/flow/common/clock_slew.tcl $(MAST_ROOT)/flow/common/orient.tcl $(MAST_B)/stamps/12_detail_route.hash
 $(MAST_B)/13_eco.odb: $(MAST_B)/stamps/13_eco.hash $(MAST_B)/12_detail_route.odb
-	$(call mast_run,13_eco,$(MAST_DIR)/12_detail_route.odb,$(MAST_DIR)/13_eco.odb,sh -c '$(MAST_OPENROAD) flow/common/extract.tcl && $(MAST_OPENROAD) flow/common/eco.tcl')
+	$(call mast_run,13_eco,$(MAST_DIR)/12_detail_route.odb,$(MAST_DIR)/13_eco.odb,ECO_REPAIRED=$(MAST_DIR)/13_eco_repaired.odb sh -c '$(MAST_OPENROAD) flow/common/extract.tcl && $(MAST_OPENROAD) flow/common/eco.tcl && sh flow/common/eco_route.sh')
 
 # delay cells on the paths that the ECO route left short of the setup margin traded down, with a route of their nets
 MAST_STAMP_14_trim = $(MAST_COMMON) $(MAST_SDC) $(MAST_ROOT)/flow/common/route_settings.tcl $(MAST_ROOT)/flow/common/extract.tcl $(MAST_ROOT)/flow/common/trim.tcl $(MAST_ROOT)/flow/common/gate_swap.tcl $(MAST_ROOT)/flow/common/hold_trim.tcl $(MAST_B)/stamps/13_eco.hash

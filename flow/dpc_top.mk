@@ -137,12 +137,12 @@ TOP_STAMP_11_detail_route = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/rou
 $(TOP_B)/11_detail_route.odb: $(TOP_B)/stamps/11_detail_route.hash $(TOP_B)/11_detail_route_start.odb
 	$(call top_run,11_detail_route,$(TOP_DIR)/11_detail_route_start.odb,$(TOP_DIR)/11_detail_route.odb,ROUTE_PART=rest $(TOP_OPENROAD) flow/common/detail_route.tcl)
 
-TOP_STAMP_12_eco = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/route_settings.tcl $(TOP_ROOT)/flow/common/extract.tcl $(TOP_ROOT)/flow/common/eco.tcl $(TOP_ROOT)/flow/common/hold_trim.tcl $(TOP_ROOT)/flow/common/port_skew.tcl $(TOP_ROOT)/flow/common/clock_slew.tcl $(TOP_ROOT)/flow/common/orient.tcl $(TOP_ROUTED_FILES) $(TOP_B)/stamps/11_detail_route.hash
+TOP_STAMP_12_eco = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/route_settings.tcl $(TOP_ROOT)/flow/common/extract.tcl $(TOP_ROOT)/flow/common/eco.tcl $(TOP_ROOT)/flow/common/eco_route.tcl $(TOP_ROOT)/flow/common/eco_route.sh $(TOP_ROOT)/flow/common/hold_trim.tcl $(TOP_ROOT)/flow/common/port_skew.tcl $(TOP_ROOT)/flow/common/clock_slew.tcl $(TOP_ROOT)/flow/common/orient.tcl $(TOP_ROUTED_FILES) $(TOP_B)/stamps/11_detail_route.hash
 $(TOP_B)/12_eco.odb: $(TOP_B)/stamps/12_eco.hash $(TOP_B)/11_detail_route.odb $(TOP_ROUTED_FILES)
 	@diff -q <(sed '/^  OBS/,/^  END$$/d' $(TOP_ROOT)/$(TOP_ABSTRACT)/dpc_mast.lef) \
 	  <(sed '/^  OBS/,/^  END$$/d' $(TOP_ROOT)/$(TOP_ROUTED_ABSTRACT)/dpc_mast.lef) > /dev/null || \
 	  { echo "dpc_top: the routed partition's pins differ from those the top was placed with"; exit 1; }
-	$(call top_run,12_eco,$(TOP_DIR)/11_detail_route.odb,$(TOP_DIR)/12_eco.odb,PARTITION_ABSTRACT=$(TOP_ROUTED_ABSTRACT) sh -c '$(TOP_OPENROAD) flow/common/extract.tcl && $(TOP_OPENROAD) flow/common/eco.tcl')
+	$(call top_run,12_eco,$(TOP_DIR)/11_detail_route.odb,$(TOP_DIR)/12_eco.odb,PARTITION_ABSTRACT=$(TOP_ROUTED_ABSTRACT) ECO_REPAIRED=$(TOP_DIR)/12_eco_repaired.odb sh -c '$(TOP_OPENROAD) flow/common/extract.tcl && $(TOP_OPENROAD) flow/common/eco.tcl && sh flow/common/eco_route.sh')
 
 TOP_STAMP_final = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/route_settings.tcl $(TOP_ROOT)/flow/common/final.tcl $(TOP_B)/stamps/12_eco.hash
 $(TOP_B)/final.odb: $(TOP_B)/stamps/final.hash $(TOP_B)/12_eco.odb
