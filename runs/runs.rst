@@ -223,12 +223,12 @@ Area is standard cells, taps and macros.
      - both downlink buffer gates LVT, 10 hold cells
    * - top-pass5
      - ``dpc_top`` with the slot counter flag, the RU egress registers in the spine, the routed views of mast-pass7 from placement on, and the ECO stage's parasitic estimate; 3 threads to the global route, 6 from the detailed route
-     - global route; first detailed route stage running at the end of the working period
-     - -1.7 after the tree, -20.0 on global routing (flow's)
+     - detailed route; ECO stage (fifth try) running at the end of the working period
+     - -1.7 after the tree, -20.0 on global routing (flow's); -125.8 on the routed extraction before the ECO repairs (flow's)
      - -353.7 on global routing (flow's)
-     - +13.2 after the tree, -13.0 on global routing (SRS inputs)
+     - +13.2 after the tree, -13.0 on global routing (SRS inputs), -24.4 on the routed extraction
      - 0
-     - not run
+     - 36,278 router markers after the first pass, 11,222 after the first stage's two, 0 after the second stage's 13 (3,848 s)
      - not read
      - 121 of 2,204 port registers beyond 50 ps after the tree (top-pass4: 271)
 
@@ -245,5 +245,5 @@ Records of the runs that decided something:
 - ``top_pass3.rst``: the top's third pass, with the two-cycle readback, the drivers of wide nets at their loads, the detailed route in two saved stages, the ECO stage and the first final database (pictures: ``img/dpc_top_placed.png``, ``img/dpc_top_routed.png``)
 - ``top_pass4.rst``: top-pass3's sign-off findings worked through on its databases (power grid and bump file, port registers' clock trees, crossings, the increment write stage), and the start of the top's fourth pass
 - ``mast_pass5.rst``: the partition's fourth and fifth passes, the delay cell trade in the ECO stage and the stale worst slack behind its -1,075.75 ps, and the trim stage with its first run, mast-pass6
-- ``top_pass5.rst``: the top's fifth pass to its global route stage
+- ``top_pass5.rst``: the top's fifth pass: detailed route, and the ECO stage's tries (GRT-0703 in the setup repair, the route after a DRT-1231 stop)
 - ``mast_pass7.rst``: the clock gate Vt swap in the trim stage, the mis-oriented hold cells of its first run, and the partition's first SIGNOFF PASS

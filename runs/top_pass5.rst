@@ -47,8 +47,43 @@ Flow's timing at SS (placement parasitics up to the clock tree, global route par
 The slot counter is still the worst endpoint after the global route stage's setup repair, at -14.7 ps in place of -63.5 ps; the flag takes the compare off the path, and what is left is the counter's own 32-bit increment where the register sits.
 The SRS input registers keep a hold miss of up to -13 ps against the 15 ps margin after the global route stage: their input budget's minimum delay counts from the mean clock arrival while their registers are clocked after it, as in top-pass3's sign-off run (-13.1 ps at FF); top-pass4's ECO stage mended them.
 
+Detailed route
+==============
+
+The detailed route ran at 12 threads from the global route stage's database (an earlier start of its first stage at 6 threads did not finish).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Router markers after each pass
+     - Time
+   * - first stage (passes 0 and 1)
+     - 36,278, 11,222
+     - 2,881 s
+   * - second stage (from the first stage's wires)
+     - 11,264, 11,264, 11,264, 1,553, 695, 443, 259, 134, 34, 17, 6, 6, 0
+     - 3,848 s
+
+Wire length 1,926,300 um, 1,055,168 vias.
+The second stage's first three passes leave the count as it is: on a database that already has wires the router routes only the nets without wires in its first three passes (its incremental mode), and turns to the markers from the fourth on.
+
+ECO stage
+=========
+
+On the extraction of the routed database (before any repair): setup -125.8 ps at SS (``mast_srs_data[211]_reg/D``), hold -24.4 ps; port registers from -55.2 to +86.8 ps of the mean clock arrival at SS (241 of 2,204 beyond 50 ps) and -36.5 to +69.8 ps at FF (143 beyond); register clock pins above 55 ps at SS: ``u_cfg.partition_data[1][24]_reg/CLK`` (118.8 ps) and ``ub_out_data[160]_reg/CLK`` (182.6 ps).
+The delay cell trade took 143 cells 58 steps down, and the early-leaf padding added 29 buffers.
+
+Five tries of the stage were needed; each change is in the stage's scripts:
+
+- First try: the late port-register leaves were given the next buffer size up (ten leaves). It left the latest port register at +87.2 ps against +86.8 ps, unlike a trial on the global route estimate (243 to 1 beyond 50 ps), and the setup repair then stopped on its first pass with GRT-0703 (no routing segment reaches the pin position). The step was taken out.
+- Second and third tries, and trials on the same database with the stage's clock-slew buffers placed before the repairs, after them and left out: the setup repair stopped with GRT-0703 in each, in one trial after 1,912 of its iterations (-43.6 ps then); the clock-slew buffers now come after the hold repair.
+- Fourth try: the setup repair without buffering stopped with GRT-0703 too; the sizing moves alone (VT swap, size up, pin swap) ran, 154 cells resized, setup -7.3 ps on the extraction with the estimate for changed nets. Hold repair: 14 hold buffers and 12 resized cells; its own table went from -40.5 ps (TNS -2,441 ps, 1,231 endpoints) to -20.0 ps (TNS -127.1 ps, ``u_srs_ingress.input_data[12]_reg/D``), with RSZ-0064 (not all within the 15 ps margin). The route stopped on DRT-1231 at ``u_mast5/dl_data[63]``; run again in the same session after that net was torn up, it ended its first pass with 86,597 markers, as top-pass4's second ECO stage had (82,550 after the same kind of stop, against 61,488 and then 9,514 in its first ECO stage, which never stopped). It was stopped.
+- Fifth try: the route runs in a process of its own from the saved repaired database, and is started afresh in a new process after a DRT-1231 tear-up.
+
 Not done
 ========
 
-- Detailed route, ECO stage, final database, GDS and sign-off of top-pass5.
+- The cause of GRT-0703 in the setup repair is not found; the net it stopped on is not known.
+- Final database, GDS and sign-off of top-pass5 (see below once made).
 - The port skew of the 121 port registers still beyond 50 ps after the tree is not traced.

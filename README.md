@@ -12,7 +12,7 @@ The partition is signed off: its seventh pass (mast-pass7, recorded in `runs/sig
 The top's fourth pass (top-pass4, runs/top_pass4.rst) is routed and streamed, and its whole sign-off run is recorded in `runs/signoff.csv`: 21 checks pass, among them ir (the rebuilt grid and bump file; top-pass3 dropped 16.4% and 24.7%), drc, grid, crossings, levels, rtl and gatesim, and five stay open in `signoff/pending`.
 These are slack (setup -148.3 ps at SS on 87 endpoints of the crossing bus and -94.6 ps on 58 of its outputs, hold met at +3.7 ps), electrical (408 pins over the slew limit), clocks (port skew 79.5 ps against 50 ps, top-pass3 174.7 ps, and a clock slew of 101.8 ps at 3 pins), routing (12 router markers and 4 shorts at one spot of the spine) and lvs (3 shorts there).
 The slack and slew misses come from the ECO stage, whose repairs had no parasitics for the nets that they added and so left BUFx2 cells on 30 to 40 fF of wire. The stage now estimates those nets from placement, and a trial of its repairs on the same routed database read -57.1 ps at the slot counter in place of the -35.9 ps that became -195.9 ps after the route; a second ECO stage with the estimate was stopped when its route did not converge within the working period.
-The top's fifth pass (top-pass5, the current commit's design) adds the slot counter's registered flag, the RU egress registers lined up in the spine and the routed partition's views from placement on, since the clock tree stage's views were up to 73.5 ps looser at the downlink inputs. It reached its clock tree stage at -1.7 ps with 121 port registers beyond 50 ps (top-pass4: -32.1 ps and 271) and a global route with no overflow, whose repair was running at the end of this working period.
+The top's fifth pass (top-pass5, the current commit's design) adds the slot counter's registered flag, the RU egress registers lined up in the spine and the routed partition's views from placement on, since the clock tree stage's views were up to 73.5 ps looser at the downlink inputs. It reached its clock tree stage at -1.7 ps with 121 port registers beyond 50 ps (top-pass4: -32.1 ps and 271), a global route with no overflow, and a detailed route with 0 markers (runs/top_pass5.rst). Its ECO stage needed five tries: the setup repair stops with GRT-0703 on this database, so the stage falls back to sizing moves (-125.8 ps to -7.3 ps on the extraction with the estimate for changed nets), and its route now runs in a process of its own, since a route run again in the same session after a stop on DRT-1231 began from far more markers (86,597 after its first pass, against 61,488 in a route that never stopped).
 runs/runs.rst lists every earlier pass and its record.
 
 ## RTL freeze
@@ -59,10 +59,11 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 ## Open
 
 - The partition meets setup by 10.2 ps at sign-off and 15.4 ps in the flow's timing, short of the 30 ps that the frozen design keeps for the kit update, and hold by 0.7 ps on one scan input (`scan_in[11]` into `dl_credit_reg/SI`, -4.8 ps in the flow's timing, which its hold repair does not mend). mast-pass7 was built before the ECO and trim stages gained their parasitic estimate, so the next `make` builds the partition again from its ECO stage.
-- Top sign-off (signoff/pending): slack, electrical, clocks, routing and lvs in top-pass4, as above. Top-pass5 carries the fixes for the slot counter path, the late RU egress registers and the partition views, and the ECO stage's estimate; it has reached its global route stage and is not routed.
+- Top sign-off (signoff/pending): slack, electrical, clocks, routing and lvs in top-pass4, as above. Top-pass5 carries the fixes for the slot counter path, the late RU egress registers and the partition views, and the ECO stage's estimate; it is routed (0 markers) and its ECO stage was running at the end of this working period.
 - The slot counter flag's load at alignment can never be 1 from the pins: index 61439 would need an alignment beat of index 26 or 61466, which the index check refuses, so a fault in that load is invisible (bench run `window` checks that such beats are dropped and leave the time base unaligned). The slot counter's increment at alignment (index 27) is unreachable for the same reason.
-- The second ECO stage of top-pass4 (with the estimate) routed far more slowly than the first (49,973 markers after three passes against 6,516), for a reason not found.
-- The router's 12 markers in top-pass4's spine (x = 417 to 433 um, y = 148 to 152 um) and the clock slew of 101.8 ps at `u_dl_ingress.credit_return[3]_reg/CLK` are not traced.
+- The second ECO stage of top-pass4 (with the estimate) routed far more slowly than the first (49,973 markers after three passes against 6,516); it had stopped on DRT-1231 and run its route again in the same session, as top-pass5's fourth ECO try did (86,597 markers after the first pass), which is why the ECO route now runs in processes of its own.
+- The ECO stage's setup repair stops with GRT-0703 (no routing segment reaches the pin position) on top-pass5's routed database, also without buffering; the stage uses the sizing moves alone there. The net it stops on is not known.
+- The router's 12 markers in top-pass4's spine (x = 417 to 433 um, y = 148 to 152 um) are not traced; the ECO stage now routes again where its route leaves markers. The clock slew of 101.8 ps at `u_dl_ingress.credit_return[3]_reg/CLK` came from a register hung on a tree net far from its driver; the ECO stage now buffers such clock pins (on top-pass4's final database it found exactly the three pins that sign-off failed).
 - The top's register tree reaches about 680 ps at the port registers at SS (mean in top-pass4's ECO stage, on its extraction), against about 310 ps inside a partition, so the top's registers are clocked well after the partitions' own.
 - The top's ECO route stopped on DRT-1231 at two of `u_mast1`'s pins in top-pass3; the stage retries after tearing those nets up, and the cause is not found.
 - Flat timing's port paths count their budgets from a flat mean that takes in the partitions' registers, so they are reported and not judged (func SS -167.9 ps at `ub_out_data[379]`, FF hold -29.2 ps at `srs_data[63]` in top-pass4).
