@@ -79,7 +79,7 @@ Five tries of the stage were needed; each change is in the stage's scripts:
 - First try: the late port-register leaves were given the next buffer size up (ten leaves). It left the latest port register at +87.2 ps against +86.8 ps, unlike a trial on the global route estimate (243 to 1 beyond 50 ps), and the setup repair then stopped on its first pass with GRT-0703 (no routing segment reaches the pin position). The step was taken out.
 - Second and third tries, and trials on the same database with the stage's clock-slew buffers placed before the repairs, after them and left out: the setup repair stopped with GRT-0703 in each, in one trial after 1,912 of its iterations (-43.6 ps then); the clock-slew buffers now come after the hold repair.
 - Fourth try: the setup repair without buffering stopped with GRT-0703 too; the sizing moves alone (VT swap, size up, pin swap) ran, 154 cells resized, setup -7.3 ps on the extraction with the estimate for changed nets. Hold repair: 14 hold buffers and 12 resized cells; its own table went from -40.5 ps (TNS -2,441 ps, 1,231 endpoints) to -20.0 ps (TNS -127.1 ps, ``u_srs_ingress.input_data[12]_reg/D``), with RSZ-0064 (not all within the 15 ps margin). The route stopped on DRT-1231 at ``u_mast5/dl_data[63]``; run again in the same session after that net was torn up, it ended its first pass with 86,597 markers, as top-pass4's second ECO stage had (82,550 after the same kind of stop, against 61,488 and then 9,514 in its first ECO stage, which never stopped). It was stopped.
-- Fifth try: the route runs in a process of its own from the saved repaired database, and is started afresh in a new process after a DRT-1231 tear-up.
+- Fifth try: the route runs in a process of its own from the saved repaired database, and is started afresh in a new process after a DRT-1231 tear-up. It stopped on DRT-1231 at the same pin about 15 minutes in, and the new process's route went 49,293, 18,071, 15,493 (the first three passes, in the router's incremental mode), then 4,365, 2,663, 1,965 markers; it was still routing at the end of the working period.
 
 Not done
 ========

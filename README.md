@@ -12,7 +12,7 @@ The partition is signed off: its seventh pass (mast-pass7, recorded in `runs/sig
 The top's fourth pass (top-pass4, runs/top_pass4.rst) is routed and streamed, and its whole sign-off run is recorded in `runs/signoff.csv`: 21 checks pass, among them ir (the rebuilt grid and bump file; top-pass3 dropped 16.4% and 24.7%), drc, grid, crossings, levels, rtl and gatesim, and five stay open in `signoff/pending`.
 These are slack (setup -148.3 ps at SS on 87 endpoints of the crossing bus and -94.6 ps on 58 of its outputs, hold met at +3.7 ps), electrical (408 pins over the slew limit), clocks (port skew 79.5 ps against 50 ps, top-pass3 174.7 ps, and a clock slew of 101.8 ps at 3 pins), routing (12 router markers and 4 shorts at one spot of the spine) and lvs (3 shorts there).
 The slack and slew misses come from the ECO stage, whose repairs had no parasitics for the nets that they added and so left BUFx2 cells on 30 to 40 fF of wire. The stage now estimates those nets from placement, and a trial of its repairs on the same routed database read -57.1 ps at the slot counter in place of the -35.9 ps that became -195.9 ps after the route; a second ECO stage with the estimate was stopped when its route did not converge within the working period.
-The top's fifth pass (top-pass5, the current commit's design) adds the slot counter's registered flag, the RU egress registers lined up in the spine and the routed partition's views from placement on, since the clock tree stage's views were up to 73.5 ps looser at the downlink inputs. It reached its clock tree stage at -1.7 ps with 121 port registers beyond 50 ps (top-pass4: -32.1 ps and 271), a global route with no overflow, and a detailed route with 0 markers (runs/top_pass5.rst). Its ECO stage needed five tries: the setup repair stops with GRT-0703 on this database, so the stage falls back to sizing moves (-125.8 ps to -7.3 ps on the extraction with the estimate for changed nets), and its route now runs in a process of its own, since a route run again in the same session after a stop on DRT-1231 began from far more markers (86,597 after its first pass, against 61,488 in a route that never stopped).
+The top's fifth pass (top-pass5, the current commit's design) adds the slot counter's registered flag, the RU egress registers lined up in the spine and the routed partition's views from placement on, since the clock tree stage's views were up to 73.5 ps looser at the downlink inputs. It reached its clock tree stage at -1.7 ps with 121 port registers beyond 50 ps (top-pass4: -32.1 ps and 271), a global route with no overflow, and a detailed route with 0 markers (runs/top_pass5.rst). Its ECO stage needed five tries: the setup repair stops with GRT-0703 on this database, so the stage falls back to sizing moves (-125.8 ps to -7.3 ps on the extraction with the estimate for changed nets), and its route now runs in a process of its own, since a route run again in the same session after a stop on DRT-1231 began from far more markers (86,597 after its first pass, against 61,488 in a route that never stopped). In that form the route went from 49,293 markers after its first pass to 1,965 after its sixth, and was running at the end of this working period; top-pass5 has no final database yet.
 runs/runs.rst lists every earlier pass and its record.
 
 ## RTL freeze
