@@ -56,12 +56,15 @@ if {[info exists port_clock]} {
 }
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-# the setup repair's rebuffering reads the global routes of the nets it buffers, and on top-pass5's routed
-# database it stopped on its first pass with GRT-0703 (no routing segment reaches the pin position), with
-# and without the stage's own clock buffers (three runs); it repairs without buffering, then with sizing
-# alone, and goes on without a setup repair if that stops too
+# on top-pass5's routed database the setup repair stopped with GRT-0703 (no routing segment reaches the pin
+# position) in every run that kept its buffer removal move (five, with and without buffering), and one delay
+# cell that it had taken out of its nets (hold25711) stayed in the database with no connections, which failed
+# sign-off's structure check; a trial with -skip_buffer_removal on the same database ran to its end, -125.8 to
+# +5.2 ps on the extraction with the estimate for changed nets, where the sizing moves alone reached -7.3 ps.
+# Those are tried in that order, and the stage goes on without a setup repair, said in its log, if the last
+# stops too
 set setup_repaired 0
-foreach moves {{-skip_buffering} {-sequence "vt_swap sizeup swap"}} {
+foreach moves {{-skip_buffer_removal} {-sequence "vt_swap sizeup swap"}} {
   if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$moves} message]} {
     puts "eco: the setup repair with $moves stopped: $message"
   } else {
