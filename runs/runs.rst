@@ -223,14 +223,14 @@ Area is standard cells, taps and macros.
      - both downlink buffer gates LVT, 10 hold cells
    * - top-pass5
      - ``dpc_top`` with the slot counter flag, the RU egress registers in the spine, the routed views of mast-pass7 from placement on, and the ECO stage's parasitic estimate; 3 threads to the global route, 6 from the detailed route
-     - detailed route; ECO stage (fifth try) running at the end of the working period
-     - -1.7 after the tree, -20.0 on global routing (flow's); -125.8 on the routed extraction before the ECO repairs (flow's)
-     - -353.7 on global routing (flow's)
-     - +13.2 after the tree, -13.0 on global routing (SRS inputs), -24.4 on the routed extraction
+     - GDS and a whole sign-off run, not recorded (its drc not ended at the end of the working period)
+     - -77.5 (sign-off); -1.7 after the tree, -20.0 on global routing, -125.8 on the routed extraction before the ECO repairs (flow's)
+     - -10,280 (sign-off, 558 endpoints); -353.7 on global routing (flow's)
+     - -34.1 at FF (sign-off, SRS inputs); +13.2 after the tree, -13.0 on global routing, -24.4 on the routed extraction
      - 0
-     - 36,278 router markers after the first pass, 11,222 after the first stage's two, 0 after the second stage's 13 (3,848 s)
+     - 0 router markers after the detailed route, 23 after the ECO route; routing and lvs checks pass
      - not read
-     - 121 of 2,204 port registers beyond 50 ps after the tree (top-pass4: 271)
+     - port skew 90.4 ps at SS (205 of 2,257 over), 56 slew pins, one orphan delay cell (structure)
 
 Records of the runs that decided something:
 

@@ -79,11 +79,48 @@ Five tries of the stage were needed; each change is in the stage's scripts:
 - First try: the late port-register leaves were given the next buffer size up (ten leaves). It left the latest port register at +87.2 ps against +86.8 ps, unlike a trial on the global route estimate (243 to 1 beyond 50 ps), and the setup repair then stopped on its first pass with GRT-0703 (no routing segment reaches the pin position). The step was taken out.
 - Second and third tries, and trials on the same database with the stage's clock-slew buffers placed before the repairs, after them and left out: the setup repair stopped with GRT-0703 in each, in one trial after 1,912 of its iterations (-43.6 ps then); the clock-slew buffers now come after the hold repair.
 - Fourth try: the setup repair without buffering stopped with GRT-0703 too; the sizing moves alone (VT swap, size up, pin swap) ran, 154 cells resized, setup -7.3 ps on the extraction with the estimate for changed nets. Hold repair: 14 hold buffers and 12 resized cells; its own table went from -40.5 ps (TNS -2,441 ps, 1,231 endpoints) to -20.0 ps (TNS -127.1 ps, ``u_srs_ingress.input_data[12]_reg/D``), with RSZ-0064 (not all within the 15 ps margin). The route stopped on DRT-1231 at ``u_mast5/dl_data[63]``; run again in the same session after that net was torn up, it ended its first pass with 86,597 markers, as top-pass4's second ECO stage had (82,550 after the same kind of stop, against 61,488 and then 9,514 in its first ECO stage, which never stopped). It was stopped.
-- Fifth try: the route runs in a process of its own from the saved repaired database, and is started afresh in a new process after a DRT-1231 tear-up. It stopped on DRT-1231 at the same pin about 15 minutes in, and the new process's route went 49,293, 18,071, 15,493 (the first three passes, in the router's incremental mode), then 4,365, 2,663, 1,965 markers; it was still routing at the end of the working period.
+- Fifth try: the route runs in a process of its own from the saved repaired database, and is started afresh in a new process after a DRT-1231 tear-up. It stopped on DRT-1231 at the same pin about 15 minutes in, and the new process's route went 49,293, 18,071, 15,493 (the first three passes, in the router's incremental mode), then 4,365, 2,663, 1,965, 1,553, 1,168, 883, 631, 238, 134 and 23 markers after its 12 passes; the second bounded route (a second call in the same process) stayed between 46 and 23 and ended at 23, its first three passes taking about 18 minutes each. Stage time 10,371 s at 12 threads (all five tries' repairs are the same; only this try's route counts). Wire length 1,932,902 um.
+
+Trials on the same routed database after the fifth try: renewing the global routes between the design repair and the setup repair did not stop GRT-0703; ``repair_timing -skip_buffer_removal`` ran to its end, -125.8 to +5.2 ps on the extraction with the estimate (against -7.3 ps from the sizing moves alone). The ECO stage now tries that first. The fifth try's final database shows why buffer removal matters: the delay cell ``hold25711``, connected in the routed database, is left with no connections in the repaired one.
+
+Final database and sign-off
+===========================
+
+The flow's final timing (its own extraction): setup -77.5 ps at SS (TNS -10,802.6 ps), hold -4.4 ps.
+A whole sign-off run, not recorded (``--out build/signoff/dpc_top.p5``, 14 jobs), read top-pass5's final database and GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-pass5
+     - top-pass4 (recorded run)
+   * - slack
+     - setup -77.5 ps at SS on 558 of 30,331 endpoints (``u_srs_ingress.input_data[12]_reg`` to ``mast_srs_data[204]_reg``); outputs -33.2 ps on 14; hold -34.1 ps at FF and -19.2 ps at TT on the SRS inputs (36 endpoints at FF)
+     - setup -148.3 ps, outputs -94.6 ps, hold +3.7 ps
+   * - electrical
+     - 56 pins over the slew limit at SS, worst 482.4 ps at ``wire12979/A``
+     - 408 pins
+   * - clocks
+     - port skew 90.4 ps at SS (205 of 2,257 over), 78.6 ps at TT, 71.6 ps at FF, the latest the SRS input registers; clock slew passes
+     - port skew 79.5 ps; clock slew 101.8 ps at 3 pins
+   * - routing, lvs
+     - pass (the pending rows of top-pass4 had nothing left under them)
+     - 12 markers, 4 shorts; 3 LVS shorts
+   * - structure
+     - one undriven pin, ``hold25711.A`` (above)
+     - pass
+   * - ir, grid, crossings, gatesim, equiv, rtl, sdc, exceptions, power, corners, mutants, bench, coverage
+     - pass
+     - pass
+
+The 23 router markers left by the ECO route (metal spacing, end-of-line keep-outs and 3 shorts, 20 of them at x = 416 to 455 um, y = 147.9 to 152.0 um, the spot where top-pass4's ECO route left its 12) did not fail the routing check, which finds nothing failing, and LVS passes; why the router's markers and the check differ is not traced.
+The SRS input registers are both the latest port registers and the hold misses: their clock arrives after the mean from which their input budget counts.
 
 Not done
 ========
 
 - The cause of GRT-0703 in the setup repair is not found; the net it stopped on is not known.
-- Final database, GDS and sign-off of top-pass5 (see below once made).
+- The drc check of the sign-off run above had not ended when this record was written.
+- A whole, recorded sign-off run of top-pass5; its ECO stage again with the repair without buffer removal.
 - The port skew of the 121 port registers still beyond 50 ps after the tree is not traced.
