@@ -117,6 +117,8 @@ A whole sign-off run, not recorded (``--out build/signoff/dpc_top.p5``, 14 jobs)
 The 23 router markers left by the ECO route (metal spacing, end-of-line keep-outs and 3 shorts, 20 of them at x = 416 to 455 um, y = 147.9 to 152.0 um, the spot where top-pass4's ECO route left its 12) did not fail the routing check, which finds nothing failing, and LVS passes; why the router's markers and the check differ is not traced.
 The SRS input registers are both the latest port registers and the hold misses: their clock arrives after the mean from which their input budget counts.
 
+Own checks on the final database: ``scripts/check_top_floorplan.py`` 0 misses (die 815.40 x 326.16 um, channels 11.664 um, pins east 514, north 288, south 570, west 1,051, both crossing bus stages in their channels, SLVT 5.2% of 80,294 cells, no SLVT flop); ``scripts/scan_shift.sh dpc_top`` passes, 208 chains over 76,840 flops (360 s). Flat timing of top-pass5 was not run.
+
 Not done
 ========
 
