@@ -110,9 +110,17 @@ A whole sign-off run, not recorded (``--out build/signoff/dpc_top.p5``, 14 jobs)
    * - structure
      - one undriven pin, ``hold25711.A`` (above)
      - pass
-   * - ir, grid, crossings, gatesim, equiv, rtl, sdc, exceptions, power, corners, mutants, bench, coverage
+   * - drc
+     - pass (2,608 s; the deck on 542 of 2,706 windows)
+     - pass
+   * - ir, grid, crossings, gatesim, equiv, rtl, sdc, exceptions, power, corners, mutants, bench, coverage, levels, goals
      - pass
      - pass
+   * - record
+     - fails, as the run was not recorded: setup, hold and excepted endpoints differ from top-pass4's recorded figures
+     - pass
+
+The run ends SIGNOFF FAIL: 23 checks pass; structure, routing and lvs fail (routing and lvs only on their stale pending rows, since removed), record fails; slack, clocks and electrical are open.
 
 The 23 router markers left by the ECO route (metal spacing, end-of-line keep-outs and 3 shorts, 20 of them at x = 416 to 455 um, y = 147.9 to 152.0 um, the spot where top-pass4's ECO route left its 12) did not fail the routing check, which finds nothing failing, and LVS passes; why the router's markers and the check differ is not traced.
 The SRS input registers are both the latest port registers and the hold misses: their clock arrives after the mean from which their input budget counts.
@@ -123,6 +131,5 @@ Not done
 ========
 
 - The cause of GRT-0703 in the setup repair is not found; the net it stopped on is not known.
-- The drc check of the sign-off run above had not ended when this record was written.
 - A whole, recorded sign-off run of top-pass5; its ECO stage again with the repair without buffer removal.
 - The port skew of the 121 port registers still beyond 50 ps after the tree is not traced.

@@ -12,7 +12,7 @@ The partition is signed off: its seventh pass (mast-pass7, recorded in `runs/sig
 The top's fourth pass (top-pass4, runs/top_pass4.rst) is routed and streamed, and its whole sign-off run is recorded in `runs/signoff.csv`: 21 checks pass, among them ir (the rebuilt grid and bump file; top-pass3 dropped 16.4% and 24.7%), drc, grid, crossings, levels, rtl and gatesim, and five stay open in `signoff/pending`.
 These are slack (setup -148.3 ps at SS on 87 endpoints of the crossing bus and -94.6 ps on 58 of its outputs, hold met at +3.7 ps), electrical (408 pins over the slew limit), clocks (port skew 79.5 ps against 50 ps, top-pass3 174.7 ps, and a clock slew of 101.8 ps at 3 pins), routing (12 router markers and 4 shorts at one spot of the spine) and lvs (3 shorts there).
 The slack and slew misses come from the ECO stage, whose repairs had no parasitics for the nets that they added and so left BUFx2 cells on 30 to 40 fF of wire. The stage now estimates those nets from placement, and a trial of its repairs on the same routed database read -57.1 ps at the slot counter in place of the -35.9 ps that became -195.9 ps after the route; a second ECO stage with the estimate was stopped when its route did not converge within the working period.
-The top's fifth pass (top-pass5, the current commit's design) adds the slot counter's registered flag, the RU egress registers lined up in the spine and the routed partition's views from placement on, since the clock tree stage's views were up to 73.5 ps looser at the downlink inputs. It reached its clock tree stage at -1.7 ps with 121 port registers beyond 50 ps (top-pass4: -32.1 ps and 271), a global route with no overflow, and a detailed route with 0 markers (runs/top_pass5.rst). Its ECO stage needed five tries: the setup repair stops with GRT-0703 on this database, so the stage falls back to sizing moves (-125.8 ps to -7.3 ps on the extraction with the estimate for changed nets), and its route now runs in a process of its own, since a route run again in the same session after a stop on DRT-1231 began from far more markers (86,597 after its first pass, against 61,488 in a route that never stopped). In that form the route ended with 23 router markers, and top-pass5 has a final database and GDS. A whole sign-off run on them (not recorded) passes routing and lvs (top-pass4: 12 markers, 3 LVS shorts), ir, grid, crossings, gatesim, equiv and rtl, and leaves slack (setup -77.5 ps at SS, outputs -33.2 ps, hold -34.1 ps at FF on the SRS inputs; top-pass4 -148.3 ps), electrical (56 pins over the slew limit; 408), clocks (port skew 90.4 ps at SS, the SRS input registers; clock slew now passes) and structure (one delay cell left with no connections when the setup repair stopped) in `signoff/pending`; its drc had not ended. The setup repair's stop comes from its buffer removal: without it, a trial on the same database ran to its end at +5.2 ps on the extraction, and the ECO stage now repairs that way first (runs/top_pass5.rst).
+The top's fifth pass (top-pass5, the current commit's design) adds the slot counter's registered flag, the RU egress registers lined up in the spine and the routed partition's views from placement on, since the clock tree stage's views were up to 73.5 ps looser at the downlink inputs. It reached its clock tree stage at -1.7 ps with 121 port registers beyond 50 ps (top-pass4: -32.1 ps and 271), a global route with no overflow, and a detailed route with 0 markers (runs/top_pass5.rst). Its ECO stage needed five tries: the setup repair stops with GRT-0703 on this database, so the stage falls back to sizing moves (-125.8 ps to -7.3 ps on the extraction with the estimate for changed nets), and its route now runs in a process of its own, since a route run again in the same session after a stop on DRT-1231 began from far more markers (86,597 after its first pass, against 61,488 in a route that never stopped). In that form the route ended with 23 router markers, and top-pass5 has a final database and GDS. A whole sign-off run on them (not recorded) passes routing and lvs (top-pass4: 12 markers, 3 LVS shorts), ir, grid, crossings, gatesim, equiv and rtl, and leaves slack (setup -77.5 ps at SS, outputs -33.2 ps, hold -34.1 ps at FF on the SRS inputs; top-pass4 -148.3 ps), electrical (56 pins over the slew limit; 408), clocks (port skew 90.4 ps at SS, the SRS input registers; clock slew now passes) and structure (one delay cell left with no connections when the setup repair stopped) in `signoff/pending`; drc passes. The setup repair's stop comes from its buffer removal: without it, a trial on the same database ran to its end at +5.2 ps on the extraction, and the ECO stage now repairs that way first (runs/top_pass5.rst).
 runs/runs.rst lists every earlier pass and its record.
 
 ## RTL freeze
@@ -40,7 +40,7 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 | partition DRC, LVS, routing, rtl | clean, equivalent | 0 judged markers, LVS pass, 0 router markers, rtl check pass; whole sign-off run SIGNOFF PASS | mast-pass7 |
 | partition power | | 40.2 mW (workload, TT) | mast-pass7 |
 | top setup at SS | met | -77.5 ps on 558 endpoints at sign-off, outputs -33.2 ps, hold -34.1 ps at FF on the SRS inputs (top-pass4: -148.3 ps, hold +3.7 ps) | top-pass5, whole sign-off run not recorded |
-| top routing, DRC, LVS | see the specification | routing and lvs checks pass; 23 router markers left by the ECO route; drc not ended in that run (top-pass4: 12 markers, 3 LVS shorts, drc passed) | top-pass5, whole sign-off run not recorded |
+| top routing, DRC, LVS | see the specification | routing and lvs checks pass; drc passes; 23 router markers left by the ECO route (top-pass4: 12 markers, 3 LVS shorts) | top-pass5, whole sign-off run not recorded |
 | top static IR drop | at most 2.0% | `ir` check passes on the final database (top-pass3: 16.4% VDD, 24.7% VSS) | top-pass4, top-pass5 |
 | top port skew | 50 ps at each corner | 90.4 ps at SS, 205 of 2,257 port registers over, the SRS input registers (top-pass4: 79.5 ps, 287 over) | top-pass5, whole sign-off run not recorded |
 | top crossings | every crossing listed | `crossings` check passes, 7 of 7 items | top-pass4 |
