@@ -26,7 +26,7 @@ TOP_PARTITION_GDS ?= build/dpc_mast/final.gds
 TOP_ROUTED_FILES := $(addprefix $(TOP_ROOT)/$(TOP_ROUTED_ABSTRACT)/,dpc_mast.lef dpc_mast_slow.lib dpc_mast_fast.lib dpc_mast_typical.lib)
 
 .PHONY: dpc_top-synth dpc_top-floorplan dpc_top-global-place dpc_top-place dpc_top-report dpc_top-image \
-  dpc_top-cts dpc_top-global-route dpc_top-route-start dpc_top-route dpc_top-final \
+  dpc_top-cts dpc_top-global-route dpc_top-route-start dpc_top-route dpc_top-trim dpc_top-final \
   dpc_top-congestion dpc_top-check dpc_top-bumps early-dpc_top dpc_top-clean top-force
 
 dpc_top-synth: $(TOP_B)/1_synth.v
@@ -36,6 +36,7 @@ dpc_top-cts: $(TOP_B)/9_cts.odb
 dpc_top-global-route: $(TOP_B)/10_global_route.odb
 dpc_top-route-start: $(TOP_B)/11_detail_route_start.odb
 dpc_top-route: $(TOP_B)/11_detail_route.odb
+dpc_top-trim: $(TOP_B)/13_trim.odb
 dpc_top-final: $(TOP_B)/final.odb $(TOP_B)/final.gds $(TOP_B)/bumps.toml
 dpc_top-bumps: $(TOP_B)/bumps.toml
 dpc_top-place: $(TOP_B)/8_detail_place.odb $(TOP_B)/reports/summary.txt $(TOP_B)/8_detail_place.png
@@ -70,8 +71,8 @@ $(TOP_B)/stamps/%.hash: top-force
 	$(call top_stamp,$(TOP_STAMP_$*))
 
 TOP_STAGES := 1_synth 2_floorplan 3_scan_swap 4_pdn 5_global_place 6_scan_stitch 7_repair 8_detail_place \
-  9_cts 10_global_route 11_detail_route_start 11_detail_route 12_eco final gds
-$(foreach index,2 3 4 5 6 7 8 9 10 11 12 13 14 15,$(eval $(TOP_B)/stamps/$(word $(index),$(TOP_STAGES)).hash: \
+  9_cts 10_global_route 11_detail_route_start 11_detail_route 12_eco 13_trim final gds
+$(foreach index,2 3 4 5 6 7 8 9 10 11 12 13 14 15 16,$(eval $(TOP_B)/stamps/$(word $(index),$(TOP_STAGES)).hash: \
   $(TOP_B)/stamps/$(word $(shell expr $(index) - 1),$(TOP_STAGES)).hash))
 $(TOP_B)/stamps/2_floorplan.hash: $(TOP_ABSTRACT_FILES)
 $(TOP_B)/stamps/12_eco.hash: $(TOP_ROUTED_FILES)
@@ -144,9 +145,15 @@ $(TOP_B)/12_eco.odb: $(TOP_B)/stamps/12_eco.hash $(TOP_B)/11_detail_route.odb $(
 	  { echo "dpc_top: the routed partition's pins differ from those the top was placed with"; exit 1; }
 	$(call top_run,12_eco,$(TOP_DIR)/11_detail_route.odb,$(TOP_DIR)/12_eco.odb,PARTITION_ABSTRACT=$(TOP_ROUTED_ABSTRACT) ECO_REPAIRED=$(TOP_DIR)/12_eco_repaired.odb sh -c '$(TOP_OPENROAD) flow/common/extract.tcl && $(TOP_OPENROAD) flow/common/eco.tcl && sh flow/common/eco_route.sh')
 
-TOP_STAMP_final = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/route_settings.tcl $(TOP_ROOT)/flow/common/final.tcl $(TOP_B)/stamps/12_eco.hash
-$(TOP_B)/final.odb: $(TOP_B)/stamps/final.hash $(TOP_B)/12_eco.odb
-	$(call top_run,final,$(TOP_DIR)/12_eco.odb,$(TOP_DIR)/final.odb,PARTITION_ABSTRACT=$(TOP_ROUTED_ABSTRACT) $(TOP_OPENROAD) flow/common/final.tcl)
+# the partition's trim stage on the routed and extracted top, with the port feed (port_feed.tcl), its route
+# in processes of its own as in the ECO stage; that route's reports take the ECO stage's names
+TOP_STAMP_13_trim = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/route_settings.tcl $(TOP_ROOT)/flow/common/extract.tcl $(TOP_ROOT)/flow/common/trim.tcl $(TOP_ROOT)/flow/common/gate_swap.tcl $(TOP_ROOT)/flow/common/hold_trim.tcl $(TOP_ROOT)/flow/common/port_skew.tcl $(TOP_ROOT)/flow/common/port_feed.tcl $(TOP_ROOT)/flow/common/spef_without.py $(TOP_ROOT)/flow/common/eco_route.tcl $(TOP_ROOT)/flow/common/eco_route.sh $(TOP_ROUTED_FILES) $(TOP_B)/stamps/12_eco.hash
+$(TOP_B)/13_trim.odb: $(TOP_B)/stamps/13_trim.hash $(TOP_B)/12_eco.odb $(TOP_ROUTED_FILES)
+	$(call top_run,13_trim,$(TOP_DIR)/12_eco.odb,$(TOP_DIR)/13_trim.odb,PARTITION_ABSTRACT=$(TOP_ROUTED_ABSTRACT) ECO_REPAIRED=$(TOP_DIR)/13_trim_repaired.odb sh -c '$(TOP_OPENROAD) flow/common/extract.tcl && $(TOP_OPENROAD) flow/common/trim.tcl && sh flow/common/eco_route.sh')
+
+TOP_STAMP_final = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/route_settings.tcl $(TOP_ROOT)/flow/common/final.tcl $(TOP_B)/stamps/13_trim.hash
+$(TOP_B)/final.odb: $(TOP_B)/stamps/final.hash $(TOP_B)/13_trim.odb
+	$(call top_run,final,$(TOP_DIR)/13_trim.odb,$(TOP_DIR)/final.odb,PARTITION_ABSTRACT=$(TOP_ROUTED_ABSTRACT) $(TOP_OPENROAD) flow/common/final.tcl)
 
 # stream out with the partition's own stream
 TOP_STAMP_gds = $(TOP_ROOT)/flow/common/gds.py $(TOP_B)/stamps/final.hash $(TOP_ROOT)/$(TOP_PARTITION_GDS)

@@ -1,4 +1,5 @@
-# delay cell trade on the routed and extracted database, after the ECO stage's route
+# delay cell trade, clock gate swap and (at the top) port feed on the routed and extracted database, after
+# the ECO stage's route
 # the ECO route moves the downlink input paths by up to 27 ps (mast-pass3), after the ECO stage's own trade
 # had looked at them: on mast-pass5's final database the trade found dl_data[414] at +5.96 ps with its two
 # HB4 cells and took it to +141.24 ps (81 cells, 151 steps, worst hold unchanged), so it is repeated here on
@@ -22,6 +23,38 @@ report_worst_slack -min
 
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 global_route -start_incremental
+
+# a design that names a port clock has its late port subtrees fed from higher up the tree (port_feed.tcl),
+# ahead of the delay cell trade, since their registers then capture earlier and the delay cells that their
+# late clock had called for on the input paths are no longer needed (top-pass5's SRS inputs: three delay
+# and buffer cells each, and setup at -103 ps on them in a trial with the feed after the trade); they also
+# launch earlier, so hold is repaired after it as after the swap. The nets whose pins the feed moved keep
+# the placement estimate, since their extraction has no wire to the moved pins (on top-pass5's final
+# database the fed subtrees read 20 to 40 ps earlier with it than with the estimate for every net)
+set fed {}
+set spef [file rootname $::env(STAGE_IN)].spef
+if {[info exists port_clock]} {
+  source flow/common/port_skew.tcl
+  source flow/common/port_feed.tcl
+  set port_registers [lsort [port_registers]]
+  report_port_skew $port_clock slow $port_registers "extracted, slow"
+  report_port_skew $port_clock fast $port_registers "extracted, fast"
+  set fed [feed_late_port_groups $port_clock {slow fast} 50 10 $port_registers 3]
+}
+if {[llength $fed]} {
+  set fed_spef [file rootname $::env(STAGE_OUT)]_fed.spef
+  exec python3 flow/common/spef_without.py $spef $fed_spef {*}[lmap net $fed {$net getName}]
+  set spef $fed_spef
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  report_port_skew $port_clock slow $port_registers "fed, slow"
+  report_port_skew $port_clock fast $port_registers "fed, fast"
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 source flow/common/hold_trim.tcl
 trim_hold_cells [expr {2 * $setup_margin}] $hold_margin 5000
 report_worst_slack -max
@@ -33,67 +66,70 @@ report_worst_slack -min
 # trial on mast-pass6's final database), so hold is repaired after the swap
 source flow/common/gate_swap.tcl
 set swapped [swap_clock_gates $setup_margin L]
-set added {}
-if {[llength $swapped] || [llength $::trimmed_cells]} {
-  # cells replaced outside the resizer leave its estimate out of step (EST-0104), see the ECO stage
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner [file rootname $::env(STAGE_IN)].spef
-  }
-}
-if {[llength $swapped]} {
-  set block [ord::get_db_block]
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
-  }
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use $hold_cells
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      lappend added [$inst getName]
-    }
-  }
-  puts "trim: [llength $added] cells added by the hold repair after the gate swap"
-  # only the cells in the way of the new ones move; every moved cell's nets are routed again with the new ones'
-  if {[llength $added]} {
-    detailed_placement -incremental
 
-    # the placer keeps a new cell that already sits on free sites as the repair put it (R0), also in a mirrored
-    # row, which shorts its rails (mast-pass7's first trim: four hold cells, LVS shorts and opens at sign-off)
-    set row_orients {}
-    foreach row [$block getRows] {
-      dict set row_orients [[$row getBBox] yMin] [$row getOrient]
-    }
-    set turned 0
-    foreach name $added {
-      set inst [$block findInst $name]
-      set box [$inst getBBox]
-      set x [$box xMin]
-      set y [$box yMin]
-      if {![dict exists $row_orients $y]} {
-        error "trim: $name at ($x, $y) lies on no row"
-      }
-      set orient [dict get $row_orients $y]
-      if {[$inst getOrient] ne $orient} {
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        incr turned
-      }
-    }
-    puts "trim: $turned new cells turned to their row's orientation"
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation]} {
-        lappend added $name
-      }
-    }
-    puts "trim: [llength $added] cells added or moved"
-  }
-  report_worst_slack -max
-  report_worst_slack -min
+set added {}
+# cells replaced outside the resizer leave its estimate out of step (EST-0104), see the ECO stage
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
 }
+
+# slew and capacitance on the extracted wires, since the ECO stage's route moves long nets after its
+# design repair (top-pass5: 56 pins over the 320 ps limit at SS at sign-off, the worst at wire buffer
+# inputs, wire12979/A at 482 ps); then hold, after the swap, the feed and the new buffers
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added [$inst getName]
+  }
+}
+puts "trim: [llength $added] cells added by the design and hold repairs"
+# only the cells in the way of the new ones move; every moved cell's nets are routed again with the new ones'
+if {[llength $added]} {
+  detailed_placement -incremental
+
+  # the placer keeps a new cell that already sits on free sites as the repair put it (R0), also in a mirrored
+  # row, which shorts its rails (mast-pass7's first trim: four hold cells, LVS shorts and opens at sign-off)
+  set row_orients {}
+  foreach row [$block getRows] {
+    dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+  }
+  set turned 0
+  foreach name $added {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    if {![dict exists $row_orients $y]} {
+      error "trim: $name at ($x, $y) lies on no row"
+    }
+    set orient [dict get $row_orients $y]
+    if {[$inst getOrient] ne $orient} {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr turned
+    }
+  }
+  puts "trim: $turned new cells turned to their row's orientation"
+}
+# a moved or resized cell's pins lie elsewhere, so its nets are routed again too
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend added $name
+  }
+}
+puts "trim: [llength $added] cells added, moved or resized"
+report_worst_slack -max
+report_worst_slack -min
 
 # a smaller delay cell keeps its origin and lies inside the old one's sites, so nothing is legalized;
 # its pins have moved, so the wires of both its nets are torn up and routed again, as are those of the
@@ -107,7 +143,12 @@ foreach name [concat $::trimmed_cells $added] {
     }
   }
 }
-puts "trim: [llength $::trimmed_cells] cells traded, [llength $added] added or moved, [llength $nets] nets routed again"
+foreach net $fed {
+  if {[lsearch -exact $nets $net] < 0} {
+    lappend nets $net
+  }
+}
+puts "trim: [llength $::trimmed_cells] cells traded, [llength $added] added or moved, [llength $fed] clock nets fed, [llength $nets] nets routed again"
 foreach net $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -115,6 +156,12 @@ foreach net $nets {
   }
 }
 global_route -end_incremental {*}$global_route_incremental_options -congestion_report_file $report_dir/congestion_trim.rpt
+
+# a design that routes its ECOs in processes of their own (the top: eco_route.tcl, eco_route.sh) saves here
+if {[info exists ::env(ECO_REPAIRED)]} {
+  save_stage $::env(ECO_REPAIRED)
+  exit
+}
 detailed_route -output_drc $report_dir/trim_route.drc -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $report_dir/antenna_trim.txt
 save_stage $::env(STAGE_OUT)
