@@ -223,14 +223,14 @@ Area is standard cells, taps and macros.
      - both downlink buffer gates LVT, 10 hold cells
    * - top-pass5
      - ``dpc_top`` with the slot counter flag, the RU egress registers in the spine, the routed views of mast-pass7 from placement on, and the ECO stage's parasitic estimate; 3 threads to the global route, 6 from the detailed route
-     - GDS and a whole sign-off run, not recorded: 23 checks pass (drc, routing and lvs among them)
-     - -77.5 (sign-off); -1.7 after the tree, -20.0 on global routing, -125.8 on the routed extraction before the ECO repairs (flow's)
-     - -10,280 (sign-off, 558 endpoints); -353.7 on global routing (flow's)
-     - -34.1 at FF (sign-off, SRS inputs); +13.2 after the tree, -13.0 on global routing, -24.4 on the routed extraction
+     - GDS and a whole sign-off run, not recorded: 23 checks pass (drc, routing and lvs among them); sixth ECO stage to GDS and a run of four checks, not recorded; trim stage routing
+     - -77.5 (sign-off, fifth ECO stage), -66.7 (sign-off, sixth); -1.7 after the tree, -20.0 on global routing, -125.8 on the routed extraction before the ECO repairs (flow's)
+     - -10,280 (sign-off, 558 endpoints, fifth ECO stage); -353.7 on global routing (flow's)
+     - -34.1 and -33.6 at FF (sign-off, SRS inputs, fifth and sixth ECO stages); +13.2 after the tree, -13.0 on global routing, -24.4 on the routed extraction
      - 0
-     - 0 router markers after the detailed route, 23 after the ECO route; routing and lvs checks pass
+     - 0 router markers after the detailed route, 23 and 55 after the fifth and sixth ECO routes; routing and lvs checks pass (fifth)
      - not read
-     - port skew 90.4 ps at SS (205 of 2,257 over), 56 slew pins, one orphan delay cell (structure)
+     - port skew 90.4 and 89.8 ps at SS (205 and 204 of 2,257 over), 56 and 60 slew pins; one orphan delay cell in the fifth (structure), none in the sixth
 
 Records of the runs that decided something:
 
@@ -245,5 +245,5 @@ Records of the runs that decided something:
 - ``top_pass3.rst``: the top's third pass, with the two-cycle readback, the drivers of wide nets at their loads, the detailed route in two saved stages, the ECO stage and the first final database (pictures: ``img/dpc_top_placed.png``, ``img/dpc_top_routed.png``)
 - ``top_pass4.rst``: top-pass3's sign-off findings worked through on its databases (power grid and bump file, port registers' clock trees, crossings, the increment write stage), and the start of the top's fourth pass
 - ``mast_pass5.rst``: the partition's fourth and fifth passes, the delay cell trade in the ECO stage and the stale worst slack behind its -1,075.75 ps, and the trim stage with its first run, mast-pass6
-- ``top_pass5.rst``: the top's fifth pass: detailed route, and the ECO stage's tries (GRT-0703 in the setup repair, the route after a DRT-1231 stop)
+- ``top_pass5.rst``: the top's fifth pass: detailed route, the ECO stage's tries (GRT-0703 in the setup repair, the route after a DRT-1231 stop), the late port registers below the tree's long-wire buffers and the trim stage that feeds them
 - ``mast_pass7.rst``: the clock gate Vt swap in the trim stage, the mis-oriented hold cells of its first run, and the partition's first SIGNOFF PASS

@@ -127,9 +127,59 @@ The SRS input registers are both the latest port registers and the hold misses: 
 
 Own checks on the final database: ``scripts/check_top_floorplan.py`` 0 misses (die 815.40 x 326.16 um, channels 11.664 um, pins east 514, north 288, south 570, west 1,051, both crossing bus stages in their channels, SLVT 5.2% of 80,294 cells, no SLVT flop); ``scripts/scan_shift.sh dpc_top`` passes, 208 chains over 76,840 flops (360 s). Flat timing of top-pass5 was not run.
 
+Sixth ECO stage
+===============
+
+The ECO stage ran again from the routed database with the setup repair without buffer removal first (12 threads, 11,594 s).
+Its start was the same as in the fifth try (setup -125.8 ps, hold -24.4 ps, 29 padding buffers).
+The design repair found 594 slew misses (547 buffers); the setup repair ran to its end without GRT-0703, 1,606 endpoints, +5.2 ps on the extraction with the estimate for changed nets (34 buffers, 1,226 cells resized, 1,115 of them to another Vt, 1 clone); the hold repair left -20.0 ps at the SRS inputs (15 hold cells); two register clock pins got a buffer of their own.
+The route stopped once more on DRT-1231 at ``u_mast5/dl_data[63]`` 14 minutes into its first pass, as in the fourth and fifth tries, and its new process went 55,558, 18,589, 15,638, 4,217, 2,425 ... 88, 52 markers in 13 passes; the second bounded route went to 104 and ended at 55.
+That pin is an M5 pin on the partition's top edge (x = 428.7 um, y = 143.4 um), under the spine's densest columns: between x = 320 and 460 um the spine (y = 140 to 156 um) holds 155 to 180 um2 of cells in each 20 um column, about half of it, mostly BUFx16f wire buffers of the downlink data nets that run along it to the partitions; the markers of this route and of top-pass4's lie in the same columns (x = 360 to 440 um).
+
+The final database (flow's extraction): setup -66.65 ps at SS (TNS -10,183.4 ps), hold -4.42 ps (``srs_data[12]``).
+A sign-off run of slack, clocks, electrical and structure on it (``--only``, not recorded, ``--out build/signoff/dpc_top.p5e6``):
+
+- slack: setup -66.7 ps at SS on 571 of 30,331 endpoints, worst ``core_reset_n_reg`` to ``mast_position[222]_reg`` (a reset fanout into the spine's registers, +5.2 ps on the ECO stage's estimate); outputs -21.9 ps on 10 (``u_ru_egress4.shown_reg`` to ``ru4_tdata[18]``); hold -33.6 ps at FF on 46 endpoints and -19.2 ps at TT, the SRS inputs (``srs_data[12]``);
+- electrical: 60 pins over the slew limit at SS, worst 462.8 ps at ``wire12979/A``;
+- clocks: port skew 89.8 ps at SS (204 of 2,257 over), 78.0 ps at TT, 71.1 ps at FF, ``u_srs_ingress.input_data[4]_reg/CLK`` latest; 2,566 s at 2 jobs;
+- structure: passes (the orphan delay cell of the fifth try is gone), so its pending row was removed.
+
+Late port registers
+===================
+
+The port registers beyond 50 ps were traced on the fifth try's final database with sign-off's parasitics (a script of the port skew procedures over the sign-off command's extraction, outside the repository).
+All 200 at SS hang below two of the tree's long-wire buffers, which the tree builder's net repair had put between a tree level at y = 146 um and leaves in the south strip:
+
+- ``wire18599`` (BUFx16f) at (211.8, 101.8) um, driven by ``clkbuf_6_10__f_clk_core_regs`` at (221.0, 147.2) um, drives eight leaves in a column at x = 205 um from y = 63 down to 1 um and one at x = 236 um: the SRS input and UB pipe registers, +60.6 to +90.4 ps at SS; at FF the leaf at the far end sees a 120 ps edge and 39.9 ps of wire from that buffer;
+- ``wire18600`` (BUFx12f) at (311, 5) um, driven by ``clkbuf_6_12__f_clk_core_regs`` at (336, 146) um, drives two leaves of SRS input registers, +71.8 to +74.8 ps.
+
+The same registers give the worst setup path (launched late, ``u_srs_ingress.input_data[12]_reg`` to ``mast_srs_data[204]_reg``) and the worst hold (captured late, ``srs_data[12]``).
+Padding early leaves (the ECO stage) cannot reach them, and upsizing their leaves did not move them (fifth try).
+
+The new trim stage of the top (``13_trim``, the partition's trim stage with three additions) therefore feeds such a subtree from higher up the tree (``flow/common/port_feed.tcl``): for each port register beyond the window, the highest buffer above it whose registers are all late at both corners has its input moved up by as few levels as bring its port registers inside 40 ps at both corners, judged on the extracted arrivals.
+Trials on the fifth try's final database (fillers removed), with the estimate for the nets whose pins moved (``flow/common/spef_without.py`` leaves their stale extraction out):
+
+- feeding also the subtrees inside the window (up to +43.6 ps) took two leaves to -77.7 ps on the estimate, so only subtrees beyond the window are fed;
+- with that rule two subtrees are fed, ``clkbuf_6_10__f`` two levels up and ``clkbuf_5_6_0`` one level up, both from ``clknet_3_1_2_clk_core_regs``: 0 of 2,204 port registers beyond 50 ps at both corners (from -33.5 to +48.7 ps at SS), hold -2.1 ps, setup -103.0 ps at the SRS input registers, whose inputs still carried the delay cells that the late clock had called for; the feed now comes before the delay cell trade;
+- the whole stage script then: 207 delay cells traded, 231 wire buffers and 186 hold cells, 1,241 nets to route, setup -57.5 ps and hold +15.0 ps on the estimate.
+
+Trim stage
+==========
+
+The stage on the sixth ECO stage's database (``13_trim``, 12 threads): on the extraction setup -66.65 ps, hold -4.42 ps, port registers -33.0 to +89.8 ps at SS (200 beyond 50 ps) and -22.9 to +71.1 ps at FF (180).
+
+- port feed: the same two subtrees as in the trial; 0 beyond 50 ps at both corners on the estimate for the fed nets (-33.8 to +48.2 ps at SS, -19.9 to +47.8 ps at FF); setup -101.9 ps, hold -2.0 ps;
+- delay cell trade: 209 cells, 471 steps down; setup -66.65 ps;
+- design repair on the extraction: 337 slew misses, 233 buffers in 324 nets, 14 cells resized; hold repair: 282 endpoints, 197 hold cells; 444 cells added, moved or resized, 1,222 nets torn up for the route; setup -66.65 ps, hold +15.0 ps;
+- Vt swap for setup once the incremental global route had taken its nets (a swap between the kit's Vt flavours moves no pin): 864 cells, setup -66.65 to -28.05 ps, hold +15.0 to +0.8 ps. Its first form, ``repair_timing -sequence "vt_swap"``, also sized 17 cells up and swapped the pins of 20; the stage's check stopped it, and the repair now runs with every other move switched off, and puts back any cell that leaves its layout.
+
+Its route started from 9,686 markers after the first pass.
+
 Not done
 ========
 
+- The trim stage's route, final database and a whole, recorded sign-off run on them.
 - The cause of GRT-0703 in the setup repair is not found; the net it stopped on is not known.
-- A whole, recorded sign-off run of top-pass5; its ECO stage again with the repair without buffer removal.
-- The port skew of the 121 port registers still beyond 50 ps after the tree is not traced.
+- The tree builder's long-wire buffers to the south strip come from a tree level at y = 146 um; the next pass's tree should reach the strip from a level nearer to it, rather than by the trim stage's feed.
+- The route's stop on DRT-1231 at ``u_mast5/dl_data[63]`` in every ECO stage, and the crowded spine columns around it (x = 320 to 460 um), are not mended.
+- Flat timing of top-pass5 was not run.

@@ -157,6 +157,46 @@ foreach net $nets {
 }
 global_route -end_incremental {*}$global_route_incremental_options -congestion_report_file $report_dir/congestion_trim.rpt
 
+# setup on the extracted wires: the ECO stage's repair works on the placement estimate of the nets that it
+# changes, and top-pass5's second ECO stage read +5.2 ps there and -66.7 ps on its final database (a reset
+# fanout into the spine's mast_position registers). Only Vt swaps run here, once the incremental route has
+# taken its nets: the flavours share one layout, so a swap moves no pin and needs no new wire, where a swap
+# inside the incremental route tears up the cell's wires. No register takes the SLVT flavour.
+set_dont_use [get_lib_cells -quiet {*/SDF*_ASAP7_75t_SL */DFF*_ASAP7_75t_SL */DHL*_ASAP7_75t_SL */DLL*_ASAP7_75t_SL */ASYNC*_ASAP7_75t_SL}]
+set vt_before {}
+foreach inst [$block getInsts] {
+  dict set vt_before [$inst getName] [[$inst getMaster] getName]
+}
+# with -sequence "vt_swap" alone the repair still sized 17 cells up and swapped the pins of 20 in top-pass5's
+# first try of this step, so every other move is switched off, and a cell that still leaves its layout is
+# put back
+if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "vt_swap" -skip_pin_swap \
+              -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp} message]} {
+  puts "trim: the Vt swap for setup stopped: $message"
+}
+set vt_swapped 0
+set put_back 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $vt_before $name]} {
+    error "trim: the Vt swap added $name"
+  }
+  set master [dict get $vt_before $name]
+  set now [[$inst getMaster] getName]
+  if {$master ne $now} {
+    if {[regsub {_(R|L|SL)$} $master {}] ne [regsub {_(R|L|SL)$} $now {}]} {
+      puts "trim: $name put back from $now to $master"
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr put_back
+    } else {
+      incr vt_swapped
+    }
+  }
+}
+puts "trim: $vt_swapped cells swapped to another Vt for setup, $put_back cells put back"
+report_worst_slack -max
+report_worst_slack -min
+
 # a design that routes its ECOs in processes of their own (the top: eco_route.tcl, eco_route.sh) saves here
 if {[info exists ::env(ECO_REPAIRED)]} {
   save_stage $::env(ECO_REPAIRED)

@@ -13,6 +13,9 @@ The top's fourth pass (top-pass4, runs/top_pass4.rst) is routed and streamed, an
 These are slack (setup -148.3 ps at SS on 87 endpoints of the crossing bus and -94.6 ps on 58 of its outputs, hold met at +3.7 ps), electrical (408 pins over the slew limit), clocks (port skew 79.5 ps against 50 ps, top-pass3 174.7 ps, and a clock slew of 101.8 ps at 3 pins), routing (12 router markers and 4 shorts at one spot of the spine) and lvs (3 shorts there).
 The slack and slew misses come from the ECO stage, whose repairs had no parasitics for the nets that they added and so left BUFx2 cells on 30 to 40 fF of wire. The stage now estimates those nets from placement, and a trial of its repairs on the same routed database read -57.1 ps at the slot counter in place of the -35.9 ps that became -195.9 ps after the route; a second ECO stage with the estimate was stopped when its route did not converge within the working period.
 The top's fifth pass (top-pass5, the current commit's design) adds the slot counter's registered flag, the RU egress registers lined up in the spine and the routed partition's views from placement on, since the clock tree stage's views were up to 73.5 ps looser at the downlink inputs. It reached its clock tree stage at -1.7 ps with 121 port registers beyond 50 ps (top-pass4: -32.1 ps and 271), a global route with no overflow, and a detailed route with 0 markers (runs/top_pass5.rst). Its ECO stage needed five tries: the setup repair stops with GRT-0703 on this database, so the stage falls back to sizing moves (-125.8 ps to -7.3 ps on the extraction with the estimate for changed nets), and its route now runs in a process of its own, since a route run again in the same session after a stop on DRT-1231 began from far more markers (86,597 after its first pass, against 61,488 in a route that never stopped). In that form the route ended with 23 router markers, and top-pass5 has a final database and GDS. A whole sign-off run on them (not recorded) passes routing and lvs (top-pass4: 12 markers, 3 LVS shorts), ir, grid, crossings, gatesim, equiv and rtl, and leaves slack (setup -77.5 ps at SS, outputs -33.2 ps, hold -34.1 ps at FF on the SRS inputs; top-pass4 -148.3 ps), electrical (56 pins over the slew limit; 408), clocks (port skew 90.4 ps at SS, the SRS input registers; clock slew now passes) and structure (one delay cell left with no connections when the setup repair stopped) in `signoff/pending`; drc passes. The setup repair's stop comes from its buffer removal: without it, a trial on the same database ran to its end at +5.2 ps on the extraction, and the ECO stage now repairs that way first (runs/top_pass5.rst).
+The sixth ECO stage on top-pass5's routed database repaired that way (+5.2 ps on its estimate), and its final database reads setup -66.7 ps at sign-off (a reset fanout into the spine's registers), outputs -21.9 ps, hold -33.6 ps at FF on the SRS inputs, 60 slew pins and port skew 89.8 ps; structure passes (a run of those four checks, not recorded).
+All port registers beyond 50 ps hang below two long-wire buffers that the tree builder put between a tree level at y = 146 um and the south strip; they are also the worst setup launch and the worst hold capture.
+A trim stage now follows the top's ECO stage: it feeds such subtrees from higher up the tree, trades delay cells, repairs slew on the extraction, repairs hold and swaps Vt for setup; on the sixth ECO stage's database it read 0 port registers beyond 50 ps on the estimate and setup -28.1 ps, hold +0.8 ps before its route (runs/top_pass5.rst).
 runs/runs.rst lists every earlier pass and its record.
 
 ## RTL freeze
@@ -39,10 +42,10 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 | partition static IR drop | at most 1.0% | 0.48% VDD, 0.50% VSS (3.5 mV) | mast-pass7 |
 | partition DRC, LVS, routing, rtl | clean, equivalent | 0 judged markers, LVS pass, 0 router markers, rtl check pass; whole sign-off run SIGNOFF PASS | mast-pass7 |
 | partition power | | 40.2 mW (workload, TT) | mast-pass7 |
-| top setup at SS | met | -77.5 ps on 558 endpoints at sign-off, outputs -33.2 ps, hold -34.1 ps at FF on the SRS inputs (top-pass4: -148.3 ps, hold +3.7 ps) | top-pass5, whole sign-off run not recorded |
+| top setup at SS | met | -66.7 ps on 571 endpoints at sign-off, outputs -21.9 ps, hold -33.6 ps at FF on the SRS inputs (top-pass5's fifth ECO stage: -77.5 ps; top-pass4: -148.3 ps) | top-pass5, sixth ECO stage, sign-off run of four checks, not recorded |
 | top routing, DRC, LVS | see the specification | routing and lvs checks pass; drc passes; 23 router markers left by the ECO route (top-pass4: 12 markers, 3 LVS shorts) | top-pass5, whole sign-off run not recorded |
 | top static IR drop | at most 2.0% | `ir` check passes on the final database (top-pass3: 16.4% VDD, 24.7% VSS) | top-pass4, top-pass5 |
-| top port skew | 50 ps at each corner | 90.4 ps at SS, 205 of 2,257 port registers over, the SRS input registers (top-pass4: 79.5 ps, 287 over) | top-pass5, whole sign-off run not recorded |
+| top port skew | 50 ps at each corner | 89.8 ps at SS, 204 of 2,257 port registers over, the SRS input and UB pipe registers below two long-wire buffers of the tree (top-pass4: 79.5 ps, 287 over) | top-pass5, sixth ECO stage, sign-off run of four checks, not recorded |
 | top crossings | every crossing listed | `crossings` check passes, 7 of 7 items | top-pass4 |
 | partition cells | locked planned size 56,000 (1.5 times allowed in synthesis) | 55,158 cells in the final netlist, buffers and ties aside; 60,102 synthesized | mast-pass3 |
 | top cells | locked planned size 36,000 | 67,844 placed own cells, 11,676 flops | top-pass3 |
@@ -59,13 +62,14 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 ## Open
 
 - The partition meets setup by 10.2 ps at sign-off and 15.4 ps in the flow's timing, short of the 30 ps that the frozen design keeps for the kit update, and hold by 0.7 ps on one scan input (`scan_in[11]` into `dl_credit_reg/SI`, -4.8 ps in the flow's timing, which its hold repair does not mend). mast-pass7 was built before the ECO and trim stages gained their parasitic estimate, so the next `make` builds the partition again from its ECO stage.
-- Top sign-off (signoff/pending): slack, electrical, clocks, routing and lvs in top-pass4, as above. Top-pass5 carries the fixes for the slot counter path, the late RU egress registers and the partition views, and the ECO stage's estimate; its final database's sign-off run (not recorded) leaves slack, electrical, clocks and structure, with routing and lvs passing.
+- Top sign-off (signoff/pending): slack, electrical and clocks on top-pass5's sixth ECO stage, as above; the recorded whole run is still top-pass4's. The trim stage's route, final database and a whole recorded sign-off run on them are not done.
+- The tree builder reaches the south strip's port registers through long-wire buffers from a tree level at y = 146 um; the trim stage's feed mends their lateness after the route, and the next pass's tree should not make it.
 - The slot counter flag's load at alignment can never be 1 from the pins: index 61439 would need an alignment beat of index 26 or 61466, which the index check refuses, so a fault in that load is invisible (bench run `window` checks that such beats are dropped and leave the time base unaligned). The slot counter's increment at alignment (index 27) is unreachable for the same reason.
 - The second ECO stage of top-pass4 (with the estimate) routed far more slowly than the first (49,973 markers after three passes against 6,516); it had stopped on DRT-1231 and run its route again in the same session, as top-pass5's fourth ECO try did (86,597 markers after the first pass), which is why the ECO route now runs in processes of its own.
 - The ECO stage's setup repair stops with GRT-0703 (no routing segment reaches the pin position) on top-pass5's routed database whenever its buffer removal move is on; the stage now repairs without it first. The net it stops on is not known.
 - The router's 12 markers in top-pass4's spine (x = 417 to 433 um, y = 148 to 152 um) are not traced; the ECO stage now routes again where its route leaves markers. The clock slew of 101.8 ps at `u_dl_ingress.credit_return[3]_reg/CLK` came from a register hung on a tree net far from its driver; the ECO stage now buffers such clock pins (on top-pass4's final database it found exactly the three pins that sign-off failed).
 - The top's register tree reaches about 680 ps at the port registers at SS (mean in top-pass4's ECO stage, on its extraction), against about 310 ps inside a partition, so the top's registers are clocked well after the partitions' own.
-- The top's ECO route stopped on DRT-1231 at two of `u_mast1`'s pins in top-pass3; the stage retries after tearing those nets up, and the cause is not found.
+- The top's ECO route stopped on DRT-1231 at two of `u_mast1`'s pins in top-pass3, and at `u_mast5/dl_data[63]` in each of top-pass5's last three ECO stages (an M5 pin under the spine's most crowded columns, where the router's last markers also lie); the stage retries after tearing those nets up, and the cause is not found.
 - Flat timing's port paths count their budgets from a flat mean that takes in the partitions' registers, so they are reported and not judged (func SS -167.9 ps at `ub_out_data[379]`, FF hold -29.2 ps at `srs_data[63]` in top-pass4).
 - The kit-update ECO is not started.
 - Mutant survivors: five at the partition and three at the top; the top's third, in the increment write stage's reset, changes nothing that the pins can see (runs/bench_mutants.rst); six of the others are equivalent under the inputs that the specification allows and one needs 8,192 slot starts.
