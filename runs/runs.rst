@@ -223,14 +223,14 @@ Area is standard cells, taps and macros.
      - both downlink buffer gates LVT, 10 hold cells
    * - top-pass5
      - ``dpc_top`` with the slot counter flag, the RU egress registers in the spine, the routed views of mast-pass7 from placement on, and the ECO stage's parasitic estimate; 3 threads to the global route, 6 from the detailed route
-     - GDS and a whole sign-off run, not recorded: 23 checks pass (drc, routing and lvs among them); sixth ECO stage to GDS and a run of four checks, not recorded; trim stage routing
-     - -77.5 (sign-off, fifth ECO stage), -66.7 (sign-off, sixth); -1.7 after the tree, -20.0 on global routing, -125.8 on the routed extraction before the ECO repairs (flow's)
-     - -10,280 (sign-off, 558 endpoints, fifth ECO stage); -353.7 on global routing (flow's)
-     - -34.1 and -33.6 at FF (sign-off, SRS inputs, fifth and sixth ECO stages); +13.2 after the tree, -13.0 on global routing, -24.4 on the routed extraction
+     - GDS and a whole sign-off run, not recorded: 23 checks pass (drc, routing and lvs among them); sixth ECO stage to GDS and a run of four checks, not recorded; trim stage to GDS and a whole sign-off run, recorded
+     - -41.3 (sign-off, trim stage), -66.7 (sixth ECO stage), -77.5 (fifth); -1.7 after the tree, -20.0 on global routing, -125.8 on the routed extraction before the ECO repairs (flow's)
+     - -691.2 (sign-off, 63 endpoints, trim stage), -10,280 (558 endpoints, fifth ECO stage); -353.7 on global routing (flow's)
+     - -51.8 at FF (sign-off, SRS inputs, trim stage), -33.6 and -34.1 (sixth and fifth ECO stages); +13.2 after the tree, -13.0 on global routing, -24.4 on the routed extraction
      - 0
-     - 0 router markers after the detailed route, 23 and 55 after the fifth and sixth ECO routes; routing and lvs checks pass (fifth)
+     - 0 router markers after the detailed route, 23 and 55 after the fifth and sixth ECO routes, 0 after the trim stage's route; routing and lvs checks pass (fifth ECO stage, trim stage)
      - not read
-     - port skew 90.4 and 89.8 ps at SS (205 and 204 of 2,257 over), 56 and 60 slew pins; one orphan delay cell in the fifth (structure), none in the sixth
+     - port skew 98.0 ps at SS after the trim stage (46 of 2,257 over; 90.4 and 89.8 ps, 205 and 204 over, after the fifth and sixth ECO stages); 7 slew pins (56, 60); one orphan delay cell in the fifth ECO stage (structure)
 
 Records of the runs that decided something:
 

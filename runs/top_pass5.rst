@@ -173,12 +173,54 @@ The stage on the sixth ECO stage's database (``13_trim``, 12 threads): on the ex
 - design repair on the extraction: 337 slew misses, 233 buffers in 324 nets, 14 cells resized; hold repair: 282 endpoints, 197 hold cells; 444 cells added, moved or resized, 1,222 nets torn up for the route; setup -66.65 ps, hold +15.0 ps;
 - Vt swap for setup once the incremental global route had taken its nets (a swap between the kit's Vt flavours moves no pin): 864 cells, setup -66.65 to -28.05 ps, hold +15.0 to +0.8 ps. Its first form, ``repair_timing -sequence "vt_swap"``, also sized 17 cells up and swapped the pins of 20; the stage's check stopped it, and the repair now runs with every other move switched off, and puts back any cell that leaves its layout.
 
-Its route started from 9,686 markers after the first pass.
+Its route (eco_route.sh, one process, no DRT-1231 stop) went 9,686, 975, 617, 83, 31, 12, 12, 0 markers; the stage took 3,721 s.
+Final database (flow's extraction): setup -41.30 ps at SS (TNS -716.6 ps; the sixth ECO stage's -66.65 ps and -10,183.4 ps), worst ``u_srs_ingress.input_data[30]_reg`` to ``mast_srs_data[222]_reg``; hold -50.37 ps at ``srs_data[63]``.
+
+Port registers on the flow's extraction of that database (same trace as above): the subtree of ``clkbuf_6_10__f`` is inside the window, and the 40 registers below ``wire18600`` are the only ones beyond 50 ps, +59.1 to +65.1 ps at SS and +51.7 to +57.7 ps at FF, against +32.0 ps predicted for the subtree of ``clkbuf_5_6_0``.
+Its new wire from ``clknet_3_1_2_clk_core_regs`` runs about 78 um where the old one ran 40 um, which the feed took to cost as much as the old; with the estimate that the stage used for the fed nets, those registers read about 30 ps earlier than they are, and the stage's delay cell trade and hold repair judged the SRS inputs below ``wire18600`` from those arrivals, the likely cause of their hold misses (not traced cell by cell).
+
+Trim stage's final database and sign-off
+========================================
+
+A whole sign-off run with ``--record`` (12 jobs, ``build/signoff/dpc_top``) read the trim stage's final database and GDS, and ended SIGNOFF OPEN: 26 checks pass, and slack, clocks and electrical fail only on items in their pending rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - trim stage
+     - sixth ECO stage (run of four checks)
+   * - slack
+     - setup -41.3 ps at SS on 63 of 30,331 endpoints (``u_srs_ingress.input_data[30]_reg`` to ``mast_srs_data[222]_reg``); outputs -15.5 ps on 4 (``u_ru_egress3.shown_reg`` to ``ru3_tdata[26]``); hold -51.8 ps at FF on 136 endpoints, -42.8 ps at TT on 64, -21.3 ps at SS on 38, the SRS inputs below ``wire18600`` (``srs_data[63]``)
+     - setup -66.7 ps on 571 endpoints, outputs -21.9 ps, hold -33.6 ps at FF
+   * - electrical
+     - 7 pins over the slew limit at SS, worst 373.5 ps at ``wire13471/A``; 3 at TT and FF
+     - 60 pins, worst 462.8 ps
+   * - clocks
+     - port skew 98.0 ps at SS (46 of 2,257 over), 86.8 ps at TT (42), 80.1 ps at FF (41), latest ``u_blend.sample_doppler[436]_reg/CLK`` at 762.4 ps against a mean of 664.3 ps
+     - 89.8 ps at SS (204 over)
+   * - routing, lvs, structure, ir, grid, crossings, gatesim, equiv, rtl, sdc, exceptions, constrained, power, corners, parasitics, mutants, bench, coverage, design, size, placement, macros, lock
+     - pass
+     - structure passes; the others not run
+   * - drc, levels, goals
+     - pass (drc 2,981 s, the deck on 542 of 2,706 windows)
+     - not run
+   * - record
+     - 16 figures written to ``runs/signoff.csv``
+     - not run
+
+The latest port register is now ``u_blend.sample_doppler[436]_reg``, below ``clkbuf_5_7_0`` and ``clkbuf_4_3_0`` on ``clknet_3_1_2_clk_core_regs``: the two subtrees fed from that net made its other subtrees later, which the feed did not count.
+Together with the 40 SRS input registers below ``wire18600`` (+65.1 ps on the flow's extraction), 46 port registers are beyond 50 ps, against 204 before the stage.
+
+Flat timing (``scripts/flat_timing.sh`` on this run's parasitics and mast-pass7's, every partition copy annotated), register to register: func SS setup -41.3 ps (TNS -5,445.5 ps), hold +12.4 ps; func FF setup +231.5 ps, hold -18.3 ps (``u_cfg.window_drops[18]_reg`` to ``u_cfg.status_read[18]_reg``, not traced); shift SS setup +556.7 ps, hold +21.6 ps; shift FF hold -18.3 ps (same path). Port paths, reported and not judged: func SS setup -68.9 ps and hold -75.8 ps, func FF hold -78.6 ps.
+
+Own checks on the final database: ``scripts/check_top_floorplan.py`` 0 misses (SLVT 6.2% of 80,750 cells, no SLVT register; channels 11.664 um, pins east 514, north 288, south 570, west 1,051); ``scripts/scan_shift.sh dpc_top`` passes, 208 chains over 76,840 flops (461 s).
+Picture: ``img/dpc_top_routed_trim.png`` (``flow/common/image.tcl`` at ``IMAGE_WIDTH`` = 640, reduced to 64 colours with ImageMagick).
 
 Not done
 ========
 
-- The trim stage's route, final database and a whole, recorded sign-off run on them.
+- The feed's choice counts neither the length of the new wire (the subtree of ``clkbuf_5_6_0`` came out 33 ps later than predicted) nor the load that it adds to the source net (``u_blend.sample_doppler[436]_reg`` now latest); the trim stage's delay cell trade and hold repair read the fed subtrees from the placement estimate, which was about 30 ps early.
 - The cause of GRT-0703 in the setup repair is not found; the net it stopped on is not known.
 - The tree builder's long-wire buffers to the south strip come from a tree level at y = 146 um; the next pass's tree should reach the strip from a level nearer to it, rather than by the trim stage's feed.
 - The route's stop on DRT-1231 at ``u_mast5/dl_data[63]`` in every ECO stage, and the crowded spine columns around it (x = 320 to 460 um), are not mended.

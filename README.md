@@ -9,13 +9,14 @@ The target is ASAP7 at 1.0 GHz with 48 SRAM macros.
 
 The design is **not signed off** as a whole.
 The partition is signed off: its seventh pass (mast-pass7, recorded in `runs/signoff.csv`) ends its whole sign-off run in SIGNOFF PASS, with setup +10.2 ps and hold +0.7 ps at SS (runs/mast_pass7.rst). Its last miss, setup into the enable of a downlink buffer's clock gate (-5.9 ps in mast-pass6), was closed by the gate's LVT flavour in the trim stage. The top is not signed off.
-The top's fourth pass (top-pass4, runs/top_pass4.rst) is routed and streamed, and its whole sign-off run is recorded in `runs/signoff.csv`: 21 checks pass, among them ir (the rebuilt grid and bump file; top-pass3 dropped 16.4% and 24.7%), drc, grid, crossings, levels, rtl and gatesim, and five stay open in `signoff/pending`.
+The top's fourth pass (top-pass4, runs/top_pass4.rst) is routed and streamed, and its whole sign-off run was recorded in `runs/signoff.csv` until top-pass5's replaced it: 21 checks pass, among them ir (the rebuilt grid and bump file; top-pass3 dropped 16.4% and 24.7%), drc, grid, crossings, levels, rtl and gatesim, and five stay open in `signoff/pending`.
 These are slack (setup -148.3 ps at SS on 87 endpoints of the crossing bus and -94.6 ps on 58 of its outputs, hold met at +3.7 ps), electrical (408 pins over the slew limit), clocks (port skew 79.5 ps against 50 ps, top-pass3 174.7 ps, and a clock slew of 101.8 ps at 3 pins), routing (12 router markers and 4 shorts at one spot of the spine) and lvs (3 shorts there).
 The slack and slew misses come from the ECO stage, whose repairs had no parasitics for the nets that they added and so left BUFx2 cells on 30 to 40 fF of wire. The stage now estimates those nets from placement, and a trial of its repairs on the same routed database read -57.1 ps at the slot counter in place of the -35.9 ps that became -195.9 ps after the route; a second ECO stage with the estimate was stopped when its route did not converge within the working period.
 The top's fifth pass (top-pass5, the current commit's design) adds the slot counter's registered flag, the RU egress registers lined up in the spine and the routed partition's views from placement on, since the clock tree stage's views were up to 73.5 ps looser at the downlink inputs. It reached its clock tree stage at -1.7 ps with 121 port registers beyond 50 ps (top-pass4: -32.1 ps and 271), a global route with no overflow, and a detailed route with 0 markers (runs/top_pass5.rst). Its ECO stage needed five tries: the setup repair stops with GRT-0703 on this database, so the stage falls back to sizing moves (-125.8 ps to -7.3 ps on the extraction with the estimate for changed nets), and its route now runs in a process of its own, since a route run again in the same session after a stop on DRT-1231 began from far more markers (86,597 after its first pass, against 61,488 in a route that never stopped). In that form the route ended with 23 router markers, and top-pass5 has a final database and GDS. A whole sign-off run on them (not recorded) passes routing and lvs (top-pass4: 12 markers, 3 LVS shorts), ir, grid, crossings, gatesim, equiv and rtl, and leaves slack (setup -77.5 ps at SS, outputs -33.2 ps, hold -34.1 ps at FF on the SRS inputs; top-pass4 -148.3 ps), electrical (56 pins over the slew limit; 408), clocks (port skew 90.4 ps at SS, the SRS input registers; clock slew now passes) and structure (one delay cell left with no connections when the setup repair stopped) in `signoff/pending`; drc passes. The setup repair's stop comes from its buffer removal: without it, a trial on the same database ran to its end at +5.2 ps on the extraction, and the ECO stage now repairs that way first (runs/top_pass5.rst).
 The sixth ECO stage on top-pass5's routed database repaired that way (+5.2 ps on its estimate), and its final database reads setup -66.7 ps at sign-off (a reset fanout into the spine's registers), outputs -21.9 ps, hold -33.6 ps at FF on the SRS inputs, 60 slew pins and port skew 89.8 ps; structure passes (a run of those four checks, not recorded).
 All port registers beyond 50 ps hang below two long-wire buffers that the tree builder put between a tree level at y = 146 um and the south strip; they are also the worst setup launch and the worst hold capture.
-A trim stage now follows the top's ECO stage: it feeds such subtrees from higher up the tree, trades delay cells, repairs slew on the extraction, repairs hold and swaps Vt for setup; on the sixth ECO stage's database it read 0 port registers beyond 50 ps on the estimate and setup -28.1 ps, hold +0.8 ps before its route (runs/top_pass5.rst).
+A trim stage now follows the top's ECO stage: it feeds such subtrees from higher up the tree, trades delay cells, repairs slew on the extraction, repairs hold and swaps Vt for setup; on the sixth ECO stage's database it read 0 port registers beyond 50 ps on the estimate and setup -28.1 ps, hold +0.8 ps before its route, which then ended with 0 markers.
+The whole sign-off run on the trim stage's final database, recorded in `runs/signoff.csv`, ends SIGNOFF OPEN (26 checks pass, drc among them): setup -41.3 ps at SS on 63 endpoints, outputs -15.5 ps, hold -51.8 ps at FF on the SRS inputs, 7 slew pins and port skew 98.0 ps (46 port registers over) stay open in `signoff/pending`, and routing, lvs, structure and ir pass among the others. The feed brought the first long-wire subtree inside the window, left the second at +65 ps, since its new wire is twice as long as the old one, and made a third subtree on its source net later (runs/top_pass5.rst).
 runs/runs.rst lists every earlier pass and its record.
 
 ## RTL freeze
@@ -42,27 +43,27 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 | partition static IR drop | at most 1.0% | 0.48% VDD, 0.50% VSS (3.5 mV) | mast-pass7 |
 | partition DRC, LVS, routing, rtl | clean, equivalent | 0 judged markers, LVS pass, 0 router markers, rtl check pass; whole sign-off run SIGNOFF PASS | mast-pass7 |
 | partition power | | 40.2 mW (workload, TT) | mast-pass7 |
-| top setup at SS | met | -66.7 ps on 571 endpoints at sign-off, outputs -21.9 ps, hold -33.6 ps at FF on the SRS inputs (top-pass5's fifth ECO stage: -77.5 ps; top-pass4: -148.3 ps) | top-pass5, sixth ECO stage, sign-off run of four checks, not recorded |
+| top setup at SS | met | -41.3 ps on 63 endpoints at sign-off, outputs -15.5 ps, hold -51.8 ps at FF on 136 endpoints, the SRS inputs (sixth ECO stage: -66.7 ps on 571; top-pass4: -148.3 ps) | top-pass5 through the trim stage, whole sign-off run recorded |
 | top routing, DRC, LVS | see the specification | routing and lvs checks pass; drc passes; 23 router markers left by the ECO route (top-pass4: 12 markers, 3 LVS shorts) | top-pass5, whole sign-off run not recorded |
 | top static IR drop | at most 2.0% | `ir` check passes on the final database (top-pass3: 16.4% VDD, 24.7% VSS) | top-pass4, top-pass5 |
-| top port skew | 50 ps at each corner | 89.8 ps at SS, 204 of 2,257 port registers over, the SRS input and UB pipe registers below two long-wire buffers of the tree (top-pass4: 79.5 ps, 287 over) | top-pass5, sixth ECO stage, sign-off run of four checks, not recorded |
+| top port skew | 50 ps at each corner | 98.0 ps at SS, 46 of 2,257 port registers over (sixth ECO stage: 89.8 ps, 204 over; top-pass4: 79.5 ps, 287 over) | top-pass5 through the trim stage, whole sign-off run recorded |
 | top crossings | every crossing listed | `crossings` check passes, 7 of 7 items | top-pass4 |
 | partition cells | locked planned size 56,000 (1.5 times allowed in synthesis) | 55,158 cells in the final netlist, buffers and ties aside; 60,102 synthesized | mast-pass3 |
 | top cells | locked planned size 36,000 | 67,844 placed own cells, 11,676 flops | top-pass3 |
 | partition utilization | 53% | 52.1% routed at the frozen outline 187.488 x 137.43 um | mast-pass7, `scripts/check_floorplan.py` |
 | die aspect | 2.5:1, long side east-west | 815.40 x 326.16 um (2.50), the frozen outline | top-pass2 floorplan report |
 | plain channels | at most 12 um | 11.664 um | top-pass2 |
-| SLVT share | at most 35%, no SLVT flop | partition 13.4% routed, top 5.2% routed (4,157 of 80,294 cells), no SLVT flop | mast-pass7, top-pass5, own floorplan checks |
+| SLVT share | at most 35%, no SLVT flop | partition 13.4% routed, top 6.2% routed (5,041 of 80,750 cells), no SLVT flop | mast-pass7, top-pass5 through the trim stage, own floorplan checks |
 | scan chains | at most 400 flops, one clock each | partition 22 of at most 369 (mast-pass3), top 30 of at most 384 (29 on `clk_core`, one on `clk_cfg`, top-pass2) | own floorplan check, scan stitch log |
-| scan shift through every chain | pass | partition 22 chains (8,109 flops) pass on the final database (mast-pass7); top 208 chains over 76,840 flops pass on the final database (top-pass5, 360 s; top-pass4: 76,839) | `scripts/scan_shift.sh` |
+| scan shift through every chain | pass | partition 22 chains (8,109 flops) pass on the final database (mast-pass7); top 208 chains over 76,840 flops pass on the final database (top-pass5 through the trim stage, 461 s; top-pass4: 76,839) | `scripts/scan_shift.sh` |
 | line and branch coverage | 90% | partition 99.4% and 97.6% (mast-pass3 and mast-pass7), top 1,637 of 1,649 lines and 748 of 761 branches (bench-align) | mast-pass7, bench_mutants |
 | mutants caught | 26 of 30, 14 of 20 | partition 28 and 17 (mast-pass7), top 28 and 19 (bench-align; survivor 101 in the increment write stage's reset) | mast-pass7, bench_mutants |
-| flat timing | met in both modes at SS and FF | register to register: func SS setup -144.2 ps, func FF hold +3.3 ps, shift SS +549.7 and +23.6 ps, shift FF hold +8.1 ps (top-pass3: func FF hold -5.1 ps) | top-pass4 with mast-pass7, `scripts/flat_timing.sh` |
+| flat timing | met in both modes at SS and FF | register to register: func SS setup -41.3 ps, hold +12.4 ps; func FF hold -18.3 ps (`u_cfg.window_drops[18]_reg` to `u_cfg.status_read[18]_reg`, not traced); shift SS +556.7 and +21.6 ps, shift FF hold -18.3 ps (top-pass4: func SS -144.2 ps, func FF hold +3.3 ps) | top-pass5 through the trim stage with mast-pass7, `scripts/flat_timing.sh` |
 
 ## Open
 
 - The partition meets setup by 10.2 ps at sign-off and 15.4 ps in the flow's timing, short of the 30 ps that the frozen design keeps for the kit update, and hold by 0.7 ps on one scan input (`scan_in[11]` into `dl_credit_reg/SI`, -4.8 ps in the flow's timing, which its hold repair does not mend). mast-pass7 was built before the ECO and trim stages gained their parasitic estimate, so the next `make` builds the partition again from its ECO stage.
-- Top sign-off (signoff/pending): slack, electrical and clocks on top-pass5's sixth ECO stage, as above; the recorded whole run is still top-pass4's. The trim stage's route, final database and a whole recorded sign-off run on them are not done.
+- Top sign-off (signoff/pending): slack, electrical and clocks on top-pass5 through the trim stage, as above. The feed counts neither the length of the new clock wire nor the load it adds to its source net, and the trim stage judged the fed subtrees from the placement estimate, about 30 ps early, which is the likely cause of the hold misses on the SRS inputs. Flat timing's FF hold miss between `u_cfg.window_drops[18]_reg` and `u_cfg.status_read[18]_reg` is not traced.
 - The tree builder reaches the south strip's port registers through long-wire buffers from a tree level at y = 146 um; the trim stage's feed mends their lateness after the route, and the next pass's tree should not make it.
 - The slot counter flag's load at alignment can never be 1 from the pins: index 61439 would need an alignment beat of index 26 or 61466, which the index check refuses, so a fault in that load is invisible (bench run `window` checks that such beats are dropped and leave the time base unaligned). The slot counter's increment at alignment (index 27) is unreachable for the same reason.
 - The second ECO stage of top-pass4 (with the estimate) routed far more slowly than the first (49,973 markers after three passes against 6,516); it had stopped on DRT-1231 and run its route again in the same session, as top-pass5's fourth ECO try did (86,597 markers after the first pass), which is why the ECO route now runs in processes of its own.
