@@ -209,7 +209,8 @@ A whole sign-off run with ``--record`` (12 jobs, ``build/signoff/dpc_top``) read
      - 16 figures written to ``runs/signoff.csv``
      - not run
 
-The latest port register is now ``u_blend.sample_doppler[436]_reg``, below ``clkbuf_5_7_0`` and ``clkbuf_4_3_0`` on ``clknet_3_1_2_clk_core_regs``: the two subtrees fed from that net made its other subtrees later, which the feed did not count.
+The latest port register is now ``u_blend.sample_doppler[436]_reg``, below ``clkbuf_5_7_0`` and ``clkbuf_4_3_0`` on ``clknet_3_1_2_clk_core_regs``, to which the feed added two subtrees and their wires.
+It is the last register of a scan chain (``scan_out[181]``), and the flow's list of port registers leaves out the scan ports (2,204 registers against sign-off's 2,257), so neither the ECO stage's padding nor the feed sees such registers; its offset before the trim stage was not read.
 Together with the 40 SRS input registers below ``wire18600`` (+65.1 ps on the flow's extraction), 46 port registers are beyond 50 ps, against 204 before the stage.
 
 Flat timing (``scripts/flat_timing.sh`` on this run's parasitics and mast-pass7's, every partition copy annotated), register to register: func SS setup -41.3 ps (TNS -5,445.5 ps), hold +12.4 ps; func FF setup +231.5 ps, hold -18.3 ps (``u_cfg.window_drops[18]_reg`` to ``u_cfg.status_read[18]_reg``, not traced); shift SS setup +556.7 ps, hold +21.6 ps; shift FF hold -18.3 ps (same path). Port paths, reported and not judged: func SS setup -68.9 ps and hold -75.8 ps, func FF hold -78.6 ps.
@@ -222,6 +223,7 @@ Not done
 
 - The feed's choice counts neither the length of the new wire (the subtree of ``clkbuf_5_6_0`` came out 33 ps later than predicted) nor the load that it adds to the source net (``u_blend.sample_doppler[436]_reg`` now latest); the trim stage's delay cell trade and hold repair read the fed subtrees from the placement estimate, which was about 30 ps early.
 - The cause of GRT-0703 in the setup repair is not found; the net it stopped on is not known.
+- The flow's port registers (``port_registers`` in ``flow/common/port_skew.tcl``) leave out the registers on scan port paths, which sign-off counts (53 more, the latest of them ``u_blend.sample_doppler[436]_reg`` at +98.0 ps).
 - The tree builder's long-wire buffers to the south strip come from a tree level at y = 146 um; the next pass's tree should reach the strip from a level nearer to it, rather than by the trim stage's feed.
 - The route's stop on DRT-1231 at ``u_mast5/dl_data[63]`` in every ECO stage, and the crowded spine columns around it (x = 320 to 460 um), are not mended.
 - Flat timing of top-pass5 was not run.
