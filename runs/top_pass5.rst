@@ -218,6 +218,14 @@ Flat timing (``scripts/flat_timing.sh`` on this run's parasitics and mast-pass7'
 Own checks on the final database: ``scripts/check_top_floorplan.py`` 0 misses (SLVT 6.2% of 80,750 cells, no SLVT register; channels 11.664 um, pins east 514, north 288, south 570, west 1,051); ``scripts/scan_shift.sh dpc_top`` passes, 208 chains over 76,840 flops (461 s).
 Picture: ``img/dpc_top_routed_trim.png`` (``flow/common/image.tcl`` at ``IMAGE_WIDTH`` = 640, reduced to 64 colours with ImageMagick).
 
+Trials after the recorded run
+=============================
+
+Both on the trim stage's databases, in a scratch folder, at 12 threads; nothing of them is in the build.
+
+- The port register trace with the scan ports counted (the flow's list with ``scan_in`` and ``scan_out`` let in, ``scan_en`` still out; 2,249 registers) on the trim stage's final database and the flow's extraction gives sign-off's figures: +98.0 ps at SS and +80.1 ps at FF at ``u_blend.sample_doppler[436]_reg``, a single chain-end register on ``clkbuf_leaf_598`` at (370, 149) um, 68 um from its driver; it also finds two chain-end registers early beyond the window, ``u_ru_egress7.entries[0][12]_reg`` (-58.9 ps) and ``u_blend.sample_doppler[798]_reg`` (-59.2 ps).
+- A second pass of the trim stage on its own output (extraction, stage script, route: 0 markers): the feed took the subtree of ``clkbuf_5_6_0`` one level further up, to ``clknet_3_1_1_clk_core_regs``; on the new extraction the latest port register went to +122.8 ps at SS, and the UB pipe registers below ``clkbuf_6_11__f``, on the same source net's other branch, from inside the window to +86.6 ps. Each feed loads its source net and makes that net's other subtrees later, so the feed does not converge when repeated; the late subtrees are for the clock tree stage to avoid.
+
 Not done
 ========
 
