@@ -213,7 +213,8 @@ The latest port register is now ``u_blend.sample_doppler[436]_reg``, below ``clk
 It is the last register of a scan chain (``scan_out[181]``), and the flow's list of port registers leaves out the scan ports (2,204 registers against sign-off's 2,257), so neither the ECO stage's padding nor the feed sees such registers; its offset before the trim stage was not read.
 Together with the 40 SRS input registers below ``wire18600`` (+65.1 ps on the flow's extraction), 46 port registers are beyond 50 ps, against 204 before the stage.
 
-Flat timing (``scripts/flat_timing.sh`` on this run's parasitics and mast-pass7's, every partition copy annotated), register to register: func SS setup -41.3 ps (TNS -5,445.5 ps), hold +12.4 ps; func FF setup +231.5 ps, hold -18.3 ps (``u_cfg.window_drops[18]_reg`` to ``u_cfg.status_read[18]_reg``, not traced); shift SS setup +556.7 ps, hold +21.6 ps; shift FF hold -18.3 ps (same path). Port paths, reported and not judged: func SS setup -68.9 ps and hold -75.8 ps, func FF hold -78.6 ps.
+Flat timing (``scripts/flat_timing.sh`` on this run's parasitics and mast-pass7's, every partition copy annotated), register to register: func SS setup -41.3 ps (TNS -5,445.5 ps), hold +12.4 ps; func FF setup +231.5 ps, hold -18.3 ps (``u_cfg.window_drops[18]_reg`` to ``u_cfg.status_read[18]_reg``); shift SS setup +556.7 ps, hold +21.6 ps; shift FF hold -18.3 ps (same path).
+Traced after the run (the same flat session, one path report): the capture register hangs below ``clkbuf_4_3_0``, whose input net ``clknet_3_1_2_clk_core_regs`` took the two fed subtrees, and at FF that buffer's stage takes 47.3 ps and the leaf buffers below ``clkbuf_6_15__f`` 83.0 to 94.4 ps, so the register is clocked 112 ps after the launching one; the next hold path, ``report_position[19]_reg`` to ``u_tracker.pending_position[2][19]_reg`` (-15.0 ps), is captured below the same buffer. Port paths, reported and not judged: func SS setup -68.9 ps and hold -75.8 ps, func FF hold -78.6 ps.
 
 Own checks on the final database: ``scripts/check_top_floorplan.py`` 0 misses (SLVT 6.2% of 80,750 cells, no SLVT register; channels 11.664 um, pins east 514, north 288, south 570, west 1,051); ``scripts/scan_shift.sh dpc_top`` passes, 208 chains over 76,840 flops (461 s).
 Picture: ``img/dpc_top_routed_trim.png`` (``flow/common/image.tcl`` at ``IMAGE_WIDTH`` = 640, reduced to 64 colours with ImageMagick).

@@ -58,12 +58,12 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 | scan shift through every chain | pass | partition 22 chains (8,109 flops) pass on the final database (mast-pass7); top 208 chains over 76,840 flops pass on the final database (top-pass5 through the trim stage, 461 s; top-pass4: 76,839) | `scripts/scan_shift.sh` |
 | line and branch coverage | 90% | partition 99.4% and 97.6% (mast-pass3 and mast-pass7), top 1,637 of 1,649 lines and 748 of 761 branches (bench-align) | mast-pass7, bench_mutants |
 | mutants caught | 26 of 30, 14 of 20 | partition 28 and 17 (mast-pass7), top 28 and 19 (bench-align; survivor 101 in the increment write stage's reset) | mast-pass7, bench_mutants |
-| flat timing | met in both modes at SS and FF | register to register: func SS setup -41.3 ps, hold +12.4 ps; func FF hold -18.3 ps (`u_cfg.window_drops[18]_reg` to `u_cfg.status_read[18]_reg`, not traced); shift SS +556.7 and +21.6 ps, shift FF hold -18.3 ps (top-pass4: func SS -144.2 ps, func FF hold +3.3 ps) | top-pass5 through the trim stage with mast-pass7, `scripts/flat_timing.sh` |
+| flat timing | met in both modes at SS and FF | register to register: func SS setup -41.3 ps, hold +12.4 ps; func FF hold -18.3 ps (`u_cfg.window_drops[18]_reg` to `u_cfg.status_read[18]_reg`, captured below the trim stage's feed); shift SS +556.7 and +21.6 ps, shift FF hold -18.3 ps (top-pass4: func SS -144.2 ps, func FF hold +3.3 ps) | top-pass5 through the trim stage with mast-pass7, `scripts/flat_timing.sh` |
 
 ## Open
 
 - The partition meets setup by 10.2 ps at sign-off and 15.4 ps in the flow's timing, short of the 30 ps that the frozen design keeps for the kit update, and hold by 0.7 ps on one scan input (`scan_in[11]` into `dl_credit_reg/SI`, -4.8 ps in the flow's timing, which its hold repair does not mend). mast-pass7 was built before the ECO and trim stages gained their parasitic estimate, so the next `make` builds the partition again from its ECO stage.
-- Top sign-off (signoff/pending): slack, electrical and clocks on top-pass5 through the trim stage, as above. The feed counts neither the length of the new clock wire nor the load it adds to its source net, and the trim stage judged the fed subtrees from the placement estimate, about 30 ps early, which is the likely cause of the hold misses on the SRS inputs. Flat timing's FF hold miss between `u_cfg.window_drops[18]_reg` and `u_cfg.status_read[18]_reg` is not traced. The flow's list of port registers leaves out those on scan port paths, which sign-off counts (2,204 against 2,257); the latest port register at sign-off, `u_blend.sample_doppler[436]_reg`, ends a scan chain.
+- Top sign-off (signoff/pending): slack, electrical and clocks on top-pass5 through the trim stage, as above. The feed counts neither the length of the new clock wire nor the load it adds to its source net, and the trim stage judged the fed subtrees from the placement estimate, about 30 ps early, which is the likely cause of the hold misses on the SRS inputs. Flat timing's FF hold miss between `u_cfg.window_drops[18]_reg` and `u_cfg.status_read[18]_reg` is captured below the feed's source net too, clocked 112 ps after its launch. The flow's list of port registers leaves out those on scan port paths, which sign-off counts (2,204 against 2,257); the latest port register at sign-off, `u_blend.sample_doppler[436]_reg`, ends a scan chain.
 - The tree builder reaches the south strip's port registers through long-wire buffers from a tree level at y = 146 um; the trim stage's feed mends their lateness after the route, and the next pass's tree should not make it.
 - The slot counter flag's load at alignment can never be 1 from the pins: index 61439 would need an alignment beat of index 26 or 61466, which the index check refuses, so a fault in that load is invisible (bench run `window` checks that such beats are dropped and leave the time base unaligned). The slot counter's increment at alignment (index 27) is unreachable for the same reason.
 - The second ECO stage of top-pass4 (with the estimate) routed far more slowly than the first (49,973 markers after three passes against 6,516); it had stopped on DRT-1231 and run its route again in the same session, as top-pass5's fourth ECO try did (86,597 markers after the first pass), which is why the ECO route now runs in processes of its own.
