@@ -129,7 +129,7 @@ $(MAST_B)/13_eco.odb: $(MAST_B)/stamps/13_eco.hash $(MAST_B)/12_detail_route.odb
 	$(call mast_run,13_eco,$(MAST_DIR)/12_detail_route.odb,$(MAST_DIR)/13_eco.odb,ECO_REPAIRED=$(MAST_DIR)/13_eco_repaired.odb sh -c '$(MAST_OPENROAD) flow/common/extract.tcl && $(MAST_OPENROAD) flow/common/eco.tcl && sh flow/common/eco_route.sh')
 
 # delay cells on the paths that the ECO route left short of the setup margin traded down, with a route of their nets
-MAST_STAMP_14_trim = $(MAST_COMMON) $(MAST_SDC) $(MAST_ROOT)/flow/common/route_settings.tcl $(MAST_ROOT)/flow/common/extract.tcl $(MAST_ROOT)/flow/common/trim.tcl $(MAST_ROOT)/flow/common/gate_swap.tcl $(MAST_ROOT)/flow/common/hold_trim.tcl $(MAST_B)/stamps/13_eco.hash
+MAST_STAMP_14_trim = $(MAST_COMMON) $(MAST_SDC) $(MAST_ROOT)/flow/common/route_settings.tcl $(MAST_ROOT)/flow/common/extract.tcl $(MAST_ROOT)/flow/common/trim.tcl $(MAST_ROOT)/flow/common/gate_swap.tcl $(MAST_ROOT)/flow/common/hold_trim.tcl $(MAST_ROOT)/flow/common/long_nets.tcl $(MAST_ROOT)/flow/common/spef_without.py $(MAST_B)/stamps/13_eco.hash
 $(MAST_B)/14_trim.odb: $(MAST_B)/stamps/14_trim.hash $(MAST_B)/13_eco.odb
 	$(call mast_run,14_trim,$(MAST_DIR)/13_eco.odb,$(MAST_DIR)/14_trim.odb,sh -c '$(MAST_OPENROAD) flow/common/extract.tcl && $(MAST_OPENROAD) flow/common/trim.tcl')
 

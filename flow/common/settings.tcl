@@ -35,6 +35,10 @@ set clock_tree_options {}
 set global_route_options {-congestion_iterations 100}
 set global_route_incremental_options {}
 
+# repeater for long signal nets whose extracted wires leave their loads' slew over the limit (long_nets.tcl),
+# the cell that the design repair puts on long wires
+set long_net_buffer BUFx16f_ASAP7_75t_R
+
 # ties
 set tie_low TIELOx1_ASAP7_75t_L/L
 set tie_high TIEHIx1_ASAP7_75t_L/H
