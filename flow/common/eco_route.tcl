@@ -1,9 +1,15 @@
-# the ECO stage's route, in a process of its own, from the repaired database that eco.tcl saved.
-# A route that stops on DRT-1231 (a pin with no access point) leaves its partial wires in the session: in
-# top-pass4's second ECO stage and top-pass5's fourth, the route run again in the same session after tearing
-# up the pin's net ended its first pass with 82,550 and 86,597 markers, against 61,488 in top-pass4's first
-# ECO stage, which had no such stop (9,514 after its second pass). So the nets are torn up, the database is
-# saved and the process ends with status 3, and eco_route.sh starts the route again in a new process.
+# the ECO stage's route, in a process of its own, from the repaired database that eco.tcl or trim.tcl saved.
+# The router can stop on DRT-1231 (a pin with no access point), at its start or in a later pass: top-pass3
+# stopped at its start on two of u_mast1's srs_data pins, top-pass5's ECO stages at u_mast5/dl_data[63],
+# and its fourth trim step in its third pass at u_blend.u_square_root.pending_bits[23]_reg/SI, a pin whose
+# cell and neighbours had not moved. By then the router has taken the database's wires into its own
+# structures, so a database saved after the stop has no wires left (the fourth trim step's: 132 MB against
+# 189 MB before its route), and a route started from it routes the whole design again (its first pass: more
+# than 31,000 markers at 60%; top-pass5's fifth ECO try: 49,293 after its first pass, where top-pass4's
+# first ECO stage, which never stopped, had 61,488 and then 9,514). So the database is left as the repairs
+# saved it; the stop is written to a file beside it and the process ends with status 3, and eco_route.sh
+# starts the route again in a new process from that same database, with the router's net order shuffled by
+# a seed that counts the stops, so that it does not take the same way into the same pin.
 source flow/common/load.tcl
 source flow/common/route_settings.tcl
 read_db $::env(ECO_REPAIRED)
@@ -16,42 +22,42 @@ set eco_iterations $route_iterations
 if {[info exists route_eco_iterations]} {
   set eco_iterations $route_eco_iterations
 }
-# the router can stop at its start on a pin with no access point (DRT-1231), on nets that the repairs
-# didn't touch (top-pass3: two of u_mast1's srs_data pins); their wires are then torn up and the route
-# is run again, up to four times in all, with the pins read from the stage's log
+set stop_file $::env(ECO_REPAIRED).stops
+set stops {}
+if {[file exists $stop_file]} {
+  set file [open $stop_file]
+  set stops [split [string trim [read $file]] "\n"]
+  close $file
+}
+set seed_options {}
+if {[llength $stops]} {
+  set seed_options [list -or_seed [llength $stops]]
+  puts "eco: route started again after [llength $stops] stops on DRT-1231 ([join $stops {, }]), seed [llength $stops]"
+}
 set log_file $::env(STAGE_DIR)/logs/[file rootname [file tail $::env(STAGE_OUT)]].log
-if {[catch {detailed_route -output_drc $report_dir/eco_route.drc -droute_end_iter $eco_iterations -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $report_dir/eco_route.drc -droute_end_iter $eco_iterations -verbose 1 \
+              {*}$seed_options} message]} {
   if {![string match *DRT-1231* $message] || ![file exists $log_file]} {
     error "eco: detailed route failed: $message"
   }
+  # the stage's log holds every attempt's output, so the pins already written are left out
   set file [open $log_file]
   set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} [read $file]]]
   close $file
-  set nets {}
+  set new {}
   foreach {word pin} [regexp -all -inline {Pin (\S+) does not} [join $pins "\n"]] {
-    set iterm [[ord::get_db_block] findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: pin $pin of DRT-1231 not found"
-    }
-    lappend nets [$iterm getNet]
-  }
-  if {$nets eq {}} {
-    error "eco: DRT-1231 without a pin in $log_file"
-  }
-  global_route -start_incremental
-  foreach net [lsort -unique $nets] {
-    puts "eco: wires of [$net getName] torn up after DRT-1231"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {[lsearch -exact $stops $pin] < 0} {
+      lappend new $pin
     }
   }
-  # without a report file of its own the route wrote its congestion report under an unreadable name (top-pass3)
-  global_route -end_incremental {*}$global_route_incremental_options \
-    -congestion_report_file $report_dir/congestion_eco_retry.rpt
-  write_db $::env(ECO_REPAIRED).partial
-  file rename -force $::env(ECO_REPAIRED).partial $::env(ECO_REPAIRED)
-  puts "eco: route to be started again in a new process"
+  if {$new eq {}} {
+    # the same pin again: the stop still counts, so the next attempt takes another seed
+    set new [list "[lindex $stops end] (again)"]
+  }
+  set file [open $stop_file a]
+  puts $file [join $new "\n"]
+  close $file
+  puts "eco: the route stopped on DRT-1231 at [join $new {, }]; the repaired database is kept as it was and the route is to be started again in a new process"
   exit 3
 }
 
@@ -70,10 +76,14 @@ proc count_markers {report} {
 set markers [count_markers $report_dir/eco_route.drc]
 puts "eco: $markers markers after the route"
 if {$markers > 0} {
-  # a stop at the start (DRT-1231) leaves the wires as they are
+  # the first route's wires are saved first, since a stop of the second route takes them out of the
+  # database (see above) and that database is then kept as the stage's output
+  check_antennas -report_file $report_dir/antenna_eco.txt
+  save_stage $::env(STAGE_OUT)
   if {[catch {detailed_route -output_drc $report_dir/eco_route_second.drc -droute_end_iter [expr {$eco_iterations + 3}] \
                 -verbose 1} message]} {
-    puts "eco: the second route stopped at its start, the first route's wires stay: $message"
+    puts "eco: the second route stopped, the first route's database is kept: $message"
+    exit 0
   } else {
     puts "eco: [count_markers $report_dir/eco_route_second.drc] markers after the second route"
   }
