@@ -7,9 +7,9 @@
 # 189 MB before its route), and a route started from it routes the whole design again (its first pass: more
 # than 31,000 markers at 60%; top-pass5's fifth ECO try: 49,293 after its first pass, where top-pass4's
 # first ECO stage, which never stopped, had 61,488 and then 9,514). So the database is left as the repairs
-# saved it; the stop is written to a file beside it and the process ends with status 3, and eco_route.sh
-# starts the route again in a new process from that same database, with the router's net order shuffled by
-# a seed that counts the stops, so that it does not take the same way into the same pin.
+# saved it; the stop's pin is written to a file beside it and the process ends with status 3, and
+# eco_route.sh starts the route again in a new process from that same database, with the nets of every
+# pin in that file torn up (below).
 source flow/common/load.tcl
 source flow/common/route_settings.tcl
 read_db $::env(ECO_REPAIRED)
@@ -22,21 +22,37 @@ set eco_iterations $route_iterations
 if {[info exists route_eco_iterations]} {
   set eco_iterations $route_eco_iterations
 }
+# after a stop, the nets of the pins that stopped it lose their wires, so that the first pass routes them
+# with the pins' access points: the fourth trim step's route stopped twice at the same point of its third
+# pass, the second time with the net order shuffled (-or_seed 1), which changed no count of its first
+# passes, and went on once that pin's net had been torn up
 set stop_file $::env(ECO_REPAIRED).stops
 set stops {}
 if {[file exists $stop_file]} {
   set file [open $stop_file]
-  set stops [split [string trim [read $file]] "\n"]
+  set stops [lsort -unique [split [string trim [read $file]] "\n"]]
   close $file
 }
-set seed_options {}
 if {[llength $stops]} {
-  set seed_options [list -or_seed [llength $stops]]
-  puts "eco: route started again after [llength $stops] stops on DRT-1231 ([join $stops {, }]), seed [llength $stops]"
+  global_route -start_incremental
+  foreach pin $stops {
+    set iterm [[ord::get_db_block] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: pin $pin of DRT-1231 not found"
+    }
+    set net [$iterm getNet]
+    puts "eco: wires of [$net getName] torn up after DRT-1231 at $pin"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  # without a report file of its own the route wrote its congestion report under an unreadable name (top-pass3)
+  global_route -end_incremental {*}$global_route_incremental_options \
+    -congestion_report_file $report_dir/congestion_eco_retry.rpt
 }
 set log_file $::env(STAGE_DIR)/logs/[file rootname [file tail $::env(STAGE_OUT)]].log
-if {[catch {detailed_route -output_drc $report_dir/eco_route.drc -droute_end_iter $eco_iterations -verbose 1 \
-              {*}$seed_options} message]} {
+if {[catch {detailed_route -output_drc $report_dir/eco_route.drc -droute_end_iter $eco_iterations -verbose 1} message]} {
   if {![string match *DRT-1231* $message] || ![file exists $log_file]} {
     error "eco: detailed route failed: $message"
   }
@@ -51,8 +67,7 @@ if {[catch {detailed_route -output_drc $report_dir/eco_route.drc -droute_end_ite
     }
   }
   if {$new eq {}} {
-    # the same pin again: the stop still counts, so the next attempt takes another seed
-    set new [list "[lindex $stops end] (again)"]
+    error "eco: the route stopped on DRT-1231 again at a pin whose net was torn up: [join $stops {, }]"
   }
   set file [open $stop_file a]
   puts $file [join $new "\n"]
