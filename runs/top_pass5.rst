@@ -276,3 +276,31 @@ A whole sign-off run with ``--record`` (14 jobs) on that final database and GDS 
 The second step's database and its sign-off outputs are kept in the build folder beside it.
 
 The scan shift simulation (``scripts/scan_shift.sh dpc_top --jobs 1``, one CPU) on the third step's final database: SCAN SHIFT PASS, 208 chains, 76,840 flops, 448 cycles, 645 s. Flat timing was not run on it.
+
+Fourth trim step with the long-net repeaters
+============================================
+
+The three slew pins traced on the third step's final database and the flow's extraction: ``wire13528/A`` (351.5 ps at SS) hangs on a two-pin net from ``wire29497``, a BUFx16f (the largest buffer) at (329.7, 155.3) um, to (403.0, 84.8) um, 143 um away in x and y.
+Every one of the 97 nets with a load pin above 240 ps (the top's design repair limit, 320 ps less its 25% margin) is such a two-pin wire-buffer net, 100 to 156 um long; the trim steps' design repair counted them on the extraction (98 slew violations in the third step) and inserted 2 buffers, since it rebuffers on its own wire model, where these nets are short enough.
+The same kind of net sits in the output path that failed: ``wire29567`` drove 31.3 fF to ``wire10206`` at 272.5 ps of slew and 90.1 ps of wire delay on the way to ``ub_out_data[191]``.
+
+The trim stage now puts one repeater (BUFx16f, the cell the design repair uses on long wires) on each net whose loads the extraction leaves above that limit, halfway between the driver and those loads (``flow/common/long_nets.tcl``), drops the split nets' old extraction for the placement estimate, as for the fed clock nets, and legalizes and routes the repeaters with the repairs' cells.
+A trial on the third step's final database read setup +1.87 ps on the estimate for the split nets, from -5.33 ps (``ub_out_data[191]`` +92.5 ps), and no pin over 240 ps.
+
+The trim script was then run by hand on the third step's routed database, with its own extraction, as the fourth step (7 threads, the route at 14): port registers unchanged (-47.9 to +44.1 ps at SS, -33.1 to +41.6 ps at FF), nothing fed or reclocked, no delay cell traded; 97 repeaters, after which the design repair found no slew violation; 17 hold buffers, 22 cells sized up; setup +2.39 ps, hold +12.07 ps on the estimate for the changed nets; no Vt swap; 297 nets routed again.
+
+Its route stopped on DRT-1231 in its third pass (5,216 and 316 markers after the first two), at ``u_blend.u_square_root.pending_bits[23]_reg/SI``, a pin whose cell and neighbours the step had not moved.
+The ECO route's handling of that stop saved the database and started the route again from it; that database held 132 MB against 189 MB before the route, since the router takes the wires into its own structures, and the route started from it had more than 31,000 markers at 60% of its first pass: it was routing the whole design again.
+The same save stood behind every earlier route that began from far more markers after such a stop (top-pass4's second ECO stage, top-pass5's fourth and fifth ECO tries), which had been put down to routing again in the same session.
+The route now leaves the repaired database as it was and writes the stop beside it (``flow/common/eco_route.tcl``).
+Started again from the repaired database with ``-or_seed 1``, the route gave the same marker counts and stopped at the same pin; with that pin's net torn up first it reached 0 markers, and was then stopped before it saved, since its script was changed while it ran; a new process now tears up the nets of the pins in the stop file before it routes, and the step's route was run so from the repaired database.
+That route went 5,216, 315, 181, 4, 1, 1, 0 markers (14 threads, about 45 minutes), the stop's net routed in its first pass.
+
+Its final database (the flow's scripts by hand, as before; the third step's final database and GDS kept aside): on the flow's extraction setup -26.71 ps from ``u_ub_pipe.stage_data[175]_reg`` to ``ub_out_data[175]_reg`` (the third step's database had met it), over wire-buffer nets at 183.1, 227.4 and 214.6 ps of slew at their loads, with 60.8, 75.6 and 71.6 ps of wire delay, the last one behind a new repeater; the output ``ub_out_data[191]`` at -1.42 ps (from -5.33 ps), its split net at 98.3 ps and the next one at 133.8 ps; hold +11.34 ps; one pin over the slew limit, ``wire13271/A`` at 338.4 ps, on a net that the step had not split.
+No sign-off run was made on it.
+
+Fifth trim step with repeaters on critical paths
+================================================
+
+The long-net rule then also takes a load pin from 150 ps of slew on where its path has less slack than the setup margin (30 ps), and the trim script was run again by hand on the fourth step's routed database, with its own extraction, at 14 threads: 36 nets taken (the worst at 338.4 ps), setup -26.71 ps to -1.42 ps on the estimate for the split nets, 54 cells from the design and hold repairs, 26 sized up, +2.97 ps and hold +11.34 ps before the route; no delay cell traded, nothing fed, no Vt swap; 163 nets routed again.
+The top's make now runs the trim stage six times (``13_trim`` to ``18_trim``), as its database went through it.

@@ -101,3 +101,11 @@ Second clock tree and global route
 The port register trace on that database with global route parasitics (routed again in the trace's session): -18.5 to +49.7 ps at SS and -12.7 to +39.9 ps at FF, none beyond 50 ps (2,250 port registers).
 
 The run was stopped in its first detailed route stage at 15:10 to give the machine to the trial below, and is to go on from ``10_global_route.odb``.
+
+Detailed route and the start of the ECO stage
+=============================================
+
+``11_detail_route_start`` (2,528 s at 14 threads): 12,079 markers after its pass; ``11_detail_route`` (5,433 s at 8 threads): 12 markers after its bounded passes, which the ECO stage's route is left to clear.
+
+``12_eco`` (8 threads) on the routed partition's views: on its extraction setup -118.26 ps and hold -19.22 ps; the design repair inserted 582 buffers in 614 nets (643 slew violations), and the setup repair ran to its end this time, with its buffer removal off (36 buffers, 1,261 cells resized, 1,143 of them Vt swaps), to +18.72 ps on the estimate for the changed nets; 8 hold buffers.
+Its repaired database (``12_eco_repaired.odb``) is saved; the stage was stopped at the start of its route, to give the machine to top-pass5's fourth trim step (runs/top_pass5.rst), and runs again from ``11_detail_route.odb`` with the changed ECO route (its stamp changes with ``eco_route.tcl``).

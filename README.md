@@ -8,15 +8,13 @@ The target is ASAP7 at 1.0 GHz with 48 SRAM macros.
 ![routed partition, mast-pass7](runs/img/dpc_mast_routed.png)
 
 The design is **not signed off** as a whole.
-The partition is signed off: its seventh pass (mast-pass7, recorded in `runs/signoff.csv`) ends its whole sign-off run in SIGNOFF PASS, with setup +10.2 ps and hold +0.7 ps at SS (runs/mast_pass7.rst). Its last miss, setup into the enable of a downlink buffer's clock gate (-5.9 ps in mast-pass6), was closed by the gate's LVT flavour in the trim stage. The top is not signed off.
-The top's fourth pass (top-pass4, runs/top_pass4.rst) is routed and streamed, and its whole sign-off run was recorded in `runs/signoff.csv` until top-pass5's replaced it: 21 checks pass, among them ir (the rebuilt grid and bump file; top-pass3 dropped 16.4% and 24.7%), drc, grid, crossings, levels, rtl and gatesim, and five stay open in `signoff/pending`.
-These are slack (setup -148.3 ps at SS on 87 endpoints of the crossing bus and -94.6 ps on 58 of its outputs, hold met at +3.7 ps), electrical (408 pins over the slew limit), clocks (port skew 79.5 ps against 50 ps, top-pass3 174.7 ps, and a clock slew of 101.8 ps at 3 pins), routing (12 router markers and 4 shorts at one spot of the spine) and lvs (3 shorts there).
-The slack and slew misses come from the ECO stage, whose repairs had no parasitics for the nets that they added and so left BUFx2 cells on 30 to 40 fF of wire. The stage now estimates those nets from placement, and a trial of its repairs on the same routed database read -57.1 ps at the slot counter in place of the -35.9 ps that became -195.9 ps after the route; a second ECO stage with the estimate was stopped when its route did not converge within the working period.
-The top's fifth pass (top-pass5, the current commit's design) adds the slot counter's registered flag, the RU egress registers lined up in the spine and the routed partition's views from placement on, since the clock tree stage's views were up to 73.5 ps looser at the downlink inputs. It reached its clock tree stage at -1.7 ps with 121 port registers beyond 50 ps (top-pass4: -32.1 ps and 271), a global route with no overflow, and a detailed route with 0 markers (runs/top_pass5.rst). Its ECO stage needed five tries: the setup repair stops with GRT-0703 on this database, so the stage falls back to sizing moves (-125.8 ps to -7.3 ps on the extraction with the estimate for changed nets), and its route now runs in a process of its own, since a route run again in the same session after a stop on DRT-1231 began from far more markers (86,597 after its first pass, against 61,488 in a route that never stopped). In that form the route ended with 23 router markers, and top-pass5 has a final database and GDS. A whole sign-off run on them (not recorded) passes routing and lvs (top-pass4: 12 markers, 3 LVS shorts), ir, grid, crossings, gatesim, equiv and rtl, and leaves slack (setup -77.5 ps at SS, outputs -33.2 ps, hold -34.1 ps at FF on the SRS inputs; top-pass4 -148.3 ps), electrical (56 pins over the slew limit; 408), clocks (port skew 90.4 ps at SS, the SRS input registers; clock slew now passes) and structure (one delay cell left with no connections when the setup repair stopped) in `signoff/pending`; drc passes. The setup repair's stop comes from its buffer removal: without it, a trial on the same database ran to its end at +5.2 ps on the extraction, and the ECO stage now repairs that way first (runs/top_pass5.rst).
-The sixth ECO stage on top-pass5's routed database repaired that way (+5.2 ps on its estimate), and its final database reads setup -66.7 ps at sign-off (a reset fanout into the spine's registers), outputs -21.9 ps, hold -33.6 ps at FF on the SRS inputs, 60 slew pins and port skew 89.8 ps; structure passes (a run of those four checks, not recorded).
-All port registers beyond 50 ps hang below two long-wire buffers that the tree builder put between a tree level at y = 146 um and the south strip; they are also the worst setup launch and the worst hold capture.
-A trim stage now follows the top's ECO stage: it feeds such subtrees from higher up the tree, trades delay cells, repairs slew on the extraction, repairs hold and swaps Vt for setup; on the sixth ECO stage's database it read 0 port registers beyond 50 ps on the estimate and setup -28.1 ps, hold +0.8 ps before its route, which then ended with 0 markers.
-The whole sign-off run on the trim stage's final database, recorded in `runs/signoff.csv`, ends SIGNOFF OPEN (26 checks pass, drc among them): setup -41.3 ps at SS on 63 endpoints, outputs -15.5 ps, hold -51.8 ps at FF on the SRS inputs, 7 slew pins and port skew 98.0 ps (46 port registers over) stay open in `signoff/pending`, and routing, lvs, structure and ir pass among the others. The feed brought the first long-wire subtree inside the window, left the second at +65 ps, since its new wire is twice as long as the old one, and made a third subtree on its source net later (runs/top_pass5.rst).
+
+- The partition is signed off: its seventh pass (mast-pass7, recorded in `runs/signoff.csv`) ends its whole sign-off run in SIGNOFF PASS, with setup +10.2 ps and hold +0.7 ps at SS (runs/mast_pass7.rst).
+- The top is not signed off. Its recorded whole sign-off run (`runs/signoff.csv`) read top-pass5's database after three trim steps that followed its trim stage, run by hand with the committed trim script: SIGNOFF OPEN, 27 checks pass (clocks with port skew within 50 ps at every corner, hold, drc, routing, lvs, ir, structure, crossings, gatesim, equiv and rtl among them), and two stay open in `signoff/pending`: slack, with one output at -10.3 ps (`ub_out_data[191]`) where every register path meets setup, and electrical, with 3 pins over the 320 ps slew limit (runs/top_pass5.rst).
+- Those slew pins sit on two-pin wire-buffer nets of 100 to 156 um, which the trim stage's design repair counts on the extraction but does not rebuffer. A fourth trim step with a repeater halfway along each of the 97 such nets routed to 0 markers; on the flow's extraction it read -26.71 ps on one path (three more such nets, at 183 to 227 ps of slew), -1.42 ps at that output and one pin over the limit, and a fifth step with repeaters on such nets of paths short of the setup margin as well (36 nets, +2.97 ps on the estimate before its route) was running when this was written (runs/top_pass5.rst). Neither has had a sign-off run.
+- `make` from this commit builds the top's sixth pass (top-pass6: top-pass5's placement, one clock tree without the tree builder's branch point moves) with the six trim steps; top-pass6 stands at its ECO stage, whose repairs reached +18.72 ps on the estimate before its route (runs/top_pass6.rst).
+
+How the top got here, pass by pass (the power grid and bump file, the port registers' clock trees, the crossing bus, the ECO stage's estimate for new nets, its route in processes of its own, the trim stage's feed of late clock subtrees): runs/top_pass3.rst to runs/top_pass6.rst.
 runs/runs.rst lists every earlier pass and its record.
 
 ## RTL freeze
@@ -63,15 +61,15 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 ## Open
 
 - The partition meets setup by 10.2 ps at sign-off and 15.4 ps in the flow's timing, short of the 30 ps that the frozen design keeps for the kit update, and hold by 0.7 ps on one scan input (`scan_in[11]` into `dl_credit_reg/SI`, -4.8 ps in the flow's timing, which its hold repair does not mend). mast-pass7 was built before the ECO and trim stages gained their parasitic estimate, so the next `make` builds the partition again from its ECO stage.
-- Top sign-off (signoff/pending): SIGNOFF OPEN on top-pass5 with three more trim steps, which the committed trim script made by hand on the trim stage's database (the first two without the size-up): every check passes but slack, with one output at -10.3 ps (`ub_out_data[191]`), and electrical, with 3 pins over the slew limit (`wire13528/A` 351.0 ps at SS, wire buffers of long nets that the trim steps' design repair on the extraction leaves over the limit; not traced). That database is not what `make` builds from this commit: the next pass (top-pass6) starts from the same placement with the changed clock tree and trim stages, and its own sign-off run is to replace this one. The scan shift simulation passes on it (208 chains); flat timing was not run again on it (its figures above are from the trim stage's database).
-- Top-pass6's first clock tree gave every register outside the spine a tree of its region; on global route parasitics those registers arrived 21 to 73 ps after the mean at FF (1,255 port registers beyond the window), as their latency is mostly wire, so the top now builds one tree and leaves its branch points where they fall (runs/top_pass6.rst). Top-pass6 stands at its global route (no overflow, -13.8 ps, hold -3.5 ps, port registers within -18.5 to +49.7 ps at SS on global route parasitics), stopped in its first detailed route stage.
-- The partition clock pins' input slew reaches 181 ps at `u_mast6/clk_core` (top-pass5 with two more trim steps, flow's extraction), on the nets from the partition tree's last wire buffers; not traced.
+- Top sign-off (signoff/pending): SIGNOFF OPEN on top-pass5 with three more trim steps, made by hand with the committed trim script on the trim stage's database (the first two without the size-up): every check passes but slack, with one output at -10.3 ps (`ub_out_data[191]`), and electrical, with 3 pins over the slew limit. The fourth and fifth trim steps (long-net repeaters) on that database have no sign-off run yet. That database is not what `make` builds from this commit: top-pass6 starts from the same placement with the changed clock tree, ECO route and trim stages, and its own sign-off run is to replace this one. The scan shift simulation passes on the third step's database (208 chains); flat timing was not run again on it (its figures above are from the trim stage's database).
+- Top-pass6's first clock tree gave every register outside the spine a tree of its region; on global route parasitics those registers arrived 21 to 73 ps after the mean at FF (1,255 port registers beyond the window), as their latency is mostly wire, so the top now builds one tree and leaves its branch points where they fall (runs/top_pass6.rst). Top-pass6's detailed route ended with 12 markers after its bounded passes, and its ECO stage, whose repairs reached +18.72 ps on the estimate, was stopped at the start of its route and runs again with the changed ECO route.
+- The partition clock pins' input slew reaches 181 ps at `u_mast6/clk_core` and `u_mast7/clk_core` (top-pass5 with three more trim steps, flow's extraction): both hang on one net from the tree's wire buffer `wire18598` (BUFx16f) 80 um west of them, and `u_mast0` and `u_mast1` read 113 ps on the like net from `wire18597`; sign-off's clock slew limit leaves partition clock pins out, and the trim stage's repeaters leave clock nets alone, so these stand.
 - The slot counter flag's load at alignment can never be 1 from the pins: index 61439 would need an alignment beat of index 26 or 61466, which the index check refuses, so a fault in that load is invisible (bench run `window` checks that such beats are dropped and leave the time base unaligned). The slot counter's increment at alignment (index 27) is unreachable for the same reason.
-- The second ECO stage of top-pass4 (with the estimate) routed far more slowly than the first (49,973 markers after three passes against 6,516); it had stopped on DRT-1231 and run its route again in the same session, as top-pass5's fourth ECO try did (86,597 markers after the first pass), which is why the ECO route now runs in processes of its own.
+- The routes that began from far more markers after a stop on DRT-1231 (top-pass4's second ECO stage: 49,973 after three passes against 6,516; top-pass5's fourth and fifth ECO tries: 86,597 and 49,293 after the first pass) started from a database saved after the stop, which held no wires, since the router takes them into its own structures: top-pass5's fourth trim step's was 132 MB against 189 MB. The ECO route now keeps the repaired database, and a new process tears up the stopping pin's net and routes from it (0 markers in that step).
 - The ECO stage's setup repair stops with GRT-0703 (no routing segment reaches the pin position) on top-pass5's routed database whenever its buffer removal move is on; the stage now repairs without it first. The net it stops on is not known.
 - The router's 12 markers in top-pass4's spine (x = 417 to 433 um, y = 148 to 152 um) are not traced; the ECO stage now routes again where its route leaves markers. The clock slew of 101.8 ps at `u_dl_ingress.credit_return[3]_reg/CLK` came from a register hung on a tree net far from its driver; the ECO stage now buffers such clock pins (on top-pass4's final database it found exactly the three pins that sign-off failed).
 - The top's register tree reaches about 680 ps at the port registers at SS (mean in top-pass4's ECO stage, on its extraction), against about 310 ps inside a partition, so the top's registers are clocked well after the partitions' own.
-- The top's ECO route stopped on DRT-1231 at two of `u_mast1`'s pins in top-pass3, and at `u_mast5/dl_data[63]` in each of top-pass5's last three ECO stages (an M5 pin under the spine's most crowded columns, where the router's last markers also lie); the stage retries after tearing those nets up, and the cause is not found.
+- The top's ECO route stopped on DRT-1231 at two of `u_mast1`'s pins in top-pass3, at `u_mast5/dl_data[63]` in each of top-pass5's last three ECO stages (an M5 pin under the spine's most crowded columns, where the router's last markers also lie), and in the third pass of top-pass5's fourth trim step at `u_blend.u_square_root.pending_bits[23]_reg/SI`, whose cell and neighbours had not moved (twice at the same point, the second time with the net order shuffled); the cause is not found.
 - Flat timing's port paths count their budgets from a flat mean that takes in the partitions' registers, so they are reported and not judged (func SS -167.9 ps at `ub_out_data[379]`, FF hold -29.2 ps at `srs_data[63]` in top-pass4).
 - The kit-update ECO is not started.
 - Mutant survivors: five at the partition and three at the top; the top's third, in the increment write stage's reset, changes nothing that the pins can see (runs/bench_mutants.rst); six of the others are equivalent under the inputs that the specification allows and one needs 8,192 slot starts.
