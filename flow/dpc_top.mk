@@ -36,7 +36,7 @@ dpc_top-cts: $(TOP_B)/9_cts.odb
 dpc_top-global-route: $(TOP_B)/10_global_route.odb
 dpc_top-route-start: $(TOP_B)/11_detail_route_start.odb
 dpc_top-route: $(TOP_B)/11_detail_route.odb
-dpc_top-trim: $(TOP_B)/18_trim.odb
+dpc_top-trim: $(TOP_B)/17_trim.odb
 dpc_top-final: $(TOP_B)/final.odb $(TOP_B)/final.gds $(TOP_B)/bumps.toml
 dpc_top-bumps: $(TOP_B)/bumps.toml
 dpc_top-place: $(TOP_B)/8_detail_place.odb $(TOP_B)/reports/summary.txt $(TOP_B)/8_detail_place.png
@@ -72,8 +72,8 @@ $(TOP_B)/stamps/%.hash: top-force
 
 TOP_STAGES := 1_synth 2_floorplan 3_scan_swap 4_pdn 5_global_place 6_scan_stitch 7_repair 8_detail_place \
   9_cts 10_global_route 11_detail_route_start 11_detail_route 12_eco 13_trim 14_trim 15_trim 16_trim 17_trim \
-  18_trim final gds
-$(foreach index,2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21,$(eval $(TOP_B)/stamps/$(word $(index),$(TOP_STAGES)).hash: \
+  final gds
+$(foreach index,2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20,$(eval $(TOP_B)/stamps/$(word $(index),$(TOP_STAGES)).hash: \
   $(TOP_B)/stamps/$(word $(shell expr $(index) - 1),$(TOP_STAGES)).hash))
 $(TOP_B)/stamps/2_floorplan.hash: $(TOP_ABSTRACT_FILES)
 $(TOP_B)/stamps/12_eco.hash: $(TOP_ROUTED_FILES)
@@ -148,11 +148,11 @@ $(TOP_B)/12_eco.odb: $(TOP_B)/stamps/12_eco.hash $(TOP_B)/11_detail_route.odb $(
 
 # the partition's trim stage on the routed and extracted top, with the port feed (port_feed.tcl), its route
 # in processes of its own as in the ECO stage; that route's reports take the ECO stage's names.
-# It runs six times, each on the last one's routed wires and their own extraction: on top-pass5, the first
+# It runs five times, each on the last one's routed wires and their own extraction: on top-pass5, the first
 # left setup at -41.3 ps, port skew at 98.0 ps and hold at -51.8 ps at sign-off, the second and third
 # (the feed and reclock, then repairs on the new wires) met the port window and hold, the fourth (size-up)
-# met every register path, the fifth put repeaters on the long nets that the fourth left over the slew
-# limit (long_nets.tcl), and the sixth on those of the paths that the fifth's new wires left short
+# met every register path, and the fifth puts repeaters on the long nets that the fourth left over the
+# slew limit (long_nets.tcl)
 TOP_TRIM_FILES = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/route_settings.tcl $(TOP_ROOT)/flow/common/extract.tcl $(TOP_ROOT)/flow/common/trim.tcl $(TOP_ROOT)/flow/common/gate_swap.tcl $(TOP_ROOT)/flow/common/hold_trim.tcl $(TOP_ROOT)/flow/common/port_skew.tcl $(TOP_ROOT)/flow/common/port_feed.tcl $(TOP_ROOT)/flow/common/long_nets.tcl $(TOP_ROOT)/flow/common/spef_without.py $(TOP_ROOT)/flow/common/eco_route.tcl $(TOP_ROOT)/flow/common/eco_route.sh $(TOP_ROUTED_FILES)
 # trim step: $(1) stage, $(2) the stage before it
 define top_trim
@@ -165,11 +165,10 @@ $(eval $(call top_trim,14_trim,13_trim))
 $(eval $(call top_trim,15_trim,14_trim))
 $(eval $(call top_trim,16_trim,15_trim))
 $(eval $(call top_trim,17_trim,16_trim))
-$(eval $(call top_trim,18_trim,17_trim))
 
-TOP_STAMP_final = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/route_settings.tcl $(TOP_ROOT)/flow/common/final.tcl $(TOP_B)/stamps/18_trim.hash
-$(TOP_B)/final.odb: $(TOP_B)/stamps/final.hash $(TOP_B)/18_trim.odb
-	$(call top_run,final,$(TOP_DIR)/18_trim.odb,$(TOP_DIR)/final.odb,PARTITION_ABSTRACT=$(TOP_ROUTED_ABSTRACT) $(TOP_OPENROAD) flow/common/final.tcl)
+TOP_STAMP_final = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/route_settings.tcl $(TOP_ROOT)/flow/common/final.tcl $(TOP_B)/stamps/17_trim.hash
+$(TOP_B)/final.odb: $(TOP_B)/stamps/final.hash $(TOP_B)/17_trim.odb
+	$(call top_run,final,$(TOP_DIR)/17_trim.odb,$(TOP_DIR)/final.odb,PARTITION_ABSTRACT=$(TOP_ROUTED_ABSTRACT) $(TOP_OPENROAD) flow/common/final.tcl)
 
 # stream out with the partition's own stream
 TOP_STAMP_gds = $(TOP_ROOT)/flow/common/gds.py $(TOP_B)/stamps/final.hash $(TOP_ROOT)/$(TOP_PARTITION_GDS)

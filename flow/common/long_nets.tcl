@@ -8,12 +8,8 @@
 # Each net with pins over the limit gets one buffer, which drives those pins; it stands at the point halfway
 # (in x and in y) between the driver pin and the mean of those pins, so that both new wires are about half as
 # long, whatever path the router takes. Clock nets and nets of the partitions' inside are left alone.
-# Pins on paths with less slack than slack_limit (ps) take a repeater from critical_limit_ps of slew on: after
-# the fourth trim step on top-pass5, which put repeaters on the nets above 240 ps, the flow's extraction
-# read -26.71 ps from u_ub_pipe.stage_data[175]_reg to ub_out_data[175]_reg over three wire-buffer nets
-# at 183, 227 and 215 ps of slew, each with 61 to 76 ps of wire delay.
 # Returns the list of new buffer names; the caller legalizes them and routes their nets.
-proc repeat_long_nets {limit_ps buffer prefix {critical_limit_ps ""} {slack_limit ""}} {
+proc repeat_long_nets {limit_ps buffer prefix} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set over {}
@@ -23,17 +19,8 @@ proc repeat_long_nets {limit_ps buffer prefix {critical_limit_ps ""} {slack_limi
       continue
     }
     set slew [get_property $pin slew_max]
-    if {$slew eq ""} {
+    if {$slew eq "" || $slew <= $limit_ps} {
       continue
-    }
-    if {$slew <= $limit_ps} {
-      if {$critical_limit_ps eq "" || $slew <= $critical_limit_ps} {
-        continue
-      }
-      set slack [get_property $pin slack_max]
-      if {$slack eq "" || $slack eq "INF" || $slack >= $slack_limit} {
-        continue
-      }
     }
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
@@ -48,12 +35,7 @@ proc repeat_long_nets {limit_ps buffer prefix {critical_limit_ps ""} {slack_limi
     }
     dict lappend over $net $pin
   }
-  if {$critical_limit_ps eq ""} {
-    puts [format "long nets: %d nets with load pins above %.1f ps, worst %.1f ps" [dict size $over] $limit_ps $worst]
-  } else {
-    puts [format "long nets: %d nets with load pins above %.1f ps, or above %.1f ps with less than %.1f ps of slack, worst %.1f ps" \
-            [dict size $over] $limit_ps $critical_limit_ps $slack_limit $worst]
-  }
+  puts [format "long nets: %d nets with load pins above %.1f ps, worst %.1f ps" [dict size $over] $limit_ps $worst]
   set added {}
   set count 0
   dict for {net pins} $over {

@@ -38,8 +38,6 @@ set global_route_incremental_options {}
 # repeater for long signal nets whose extracted wires leave their loads' slew over the limit (long_nets.tcl),
 # the cell that the design repair puts on long wires
 set long_net_buffer BUFx16f_ASAP7_75t_R
-# and for the nets on paths that miss the setup margin, from this slew on (ps)
-set long_net_critical_slew 150
 
 # ties
 set tie_low TIELOx1_ASAP7_75t_L/L

@@ -106,8 +106,7 @@ close $file
 if {![regexp -line {^set_max_transition\s+([0-9.]+)\s+\[current_design\]} $sdc_text match max_transition]} {
   error "trim: no set_max_transition on the design in $sdc_file"
 }
-set repeaters [repeat_long_nets [expr {$max_transition * (100.0 - $slew_margin) / 100.0}] $long_net_buffer trim_long \
-                 $long_net_critical_slew $setup_margin]
+set repeaters [repeat_long_nets [expr {$max_transition * (100.0 - $slew_margin) / 100.0}] $long_net_buffer trim_long]
 if {[llength $repeaters]} {
   set split {}
   foreach name $repeaters {
