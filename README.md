@@ -11,8 +11,8 @@ The design is **not signed off** as a whole.
 
 - The partition is signed off: its seventh pass (mast-pass7, recorded in `runs/signoff.csv`) ends its whole sign-off run in SIGNOFF PASS, with setup +10.2 ps and hold +0.7 ps at SS (runs/mast_pass7.rst).
 - The top is not signed off. Its recorded whole sign-off run (`runs/signoff.csv`) read top-pass5's database after three trim steps that followed its trim stage, run by hand with the committed trim script: SIGNOFF OPEN, 27 checks pass (clocks with port skew within 50 ps at every corner, hold, drc, routing, lvs, ir, structure, crossings, gatesim, equiv and rtl among them), and two stay open in `signoff/pending`: slack, with one output at -10.3 ps (`ub_out_data[191]`) where every register path meets setup, and electrical, with 3 pins over the 320 ps slew limit (runs/top_pass5.rst).
-- Those slew pins sit on two-pin wire-buffer nets of 100 to 156 um, which the trim stage's design repair counts on the extraction but does not rebuffer. A fourth trim step with a repeater halfway along each of the 97 such nets routed to 0 markers; on the flow's extraction it read -26.71 ps on one path (three more such nets, at 183 to 227 ps of slew), -1.42 ps at that output and one pin over the limit, and a fifth step with repeaters on such nets of paths short of the setup margin as well (36 nets, +2.97 ps on the estimate before its route) was running when this was written (runs/top_pass5.rst). Neither has had a sign-off run.
-- `make` from this commit builds the top's sixth pass (top-pass6: top-pass5's placement, one clock tree without the tree builder's branch point moves) with the six trim steps; top-pass6 stands at its ECO stage, whose repairs reached +18.72 ps on the estimate before its route (runs/top_pass6.rst).
+- Those slew pins sit on two-pin wire-buffer nets of 100 to 156 um, which the trim stage's design repair counts on the extraction but does not rebuffer. A fourth trim step with a repeater halfway along each of the 97 such nets routed to 0 markers; on the flow's extraction it read -26.71 ps on one path (three more such nets, at 183 to 227 ps of slew), -1.42 ps at that output and one pin over the limit. A fifth step with repeaters also on such nets of paths short of the setup margin (36 nets) read +2.97 ps on its estimate before its route and -78.27 ps on the extraction after it, so that rule was taken out again (runs/top_pass5.rst). Neither step has had a sign-off run; the split nets' estimate is far from their routed wires, which is not yet understood.
+- `make` from this commit builds the top's sixth pass (top-pass6: top-pass5's placement, one clock tree without the tree builder's branch point moves) with five trim steps; top-pass6 stands at its ECO stage, whose repairs reached +18.72 ps on the estimate before its route (runs/top_pass6.rst).
 
 How the top got here, pass by pass (the power grid and bump file, the port registers' clock trees, the crossing bus, the ECO stage's estimate for new nets, its route in processes of its own, the trim stage's feed of late clock subtrees): runs/top_pass3.rst to runs/top_pass6.rst.
 runs/runs.rst lists every earlier pass and its record.
@@ -61,7 +61,7 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 ## Open
 
 - The partition meets setup by 10.2 ps at sign-off and 15.4 ps in the flow's timing, short of the 30 ps that the frozen design keeps for the kit update, and hold by 0.7 ps on one scan input (`scan_in[11]` into `dl_credit_reg/SI`, -4.8 ps in the flow's timing, which its hold repair does not mend). mast-pass7 was built before the ECO and trim stages gained their parasitic estimate, so the next `make` builds the partition again from its ECO stage.
-- Top sign-off (signoff/pending): SIGNOFF OPEN on top-pass5 with three more trim steps, made by hand with the committed trim script on the trim stage's database (the first two without the size-up): every check passes but slack, with one output at -10.3 ps (`ub_out_data[191]`), and electrical, with 3 pins over the slew limit. The fourth and fifth trim steps (long-net repeaters) on that database have no sign-off run yet. That database is not what `make` builds from this commit: top-pass6 starts from the same placement with the changed clock tree, ECO route and trim stages, and its own sign-off run is to replace this one. The scan shift simulation passes on the third step's database (208 chains); flat timing was not run again on it (its figures above are from the trim stage's database).
+- Top sign-off (signoff/pending): SIGNOFF OPEN on top-pass5 with three more trim steps, made by hand with the committed trim script on the trim stage's database (the first two without the size-up): every check passes but slack, with one output at -10.3 ps (`ub_out_data[191]`), and electrical, with 3 pins over the slew limit. The fourth and fifth trim steps (long-net repeaters) on that database read -26.71 ps and -78.27 ps in the flow and have no sign-off run. That database is not what `make` builds from this commit: top-pass6 starts from the same placement with the changed clock tree, ECO route and trim stages, and its own sign-off run is to replace this one. The scan shift simulation passes on the third step's database (208 chains); flat timing was not run again on it (its figures above are from the trim stage's database).
 - Top-pass6's first clock tree gave every register outside the spine a tree of its region; on global route parasitics those registers arrived 21 to 73 ps after the mean at FF (1,255 port registers beyond the window), as their latency is mostly wire, so the top now builds one tree and leaves its branch points where they fall (runs/top_pass6.rst). Top-pass6's detailed route ended with 12 markers after its bounded passes, and its ECO stage, whose repairs reached +18.72 ps on the estimate, was stopped at the start of its route and runs again with the changed ECO route.
 - The partition clock pins' input slew reaches 181 ps at `u_mast6/clk_core` and `u_mast7/clk_core` (top-pass5 with three more trim steps, flow's extraction): both hang on one net from the tree's wire buffer `wire18598` (BUFx16f) 80 um west of them, and `u_mast0` and `u_mast1` read 113 ps on the like net from `wire18597`; sign-off's clock slew limit leaves partition clock pins out, and the trim stage's repeaters leave clock nets alone, so these stand.
 - The slot counter flag's load at alignment can never be 1 from the pins: index 61439 would need an alignment beat of index 26 or 61466, which the index check refuses, so a fault in that load is invisible (bench run `window` checks that such beats are dropped and leave the time base unaligned). The slot counter's increment at alignment (index 27) is unreachable for the same reason.
