@@ -305,6 +305,7 @@ Fifth trim step with repeaters on critical paths
 The long-net rule then also takes a load pin from 150 ps of slew on where its path has less slack than the setup margin (30 ps), and the trim script was run again by hand on the fourth step's routed database, with its own extraction, at 14 threads: 36 nets taken (the worst at 338.4 ps), setup -26.71 ps to -1.42 ps on the estimate for the split nets, 54 cells from the design and hold repairs, 26 sized up, +2.97 ps and hold +11.34 ps before the route; no delay cell traded, nothing fed, no Vt swap; 163 nets routed again.
 Its route went 3,195, 154, 83, 22, 22, 0 markers (14 threads, about 50 minutes).
 Its final database (the flow's scripts by hand, into the build folder, then set aside): on the flow's extraction setup -78.27 ps (TNS -1,128.5 ps) from ``dl_data[235]_reg`` into ``u_mast6`` and ``u_mast7`` (-76.07 ps), -67.74 ps from ``u_ub_pipe.stage_data[169]_reg`` to ``ub_out_data[169]_reg``, -55.73 ps and less on other downlink words into ``u_mast6`` and ``u_mast7``; hold +11.38 ps.
-The estimate that the step's repairs read for the split nets (+2.97 ps) was far from their routed wires; in the trial on the third step's database the placement estimate had given a split net of about 75 um 2.2 fF and no wire delay, which is not yet understood.
+The estimate that the step's repairs read for the split nets (+2.97 ps) was far from their routed wires.
+A probe on the third step's final database traced why: with a repeater on each of three long nets and only the placement estimate loaded, each split net read 12.4 to 12.7 fF of wire; once the extraction without those nets was read after the estimate (as the trim stage does), they read 0.00 fF, so the extraction's read drops the estimate of every net that it does not hold. The trim stage's repeaters, and the fed clock nets before them, were therefore timed with no wire until their route (top-pass5's fed subtree read about 75 ps earlier than once routed).
 So the step made setup worse, the rule for critical paths was taken out again, and the top's make keeps five trim steps (``13_trim`` to ``17_trim``), the last one with the rule above 240 ps alone.
 No sign-off run was made on the fourth or fifth step's database; the build folder holds the third step's final database again (the recorded run's), the fourth and fifth steps' beside it.
