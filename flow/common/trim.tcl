@@ -96,9 +96,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 # long nets whose extracted wires leave a load's slew above the design repair's limit get a repeater
-# halfway first (long_nets.tcl), since the design repair measures them but does not rebuffer them; their
-# old nets' extraction no longer fits their pins and is dropped for the placement estimate, as for the
-# fed nets, and the new buffers are legalized and routed with the repairs' cells
+# halfway first (long_nets.tcl), since the design repair measures them but does not rebuffer them; the
+# repeaters are inserted after the extraction has been read, so that the resizer estimates both new wires of
+# each split net from their pins (12.3 to 12.7 fF for the three worst nets of top-pass5's third trim step),
+# where reading the extraction without those nets again after the estimate had left them with no wire at all
+# (the fifth trim step: +2.97 ps on that reading, -78.27 ps once routed); they are legalized and
+# routed with the repairs' cells
 source flow/common/long_nets.tcl
 set file [open $sdc_file]
 set sdc_text [read $file]
@@ -108,18 +111,6 @@ if {![regexp -line {^set_max_transition\s+([0-9.]+)\s+\[current_design\]} $sdc_t
 }
 set repeaters [repeat_long_nets [expr {$max_transition * (100.0 - $slew_margin) / 100.0}] $long_net_buffer trim_long]
 if {[llength $repeaters]} {
-  set split {}
-  foreach name $repeaters {
-    set net [[[$block findInst $name] findITerm A] getNet]
-    lappend split [$net getName]
-  }
-  set long_spef [file rootname $::env(STAGE_OUT)]_long.spef
-  exec python3 flow/common/spef_without.py $spef $long_spef {*}$split
-  set spef $long_spef
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
   report_worst_slack -max
   report_worst_slack -min
 }
