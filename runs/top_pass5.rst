@@ -309,3 +309,10 @@ The estimate that the step's repairs read for the split nets (+2.97 ps) was far 
 A probe on the third step's final database traced why: with a repeater on each of three long nets and only the placement estimate loaded, each split net read 12.4 to 12.7 fF of wire; once the extraction without those nets was read after the estimate (as the trim stage does), they read 0.00 fF, so the extraction's read drops the estimate of every net that it does not hold. The trim stage's repeaters, and the fed clock nets before them, were therefore timed with no wire until their route (top-pass5's fed subtree read about 75 ps earlier than once routed).
 So the step made setup worse, the rule for critical paths was taken out again, and the top's make keeps five trim steps (``13_trim`` to ``17_trim``), the last one with the rule above 240 ps alone.
 No sign-off run was made on the fourth or fifth step's database; the build folder holds the third step's final database again (the recorded run's), the fourth and fifth steps' beside it.
+
+Repeaters inserted after the extraction's read
+==============================================
+
+The trim stage now inserts the long-net repeaters after it has read the extraction, so that the resizer estimates the split nets' wires from their pins (12.3 to 12.7 fF for the three worst nets in a probe, where the old order left 0.00 fF).
+The changed script, run by hand on the third step's routed database with the fourth step's extraction (14 threads, up to its repaired database): 97 repeaters (setup -5.33 to +1.87 ps), then the design repair found 12 slew violations on the estimated new wires and inserted 12 buffers, 33 hold buffers, 46 cells sized up; +30.09 ps and hold +12.07 ps before the route; 385 nets to route again.
+Its route was started at the end of the working period; its result is not in this record.

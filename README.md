@@ -11,7 +11,7 @@ The design is **not signed off** as a whole.
 
 - The partition is signed off: its seventh pass (mast-pass7, recorded in `runs/signoff.csv`) ends its whole sign-off run in SIGNOFF PASS, with setup +10.2 ps and hold +0.7 ps at SS (runs/mast_pass7.rst).
 - The top is not signed off. Its recorded whole sign-off run (`runs/signoff.csv`) read top-pass5's database after three trim steps that followed its trim stage, run by hand with the committed trim script: SIGNOFF OPEN, 27 checks pass (clocks with port skew within 50 ps at every corner, hold, drc, routing, lvs, ir, structure, crossings, gatesim, equiv and rtl among them), and two stay open in `signoff/pending`: slack, with one output at -10.3 ps (`ub_out_data[191]`) where every register path meets setup, and electrical, with 3 pins over the 320 ps slew limit (runs/top_pass5.rst).
-- Those slew pins sit on two-pin wire-buffer nets of 100 to 156 um, which the trim stage's design repair counts on the extraction but does not rebuffer. A fourth trim step with a repeater halfway along each of the 97 such nets routed to 0 markers; on the flow's extraction it read -26.71 ps on one path (three more such nets, at 183 to 227 ps of slew), -1.42 ps at that output and one pin over the limit. A fifth step with repeaters also on such nets of paths short of the setup margin (36 nets) read +2.97 ps on its estimate before its route and -78.27 ps on the extraction after it, so that rule was taken out again (runs/top_pass5.rst). Neither step has had a sign-off run. The split nets were timed with no wire before their route: the trim stage reads the extraction without them after the placement estimate, and that read drops the estimate of every net it does not hold (a probe: 12.4 to 12.7 fF of wire on the estimate alone, 0.00 fF after the read); the fed clock nets of the earlier trim steps were timed the same way.
+- Those slew pins sit on two-pin wire-buffer nets of 100 to 156 um, which the trim stage's design repair counts on the extraction but does not rebuffer. A fourth trim step with a repeater halfway along each of the 97 such nets routed to 0 markers; on the flow's extraction it read -26.71 ps on one path (three more such nets, at 183 to 227 ps of slew), -1.42 ps at that output and one pin over the limit. A fifth step with repeaters also on such nets of paths short of the setup margin (36 nets) read +2.97 ps on its estimate before its route and -78.27 ps on the extraction after it, so that rule was taken out again (runs/top_pass5.rst). Neither step has had a sign-off run. The split nets were timed with no wire before their route: the trim stage reads the extraction without them after the placement estimate, and that read drops the estimate of every net it does not hold (a probe: 12.4 to 12.7 fF of wire on the estimate alone, 0.00 fF after the read); the fed clock nets of the earlier trim steps were timed the same way. The trim stage now inserts the repeaters after that read, so that the resizer estimates their nets (12.3 to 12.7 fF); a trial of it on the third step's database read +30.09 ps before its route (runs/top_pass5.rst). The fed clock nets still take the old way.
 - `make` from this commit builds the top's sixth pass (top-pass6: top-pass5's placement, one clock tree without the tree builder's branch point moves) with five trim steps; top-pass6 stands at its ECO stage, whose repairs reached +18.72 ps on the estimate before its route (runs/top_pass6.rst).
 
 How the top got here, pass by pass (the power grid and bump file, the port registers' clock trees, the crossing bus, the ECO stage's estimate for new nets, its route in processes of its own, the trim stage's feed of late clock subtrees): runs/top_pass3.rst to runs/top_pass6.rst.
