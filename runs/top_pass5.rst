@@ -315,4 +315,4 @@ Repeaters inserted after the extraction's read
 
 The trim stage now inserts the long-net repeaters after it has read the extraction, so that the resizer estimates the split nets' wires from their pins (12.3 to 12.7 fF for the three worst nets in a probe, where the old order left 0.00 fF).
 The changed script, run by hand on the third step's routed database with the fourth step's extraction (14 threads, up to its repaired database): 97 repeaters (setup -5.33 to +1.87 ps), then the design repair found 12 slew violations on the estimated new wires and inserted 12 buffers, 33 hold buffers, 46 cells sized up; +30.09 ps and hold +12.07 ps before the route; 385 nets to route again.
-Its route (14 threads) stopped on DRT-1231 in its third pass at the same pin as the fourth step's, ``u_blend.u_square_root.pending_bits[23]_reg/SI`` (6,305 and 290 markers after the first two passes); the ECO route wrote the stop beside the repaired database, and the next process tore up that pin's net (``net23253``) and routed again from the kept database, as the changed ``eco_route.tcl`` does. That route was still running at the end of the working period; its result is not in this record.
+Its route (14 threads) stopped on DRT-1231 in its third pass at the same pin as the fourth step's, ``u_blend.u_square_root.pending_bits[23]_reg/SI`` (6,305 and 290 markers after the first two passes); the ECO route wrote the stop beside the repaired database, and the next process tore up that pin's net (``net23253``) and routed again from the kept database, as the changed ``eco_route.tcl`` does. That route went 6,305, 289, 175, 33, 12, 12, 0 markers; its final database (the flow's scripts by hand, then set aside) reads on the flow's extraction setup -38.08 ps (TNS -56.97 ps) from ``u_ub_pipe.stage_data[175]_reg`` to ``ub_out_data[175]_reg``, -10.61 ps at ``ub_out_data[169]_reg``, -7.30 ps at ``ub_out_data[200]_reg``, -0.98 ps at the output ``ub_out_data[191]``, hold +11.89 ps: the UB pipe's long wire-buffer chain from channel 1 to channel 3 is still short of time once routed, against +30.09 ps on the estimate. No sign-off run was made on it; the build folder holds the recorded third step's database.
