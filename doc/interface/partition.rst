@@ -80,7 +80,7 @@ Ports
    * - ``bc_index``
      - in
      - 16
-     - air index 0 to 61439, valid with ``bc_tick``
+     - air index 0 to 61439, valid with ``bc_tick``, any index at each tick (the top sends consecutive ones)
    * - ``bc_slot_start``
      - in
      - 1
@@ -151,6 +151,7 @@ Transfers and reset
 
 A transfer at an input in cycle c (a beat, a tick, an increment load, an SRS word, a configuration request or a credit) is taken exactly when ``rst_n`` is high in cycle c.
 When ``rst_n`` is low in cycle c, every output shows its reset value from cycle c + 2: ``dl_credit``, ``pcfg_ack``, ``ru_valid``, ``ru_layer``, ``ru_last`` and ``pred_valid`` are 0, and ``pcfg_rdata`` is 0.
+In cycle c + 1 the outputs still follow the operation before the reset.
 ``pred_doppler`` follows the reset value 0 of the Kalman unit from cycle c + 3.
 ``ru_data`` is data and is not reset, and it is defined once ``ru_valid`` has been high.
 After reset the partition holds 8 output credits and two free beat buffers, so the top must reset its credit counts in the same reset.
@@ -180,9 +181,12 @@ Downlink timing
    * - ``ru_credit`` (c)
      - credit usable for a pop
      - c + 2, so ``ru_valid`` can follow in c + 3
+   * - ``bc_inc_load`` (c)
+     - increments pending in ``DL_STATUS``
+     - from c + 2
    * - ``bc_tick`` with read index 0 (t)
-     - pending ``delay_r`` and increments become active
-     - t + 6, with loads and writes at the port up to t + 4
+     - pending ``delay_r`` and increments switched
+     - active from t + 7, with loads and writes at the port up to t + 4
    * - ``pcfg_req`` (p)
      - ``pcfg_ack``
      - p + 3

@@ -46,7 +46,7 @@ In the table, p is the port cycle of word 511 of an occasion that produces measu
      - s + 1
    * - ``bc_slot_start`` (s)
      - predicted outputs of all four users updated
-     - by s + 83 when no occasion is in progress, otherwise after that occasion's updates
+     - by p + 467 when p + 7 <= s <= p + 380 (the occasion's updates come first), otherwise by s + 83
    * - configuration write (q)
      - used by the occasion with word 511 at p
      - when q <= p + 6
@@ -58,7 +58,7 @@ In the table, p is the port cycle of word 511 of an occasion that produces measu
      - r + 65
 
 The unwrap reference of user u is the negated active increment of that user in the cycle in which the sums complete.
-With the increment switch of the downlink path, an increment activated at a tick in cycle t (read index 0) is the reference for every occasion whose sums complete in cycle t + 6 or later.
+With the increment switch of the downlink path, an increment activated at a tick in cycle t (read index 0) is the reference for every occasion whose sums complete in cycle t + 7 or later.
 
 Outputs
 -------

@@ -87,7 +87,7 @@ North
 ~~~~~
 
 ``N`` is 0 to 7, the RU served by ``u_mastN``.
-Each RU is an AXI4-Stream master without back-pressure loss for up to 32 cycles of ``ruN_tready`` low.
+Each RU is an AXI4-Stream master without back-pressure loss for up to 32 cycles of ``ruN_tready`` low, when ``ruN_tready`` has been high for at least 16 cycles since it was last low.
 
 .. list-table::
    :header-rows: 1
@@ -342,4 +342,4 @@ Ordering
    * - Downlink beats during a core reset
      - Not taken (``dl_tready`` low)
    * - ``ruN_tready`` low
-     - Up to 32 cycles, no loss. Longer, samples that find the partition's FIFO full are dropped and counted
+     - No loss within the limits given under North. Beyond them, samples that find the partition's FIFO full are dropped and counted

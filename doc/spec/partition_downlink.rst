@@ -268,7 +268,7 @@ where ``d`` is the active ``delay_r``.
 ``delay_r`` and the four phase increments each have a pending and an active value.
 A configuration write of ``delay_r`` makes it pending, and ``bc_inc_load`` makes ``bc_inc`` the pending increments.
 A later write or load before the switch replaces the pending value.
-At the tick whose read index (computed with the old delay) is 0, both pending values become active at once, in cycle t + 6.
+At the tick whose read index (computed with the old delay) is 0, both pending values are switched at the end of cycle t + 6 and are active from t + 7.
 A value is pending for that switch when its ``bc_inc_load`` or its ``pcfg_req`` is at the port in cycle t + 4 or earlier; a later one stays pending for the next switch.
 With nothing pending, the active value is kept.
 

@@ -67,7 +67,8 @@ Every output of the top to a partition is a register that the core reset clears,
      - the port side of ``top_cfg`` (``cfg_ack`` and ``cfg_rdata`` low), the core side of the handshake, and the SRS framing, which drops words until the next gap
      - the register file, all counters, the time base, the partitions and every data path
    * - both
-     - everything. Both resets must be asserted together at power-up, because neither clears the other's registers
+     - everything
+     - nothing. Both resets must be asserted together at power-up, because neither clears the other's registers
 
 No port accepts a transfer while the logic behind it is in reset.
 ``dl_tready`` is low, ``ub_in_valid`` is ignored, SRS words are dropped, every ``ruN_tvalid`` is low, and ``cfg_req`` is not taken while the port side is in reset.
@@ -129,6 +130,7 @@ Until the time base is aligned, ``dl_tready`` falls for one cycle after every be
 
 The check stage holds one beat with its check result and sends it on when its partition has a credit.
 It takes the oldest waiting beat, from the skid buffer or else from the input register, whenever it is empty or sends its beat in the same cycle.
+A beat that the checks drop also takes the check stage for one cycle and needs no credit.
 
 Arrival checks
 ~~~~~~~~~~~~~~
@@ -330,6 +332,7 @@ A sample written to an empty FIFO in cycle ``t`` is on the pins in cycle ``t + 2
 The partition starts with 8 credits and sends a sample only while it holds one, so the FIFO cannot overflow.
 A partition emits two samples per tick, one every 4.07 cycles on average, and the credit loop takes about 5 cycles, so the FIFO never limits throughput.
 ``ruN_tready`` may stay low for up to 32 cycles without loss, because the partition's own 8-entry output FIFO takes the 8 samples of those 4 ticks.
+This holds when ``ruN_tready`` has been high for at least 16 cycles since it was last low.
 A longer stall fills the egress FIFO and then the partition's FIFO, so the first sample is lost after about 60 cycles, depending on the tick phase.
 The partition drops every sample that finds its FIFO full and counts it in its sticky status register.
 
@@ -379,7 +382,7 @@ Both are two-cycle paths in the constraints.
 Only one access is in progress at a time.
 The acknowledge level falls when the request level has fallen.
 
-A port-side access takes about 4 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack`` for a top register.
+For a top or a partition register, ``cfg_ack`` rises at most 4 ``clk_cfg`` edges after the edge that takes ``cfg_req``, or 5 when a synchronizer resolves late.
 
 Access against a reset
 ~~~~~~~~~~~~~~~~~~~~~~
