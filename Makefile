@@ -14,7 +14,8 @@ help:
 	@echo "make ci          checks that CI runs (model, benches, placement of dpc_mast, early sign-off)"
 	@echo "make bench       signoff lock, design, bench, coverage and mutants at both levels"
 	@echo "make dpc_mast-place / dpc_top-place   the flow through detailed placement"
-	@echo "make signoff     every level to GDS, then the sign-off command and the own scripts"
+	@echo "make dpc_mast-abstract / dpc_top-abstract   LEF and Liberty views from the final database"
+	@echo "make signoff     every level to GDS and its abstract, then the sign-off command and the own scripts"
 
 # reference model
 model-test:
@@ -38,11 +39,11 @@ early-dpc_mast: $(MAST_B)/7_scan_stitch.odb
 ci:
 	bash scripts/ci_steps.sh
 
-# every level to GDS, then the sign-off command and the own scripts; a failed check stops nothing,
+# every level to GDS and its abstract, then the sign-off command and the own scripts; a failed check stops nothing,
 # so that every result is there to read, and the target fails at the end if any did
 signoff:
 	$(MAKE) dpc_mast-final dpc_mast-abstract MAST_THREADS=$(THREADS)
-	$(MAKE) dpc_top-final TOP_THREADS=$(THREADS)
+	$(MAKE) dpc_top-final dpc_top-abstract TOP_THREADS=$(THREADS)
 	status=0; \
 	signoff run signoff/dpc_mast.toml -j $(THREADS) --record || status=1; \
 	signoff run signoff/dpc_top.toml -j $(THREADS) --record || status=1; \

@@ -47,7 +47,11 @@ if {!([info exists ::env(FLOW_TEST_PINS)] && $::env(FLOW_TEST_PINS) eq "free")} 
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# the timing views are written with ideal drivers (abstract_views set), since the timing model would count
+# the driving cell into every arc of the view, the clock pins' too, and the chip adds its own driver
+if {![info exists ::abstract_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # electrical limits

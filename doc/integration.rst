@@ -8,9 +8,9 @@ The chip sees only the ports of ``dpc_top``, which are listed by side in the int
 Views
 =====
 
-``make`` builds every view from a clean checkout and the installed tools, and writes the views of each level to ``build/<level>/``.
-The flow now ends at detailed placement, so only the abstracts exist yet, written from the placed partition without a clock tree.
-The table gives the full set that the routed levels will carry.
+Each level's views are written to ``build/<level>/`` from its final database, apart from its constraints, which are kept in the repository.
+``make dpc_mast-final`` and ``make dpc_top-final`` build the database, stream, netlist and extraction, and ``make dpc_mast-abstract`` and ``make dpc_top-abstract`` build the LEF and Liberty views.
+``make signoff`` builds every view of both levels before it runs the sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -19,23 +19,26 @@ The table gives the full set that the routed levels will carry.
      - File
      - Notes
    * - netlist
-     - ``final.v``
-     - after scan insertion, clock tree and repair
+     - ``final.v``, ``final.pwr.v``
+     - after scan insertion, clock tree, repair and fill; the second carries the supply connections
    * - layout
-     - ``final.odb``, ``final.gds``
-     - routed database and stream
+     - ``final.odb``, ``final.def``, ``final.gds``
+     - routed database, its DEF and the stream, in which the SRAM macros are empty cells; the top's stream contains the partition's
    * - abstract
      - ``abstract/<level>.lef``
-     - pins on their sides, obstruction up to the level's top routing layer
+     - pins, and an obstruction over the whole outline on every layer that the level occupies
    * - timing
      - ``abstract/<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - each written in a session with that corner alone, so that the fast view keeps its own clock-to-output
+     - each written in a session with that corner alone, so that the fast view keeps its own clock-to-output, and with no driving cell at the inputs
    * - parasitics
-     - ``final_<corner>.spef``
-     - extracted from the routed layout
+     - ``final.spef``
+     - the flow's own extraction of the routed layout, one file for every corner; the sign-off command extracts again
    * - constraints
      - ``constraints/<level>.sdc``
      - both modes, selected by ``SIGNOFF_MODE``
+
+``make dpc_mast-abstract-cts`` writes the partition's LEF and Liberty views from its clock tree stage, with placement parasitics, to ``build/dpc_mast/abstract_cts/``.
+The top can be placed on them (``TOP_ABSTRACT``), while its stages from the ECO on and its own abstract read the views of the routed partition.
 
 Clocks and resets
 =================
@@ -45,7 +48,8 @@ Both resets must be asserted together at power-up.
 The minimum lengths are given in the specification (top level, Clocks and resets).
 
 The clock tree of ``dpc_top`` is balanced against the partitions' insertion delay.
-The block's clock pin is ``clk_core`` at the middle of the south edge, and its insertion delay is given by the timing view.
+The block's clock pins are ``clk_core``, at the middle of the south edge, and ``clk_cfg`` beside it.
+Each timing view gives the insertion delay of both as the minimum and maximum clock tree path of the pin, and its setup, hold and clock-to-output arcs already include it.
 
 Test
 ====

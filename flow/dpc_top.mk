@@ -1,4 +1,4 @@
-# the top dpc_top, from RTL through detailed placement, on the partition's abstract
+# the top dpc_top, from RTL to its final database, stream and abstract, on the partition's abstract
 # stages carry a hash of the content of their inputs, chained as in the partition's flow
 
 TOP_ROOT := $(patsubst %/flow/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
@@ -26,7 +26,7 @@ TOP_PARTITION_GDS ?= build/dpc_mast/final.gds
 TOP_ROUTED_FILES := $(addprefix $(TOP_ROOT)/$(TOP_ROUTED_ABSTRACT)/,dpc_mast.lef dpc_mast_slow.lib dpc_mast_fast.lib dpc_mast_typical.lib)
 
 .PHONY: dpc_top-synth dpc_top-floorplan dpc_top-global-place dpc_top-place dpc_top-report dpc_top-image \
-  dpc_top-cts dpc_top-global-route dpc_top-route-start dpc_top-route dpc_top-trim dpc_top-final \
+  dpc_top-cts dpc_top-global-route dpc_top-route-start dpc_top-route dpc_top-trim dpc_top-final dpc_top-abstract \
   dpc_top-congestion dpc_top-check dpc_top-bumps early-dpc_top dpc_top-clean top-force
 
 dpc_top-synth: $(TOP_B)/1_synth.v
@@ -176,6 +176,22 @@ $(TOP_B)/final.gds: $(TOP_B)/stamps/gds.hash $(TOP_B)/final.odb $(TOP_ROOT)/$(TO
 	$(call top_run,gds,$(TOP_DIR)/final.odb,$(TOP_DIR)/final.gds,GDS_DEF=$(TOP_DIR)/final.def \
 	  GDS_LEFS="$(MAST_LEFS) $(TOP_ROOT)/$(TOP_ABSTRACT)/dpc_mast.lef" GDS_EXTRA=$(TOP_PARTITION_GDS) klayout -b -r flow/common/gds.py)
 
+# the top's abstract from its final database, on the routed partition's views, each Liberty view written in
+# a session with its corner alone
+TOP_VIEW_DIR := $(TOP_DIR)/abstract
+TOP_CORNERS := slow fast typical
+dpc_top-abstract: $(TOP_ROOT)/$(TOP_VIEW_DIR)/dpc_top.lef \
+  $(foreach corner,$(TOP_CORNERS),$(TOP_ROOT)/$(TOP_VIEW_DIR)/dpc_top_$(corner).lib)
+
+TOP_STAMP_abstract = $(TOP_COMMON) $(TOP_SDC) $(TOP_ROOT)/flow/common/abstract.tcl $(TOP_B)/stamps/final.hash
+$(TOP_B)/stamps/abstract.hash: $(TOP_B)/stamps/final.hash
+$(TOP_ROOT)/$(TOP_VIEW_DIR)/dpc_top.lef: $(TOP_B)/stamps/abstract.hash $(TOP_B)/final.odb
+	@mkdir -p $(@D)
+	$(call top_run,abstract_lef,$(TOP_DIR)/final.odb,$(TOP_VIEW_DIR)/dpc_top.lef,PARTITION_ABSTRACT=$(TOP_ROUTED_ABSTRACT) FLOW_CORNERS=slow $(TOP_OPENROAD) flow/common/abstract.tcl)
+$(TOP_ROOT)/$(TOP_VIEW_DIR)/dpc_top_%.lib: $(TOP_B)/stamps/abstract.hash $(TOP_B)/final.odb
+	@mkdir -p $(@D)
+	$(call top_run,abstract_$*,$(TOP_DIR)/final.odb,$(TOP_VIEW_DIR)/dpc_top_$*.lib,PARTITION_ABSTRACT=$(TOP_ROUTED_ABSTRACT) FLOW_CORNERS=$* $(TOP_OPENROAD) flow/common/abstract.tcl)
+
 # bump sources for the sign-off command's drop analysis, taken from the grid that the pdn stage built;
 # the configuration includes the committed copy, which must equal this one
 $(TOP_B)/bumps.toml: $(TOP_B)/4_pdn.odb $(TOP_ROOT)/scripts/bump_sources.py $(TOP_ROOT)/signoff/dpc_top.bumps.toml
@@ -216,4 +232,4 @@ early-dpc_top: $(TOP_B)/1_synth.v
 	  --out build/signoff/dpc_top.early
 
 dpc_top-clean:
-	rm -rf $(TOP_B)/[0-9]_* $(TOP_B)/stamps $(TOP_B)/logs $(TOP_B)/reports $(TOP_B)/lib
+	rm -rf $(TOP_B)/[0-9]_* $(TOP_B)/stamps $(TOP_B)/logs $(TOP_B)/reports $(TOP_B)/lib $(TOP_B)/abstract

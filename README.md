@@ -84,7 +84,8 @@ It runs the model's tests, the sign-off command's lock, design, bench, coverage 
 
 `make dpc_mast-final` and `make dpc_top-final` run the flows to the final database and GDS; every stage is rebuilt when the content of its inputs changes.
 `make dpc_top-final` also writes the bump feed points from the top's grid (`make dpc_top-bumps`) and fails if they differ from the committed `signoff/dpc_top.bumps.toml`, which the sign-off configuration reads.
-`make signoff` builds both levels and then runs the sign-off command at both levels with `--record` and the own scripts (floorplan checks on the routed databases, scan shift simulation of both levels, flat timing).
+`make dpc_mast-abstract` and `make dpc_top-abstract` write each level's LEF and its slow, fast and typical Liberty views from the final database to `build/<level>/abstract/`; every view of a level is listed in the integration notes (Views).
+`make signoff` builds both levels with their abstracts and then runs the sign-off command at both levels with `--record` and the own scripts (floorplan checks on the routed databases, scan shift simulation of both levels, flat timing).
 It takes hours.
 
 ## Tools
