@@ -39,6 +39,10 @@ openroad -python -no_init -exit scripts/make_bad_pin.py build/dpc_mast/7_scan_st
 expect_failure check_floorplan "MISS pin dl_valid" env DESIGN=dpc_mast openroad -python -no_init -exit scripts/check_floorplan.py "$work/bad_pin.odb"
 expect_failure check_floorplan_vt "MISS 1 SLVT sequential" env DESIGN=dpc_mast openroad -python -no_init -exit scripts/check_floorplan.py "$work/bad_pin.odb"
 
+# partition utilization: ten points of unconnected buffers added to the placed database
+openroad -python -no_init -exit scripts/make_bad_utilization.py build/dpc_mast/7_scan_stitch.odb "$work/bad_utilization.odb" > "$work/make_bad_utilization.log" 2>&1
+expect_failure check_floorplan_utilization "MISS utilization .* above 53%" env DESIGN=dpc_mast openroad -python -no_init -exit scripts/check_floorplan.py "$work/bad_utilization.odb"
+
 # partition scan shift: chain 5 two flops shorter than listed
 expect_failure scan_shift_dpc_mast "^FAIL chain 5 (dpc_mast)" bash scripts/scan_shift.sh dpc_mast --stage 7_scan_stitch --break-chain 5
 

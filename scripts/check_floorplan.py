@@ -12,6 +12,7 @@ from openroad import Design, Tech
 
 utilization_target = 53.0
 utilization_tolerance = 3.0
+placement_tolerance = 3.3
 chain_count = 22
 chain_limit = 400
 top_layer = "M5"
@@ -56,13 +57,17 @@ utilization = 100.0 * cell_area / core_area
 print(f"utilization {utilization:.1f}% ({cell_area / dbu ** 2:.0f} of {core_area / dbu ** 2:.0f} um2), "
       f"target {utilization_target:.0f}%")
 
-# the target is the routed partition's; before routing, hold cells and repair buffers are still to come
+# the target is the routed partition's, and repair buffers, the clock tree and hold cells come after placement,
+# so a placed database is allowed the 3.3 points between the placed 51% and the routed 54.3% of the first outline
 routed = any(net.getWire() is not None for net in block.getNets())
-if not routed:
-    print("utilization not judged: the database is not routed")
-elif abs(utilization - utilization_target) > utilization_tolerance:
-    misses.append(f"utilization {utilization:.1f}% is more than {utilization_tolerance:.0f} points "
-                  f"from {utilization_target:.0f}%")
+tolerance = utilization_tolerance if routed else placement_tolerance
+stage = "routed" if routed else "placed"
+offset = utilization - utilization_target
+print(f"utilization judged on a {stage} database, within {tolerance:.1f} points of {utilization_target:.0f}%")
+if abs(offset) > tolerance:
+    side = "below" if offset < 0 else "above"
+    misses.append(f"utilization {utilization:.1f}% is {abs(offset):.1f} points {side} {utilization_target:.0f}%, "
+                  f"more than the {tolerance:.1f} allowed on a {stage} database")
 
 # macro halos and keep-outs
 keep_outs = []

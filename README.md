@@ -48,7 +48,7 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 | top crossings | every crossing listed | `crossings` check passes, 7 of 7 items | top-pass4 |
 | partition cells | locked planned size 56,000 (1.5 times allowed in synthesis) | 55,158 cells in the final netlist, buffers and ties aside; 60,102 synthesized | mast-pass3 |
 | top cells | locked planned size 36,000 | 67,844 placed own cells, 11,676 flops | top-pass3 |
-| partition utilization | 53% | 52.1% routed at the frozen outline 187.488 x 137.43 um | mast-pass7, `scripts/check_floorplan.py` |
+| partition utilization | 53% | 52.1% routed at the frozen outline 187.488 x 137.43 um; placed 49.8% after the scan stitch (12,780 of 25,665 um2), within the 3.3 points that a database without wires is allowed | mast-pass7 (routed), the partition's current rebuild (placed), `scripts/check_floorplan.py` |
 | die aspect | 2.5:1, long side east-west | 815.40 x 326.16 um (2.50), the frozen outline | top-pass2 floorplan report |
 | plain channels | at most 12 um | 11.664 um | top-pass2 |
 | SLVT share | at most 35%, no SLVT flop | partition 13.4% routed, top 6.8% routed (5,552 of 81,124 cells, after the second trim step; 6.2% after the trim stage alone), no SLVT flop | mast-pass7, top-pass5 with two more trim steps, own floorplan checks |
