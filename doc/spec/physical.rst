@@ -48,6 +48,7 @@ The outline is 187.488 x 133.92 um (25,109 um2 of die), a whole number of sites 
 The outline is fixed at RTL freeze from the routed cell area of run ``mast-pass1``.
 The routed partition holds 13,589 um2 of cells, taps and macros (54.3% of its 25,007 um2 core), so 53% needs a core of 13,589 / 0.53 = 25,640 um2.
 At the same width of 187.488 um this is 136.76 um of core height, rounded up to 507 rows (136.89 um), and with one row of margin at the bottom and the top the frozen outline is 187.488 x 137.43 um, which reads 52.9%.
+The floorplan check holds a routed partition within 3 points of 53% and a placed one within 3.3 points, the growth from the placed 51% to the routed 54.3% at the first outline, because repair buffers, the clock tree and hold cells come after placement.
 
 Top
 ---
