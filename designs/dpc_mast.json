@@ -39,7 +39,8 @@
       "+test=short",
       "+test=slot",
       "+test=slot0",
-      "+test=meet"
+      "+test=meet",
+      "+test=order"
     ]
   },
   "spec": "doc/specification.rst",

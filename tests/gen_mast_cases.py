@@ -566,6 +566,18 @@ class Case:
             probe.step()
         return probe.cycle - 1
 
+    def next_credit(self):
+        """Cycle of the next dl_credit pulse, found on a copy of the mirror."""
+        probe = copy.deepcopy(self)
+        probe.lines = []
+        while not probe.model.dl_credit:
+            probe.step()
+        return probe.cycle
+
+    def next_tick(self):
+        """Cycle of the next port tick, this cycle included."""
+        return self.port_tick_cycles(1)[0][0]
+
     def end(self, drain=400):
         self.emit(f"end {drain}")
         self.tb_on = False
@@ -1215,6 +1227,49 @@ def run_meet():
     return case
 
 
+def run_order():
+    """Two beats of one user 1 to 9 cycles apart: the older one is written first, with and without reads."""
+    case = Case("order", seed=21)
+    case.reset(4)
+    case.cycles(4)
+
+    def pair(gap, offset=None):
+        # user 0 layer 0 into buffer 0, then layer 1 into buffer 1
+        if offset is not None:
+            case.sync(case.next_tick() + offset)
+        case.beat(0, 16, "now")
+        case.cycles(gap)
+        case.beat(1, 16, "now")
+        case.cycles(40)
+
+    def behind(lead, offset=None):
+        # a third beat of the user goes to buffer 0 while the beat in buffer 1 is still the older one
+        if offset is not None:
+            case.sync(case.next_tick() + offset)
+        case.beat(0, 32, "now")
+        case.cycles(1)
+        case.beat(1, 32, "now")
+        case.sync(case.next_credit() + lead)
+        case.beat(0, 48, "now")
+        case.cycles(50)
+
+    for gap in range(1, 10):
+        pair(gap)
+    for lead in range(1, 9):
+        behind(lead)
+
+    case.start(1000, now=True)
+    for offset in range(9):
+        for gap in range(1, 10):
+            pair(gap, offset)
+    for offset in range(9):
+        for lead in range(1, 9):
+            behind(lead, offset)
+    read_all(case)
+    case.end()
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "resets": run_resets,
@@ -1226,6 +1281,7 @@ RUNS = {
     "unaligned": run_unaligned,
     "short": run_short,
     "meet": run_meet,
+    "order": run_order,
 }
 
 

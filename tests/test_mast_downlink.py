@@ -256,3 +256,50 @@ def test_reset_clears_flags_and_keeps_no_output():
     # a request in the first cycle after reset is served
     result = dl.simulate(30, pcfg={1: (0, dl.ADDR_SRS_PERIOD, 0)})
     assert result["acks"] == [(4, 240)]
+
+
+def same_user_drain(gap, ticks):
+    """Beats of user 0 at cycle 10 (layer 0) and 10 + gap (layer 1): granted words of delay line 0 and credits."""
+    model = dl.MastDownlink(1)
+    grants = []
+    credits = []
+    for cycle in range(70):
+        inputs = dl.PortInputs(rst_n=int(cycle > 1))
+        if cycle in (10, 10 + gap):
+            inputs.dl_valid = 1
+            inputs.dl_stream = int(cycle != 10)
+            inputs.dl_index = 16
+        if cycle in ticks:
+            inputs.bc_tick = 1
+            inputs.bc_index = 700 + cycle
+        out = model.step(inputs)
+        if model.cmd[0]["write"]:
+            grants.append((cycle, model.cmd[0]["addr"]))
+        if out["dl_credit"]:
+            credits.append(cycle)
+    return grants, credits
+
+
+@pytest.mark.parametrize("gap", range(1, 10))
+@pytest.mark.parametrize("ticks", [(), (9, 17), (10, 18), (13, 21)])
+def test_same_user_beats_drain_in_arrival_order(gap, ticks):
+    grants, credits = same_user_drain(gap, ticks)
+    layers = [address >> 7 for _, address in grants]
+    assert layers == [0] * 8 + [1] * 8
+    words = [address & 7 for _, address in grants]
+    assert words == list(range(8)) * 2
+    older_last = grants[7][0]
+    # the older beat has no older beat of its user, so its last word is written by the end of cycle 10 + 13
+    assert older_last + 1 <= 10 + 13
+    assert credits[0] == older_last + 1
+    assert grants[8][0] > older_last
+
+
+def test_same_user_beats_credit_timing():
+    # no reads: words in c + 1 to c + 8, then the younger beat's words from c + 9
+    _, credits = same_user_drain(2, ())
+    assert credits == [19, 27]
+    # ticks in c - 1 and c + 7 read in c + 1, c + 2, c + 9 and c + 10
+    grants, credits = same_user_drain(2, (9, 17))
+    assert grants[7][0] == 22
+    assert credits == [23, 31]

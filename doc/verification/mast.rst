@@ -29,7 +29,7 @@ Drivers
    * - time base
      - the top's accumulator, phase plus 384 modulo 3125, tick on the wrap, air index from the ``start`` command, ``bc_slot_start`` at air index 0 and ``bc_inc_load`` at 30,720 when increments are armed; ``bc_index`` and ``bc_inc`` carry random values between their strobes
    * - top ingress
-     - input register, check stage and distribution register as in the top, two credits after reset, credits returned through one register (a beat can follow ``dl_credit`` after 3 cycles), at least 8 cycles between beats taken. A beat is taken at the earliest cycle of its window, at a given number of ticks ahead, or exactly at the first or the last cycle of the window (6 to 48 ticks ahead). A beat that misses its window fails the run
+     - input register, check stage and distribution register as in the top, two credits after reset, credits returned through one register (a beat can follow ``dl_credit`` after 3 cycles), at least 8 cycles between beats taken. A beat is taken at the earliest cycle of its window, at a given number of ticks ahead, or exactly at the first or the last cycle of the window (6 to 48 ticks ahead). A beat that misses its window fails the run. A beat can also be put on the port in a given cycle, past the top's registers and its spacing, and it then needs a credit held from the previous cycle
    * - other partitions
      - random ``dl_data``, ``dl_stream``, ``dl_index``, ``srs_data``, ``pcfg_*`` fields and ``scan_in`` while the partition's own strobe is low
    * - SRS
@@ -121,6 +121,10 @@ Runs
    * - ``meet``
      - an SRS period of 200 x 256 samples, ``KALMAN_R`` written at p + 6, p + 7 and p + 8 of an occasion's word 511 (p), ``SRS_RECIP`` at p + 7, ``SRS_PERIOD`` at p + 9, ``KALMAN_R`` 0 before a Doppler step, then after resets, with ``KALMAN_R`` 196,608 and one measured occasion, slot starts (s) 8, 9, 60, 130, 200 and 300 cycles after word 511 of the next and ``KALMAN_Q`` written at s - 1 and at s
      - each field taken by exactly the occasion or slot start that the interface timing gives, the four updates ahead of the predict, read-back of both reciprocals (bit 15 set)
+     -
+   * - ``order``
+     - two beats of user 0 (layer 0, then layer 1) 1 to 9 cycles apart, first without ticks and then at each of the nine cycles after a tick, and three beats of user 0 whose third goes to buffer 0 1 to 8 cycles after the first beat's credit, while the beat in buffer 1 is the older one
+     - every ``dl_credit`` against the model, in which the older beat's last word is granted before the younger beat's first
      -
 
 Four-state run

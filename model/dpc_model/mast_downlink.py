@@ -260,9 +260,11 @@ class MastDownlink:
         occupied = [self.busy[k] | captured[k] for k in range(2)]
         target = [1 - occupied[0], occupied[0] & (1 - occupied[1])]
         users = [self.buffer[k][1] >> 1 for k in range(2)]
+        # the buffer that captured in the previous cycle holds the younger beat
+        older = 1 if captured[0] else (0 if captured[1] else self.older)
         request = []
         for k in range(2):
-            blocked = occupied[1 - k] and users[k] == users[1 - k] and self.older == 1 - k
+            blocked = occupied[1 - k] and users[k] == users[1 - k] and older == 1 - k
             request.append(int(occupied[k] and not blocked))
 
         # scheduler reads
@@ -458,7 +460,6 @@ class MastDownlink:
         # ingress state
         new_busy = [occupied[k] & (1 - done[k]) for k in range(2)]
         new_word = [(self.word[k] + grant[k]) & 7 for k in range(2)]
-        new_older = 1 if captured[0] else (0 if captured[1] else self.older)
         total = self.owed + done[0] + done[1]
         new_credit = int(total != 0)
         new_owed = total - new_credit
@@ -471,7 +472,7 @@ class MastDownlink:
 
         # commit
         self.target_q = target
-        self.busy, self.word, self.older = new_busy, new_word, new_older
+        self.busy, self.word, self.older = new_busy, new_word, older
         self.owed, self.dl_credit = new_owed, new_credit
         self.cmd = new_cmd
         self.pipe1, self.pipe2 = new_pipe1, new_pipe2
