@@ -40,7 +40,8 @@
       "+test=slot",
       "+test=slot0",
       "+test=meet",
-      "+test=order"
+      "+test=order",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -893,6 +893,29 @@ def run_resets():
     return case
 
 
+def run_restart():
+    """A beat in the first cycle after resets of 1 to 3 cycles is written, credited and read 21 cycles later."""
+    case = Case("restart", seed=22)
+    case.reset(4)
+    case.cycles(4)
+    for length in (1, 2, 3):
+        for busy in (False, True):
+            if busy:
+                # both buffers still hold beats of the last segment when the reset comes
+                case.beat(4, 320, "now")
+                case.cycles(1)
+                case.beat(6, 320, "now")
+                case.cycles(2)
+            case.reset(length)
+            first = case.cycle
+            case.beat(2, 64, "now", shift=0)
+            case.sync(first + 21)
+            case.start(64, now=True)
+            case.tick_wait(20)
+    case.end()
+    return case
+
+
 def run_window():
     """Delay 0, then 192 from the slot switch, with beats at the earliest and the latest cycle of the window."""
     case = Case("window", seed=13)
@@ -1282,6 +1305,7 @@ RUNS = {
     "short": run_short,
     "meet": run_meet,
     "order": run_order,
+    "restart": run_restart,
 }
 
 

@@ -303,3 +303,26 @@ def test_same_user_beats_credit_timing():
     grants, credits = same_user_drain(2, (9, 17))
     assert grants[7][0] == 22
     assert credits == [23, 31]
+
+
+@pytest.mark.parametrize("length", [1, 2, 3])
+@pytest.mark.parametrize("busy", [False, True])
+def test_beat_after_reset_is_taken(length, busy):
+    # rst_n low in cycles 30 to 30 + length - 1, a beat of stream 2 at index 64 in the first cycle after
+    first = 30 + length
+    samples = [(1000 * (n + 1), -700 * n) for n in range(16)]
+    beats = {first: (dl.pack_beat(samples), 2, 64)}
+    if busy:
+        # both buffers hold beats when the reset comes
+        beats[27] = (dl.pack_beat([(5, 5)] * 16), 4, 320)
+        beats[28] = (dl.pack_beat([(7, 7)] * 16), 6, 320)
+    ticks = {first + 21 + 9 * n: 64 + n for n in range(16)}
+    result = dl.simulate(first + 200, beats=beats, ticks=ticks, resets=set(range(30, first)))
+    assert result["dl_credits"][-1] == first + 9
+    expected = []
+    for n in range(16):
+        pair = dl.derotate_tick([[(0, 0), (0, 0)], [samples[n], (0, 0)], [(0, 0), (0, 0)], [(0, 0), (0, 0)]],
+                                [0] * 4)
+        expected.append(pair[0])
+    got = [(i, q) for _, i, q, layer, _ in result["samples"] if layer == 0]
+    assert got == expected

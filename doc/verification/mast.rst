@@ -126,6 +126,10 @@ Runs
      - two beats of user 0 (layer 0, then layer 1) 1 to 9 cycles apart, first without ticks and then at each of the nine cycles after a tick, and three beats of user 0 whose third goes to buffer 0 1 to 8 cycles after the first beat's credit, while the beat in buffer 1 is the older one
      - every ``dl_credit`` against the model, in which the older beat's last word is granted before the younger beat's first
      -
+   * - ``restart``
+     - resets of 1, 2 and 3 cycles, each once with both beat buffers free and once with both busy, a beat of stream 2 at index 64 in the first cycle after it, and ticks from air index 64 beginning 21 cycles after the beat
+     - the beat's ``dl_credit`` 9 cycles after it and its 16 samples at the RU port
+     -
 
 Four-state run
 --------------

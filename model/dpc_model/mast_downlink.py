@@ -256,8 +256,9 @@ class MastDownlink:
         port = self.port
 
         # ingress requests
+        # a beat in the first cycle after a port reset meets the registered reset, which frees both buffers there
         captured = [port.dl_valid & self.target_q[k] & run for k in range(2)]
-        occupied = [self.busy[k] | captured[k] for k in range(2)]
+        occupied = [(self.busy[k] & run) | captured[k] for k in range(2)]
         target = [1 - occupied[0], occupied[0] & (1 - occupied[1])]
         users = [self.buffer[k][1] >> 1 for k in range(2)]
         # the buffer that captured in the previous cycle holds the younger beat
@@ -497,11 +498,11 @@ class MastDownlink:
         self.read_stage, self.pcfg = new_read_stage, new_pcfg
         self.port = inputs
         if not run:
-            keep = (self.ram, self.buffer, self.bc_inc_port, self.sample, self.macro_out,
+            keep = (self.ram, self.buffer, self.target_q, self.bc_inc_port, self.sample, self.macro_out,
                     self.read_data, self.read_q, self.r_q, self.phase, self.fifo, self.layer_acc,
                     self.ru["data"], self.lane_input)
             self._reset_state()
-            (self.ram, self.buffer, self.bc_inc_port, self.sample, self.macro_out,
+            (self.ram, self.buffer, self.target_q, self.bc_inc_port, self.sample, self.macro_out,
              self.read_data, self.read_q, self.r_q, self.phase, self.fifo, self.layer_acc,
              ru_data, lane_input) = keep
             self.ru["data"] = ru_data
