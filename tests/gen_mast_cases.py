@@ -454,6 +454,11 @@ class Case:
         else:
             self.tb_tick = 2
 
+    def stop(self):
+        self.emit("stop")
+        self.tb_on = False
+        self.port_tick = 0
+
     def arm(self, increments):
         value = dl.pack_increments(increments)
         self.emit(f"inc {value:032x}")
@@ -1166,6 +1171,49 @@ def run_short():
     case.occasion(512, seed=201)
     case.occasion(512, seed=202)
     case.settle()
+    read_all(case)
+
+    def tick(air):
+        # one port tick, clear of the ticks before it
+        case.stop()
+        case.cycles(10)
+        case.start(air, now=True)
+        case.cycles(1)
+        case.stop()
+
+    def extreme_setup():
+        case.reset(4)
+        case.write(ADDR_PERIOD, 4095)
+        case.write(ADDR_RECIP, 0xFFFFFF)
+        case.write(ADDR_KALMAN_R, 0)
+        case.write(ADDR_KALMAN_Q, 0)
+        case.cycles(3)
+        case.occasion(512, seed=210)
+        case.settle()
+
+    # x0 = x1 = 2^27 - 1 predicts +2^20. The repeated occasion measures about 0 and leaves P00 at 0, so the
+    # predict at the switch makes P01 equal to P00 and the next update takes both states to the top
+    extreme_setup()
+    case.occasion(512, seed=210)
+    case.settle()
+    case.arm([0xFFF00000] * 4)
+    tick(LOAD_INDEX)
+    tick(0)
+    case.occasion(512, seed=211)
+    case.settle()
+    tick(0)
+    case.settle()
+
+    # measurements at both ends of the range, through references clamped at -2^19 and 2^19 - 1
+    extreme_setup()
+    for number, increment in enumerate((0x00100000, 0xFFF00000)):
+        case.arm([increment] * 4)
+        tick(LOAD_INDEX)
+        tick(0)
+        case.occasion(512, seed=212 + number)
+        case.settle()
+        tick(0)
+        case.settle()
     read_all(case)
     case.end()
     return case

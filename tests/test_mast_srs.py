@@ -214,6 +214,21 @@ def test_kalman_tracks_ramp():
     assert abs(state.prediction() - (1000 + rate * 400)) < 20
 
 
+
+def test_prediction_reaches_both_ends_of_the_state_range():
+    # with r and q at 0 a measurement of 0 clears P00, and after one predict P01 equals P00
+    state = srs.KalmanState()
+    state.update(0, 0)
+    state.predict(0, 0)
+    state.update(srs.STATE_MAX, 0)
+    assert state.x0 == state.x1 == srs.STATE_MAX
+    assert state.prediction() == 1 << 20
+    state.predict(0, 0)
+    assert state.prediction() == 1 << 20
+    state.x0 = state.x1 = -(1 << 27)
+    assert state.prediction() == -(1 << 20)
+
+
 # partition sequencing
 
 def train_events(dopplers_per_occasion, rng, start=10, spacing=600, noise=0.0):

@@ -27,7 +27,7 @@ Drivers
    * - clock and reset
      - ``clk_core`` from ``+period_ns``. ``rst_n`` low for the listed number of cycles, and optionally every transfer offered in the first and last cycle of the reset
    * - time base
-     - the top's accumulator, phase plus 384 modulo 3125, tick on the wrap, air index from the ``start`` command, ``bc_slot_start`` at air index 0 and ``bc_inc_load`` at 30,720 when increments are armed; ``bc_index`` and ``bc_inc`` carry random values between their strobes
+     - the top's accumulator, phase plus 384 modulo 3125, tick on the wrap, air index from the ``start`` command (optionally with a tick in that cycle) until ``stop``, ``bc_slot_start`` at air index 0 and ``bc_inc_load`` at 30,720 when increments are armed; ``bc_index`` and ``bc_inc`` carry random values between their strobes
    * - top ingress
      - input register, check stage and distribution register as in the top, two credits after reset, credits returned through one register (a beat can follow ``dl_credit`` after 3 cycles), at least 8 cycles between beats taken. A beat is taken at the earliest cycle of its window, at a given number of ticks ahead, or exactly at the first or the last cycle of the window (6 to 48 ticks ahead). A beat that misses its window fails the run. A beat can also be put on the port in a given cycle, past the top's registers and its spacing, and it then needs a credit held from the previous cycle
    * - other partitions
@@ -115,8 +115,8 @@ Runs
      - every unwritten beat reads zero although the memories hold old samples
      - R7, S5
    * - ``short``
-     - stray words, a 300-word occasion, a 520-word occasion, a 2-word occasion followed at once by a full one, a reset within an occasion, Kalman noise terms 0
-     - discarded occasions counted in ``SRS_SHORT``, the following occasion only stores
+     - stray words, a 300-word occasion, a 520-word occasion, a 2-word occasion followed at once by a full one, a reset within an occasion, Kalman noise terms 0, then after resets ``SRS_PERIOD`` 4,095, ``SRS_RECIP`` 0xFFFFFF and ``KALMAN_R`` 0 with an occasion sent twice (a measurement of about 0) before increments of -2^20 switch at a slot start, and increments of 2^20 and -2^20 in turn
+     - discarded occasions counted in ``SRS_SHORT``, the following occasion only stores, ``pred_doppler`` +1,048,576 from x0 = x1 = 2^27 - 1, measurements saturated at -2^27 and 2^27 - 1 through unwrap references clamped at -2^19 and 2^19 - 1
      - R7
    * - ``meet``
      - an SRS period of 200 x 256 samples, ``KALMAN_R`` written at p + 6, p + 7 and p + 8 of an occasion's word 511 (p), ``SRS_RECIP`` at p + 7, ``SRS_PERIOD`` at p + 9, ``KALMAN_R`` 0 before a Doppler step, then after resets, with ``KALMAN_R`` 196,608 and one measured occasion, slot starts (s) 8, 9, 60, 130, 200 and 300 cycles after word 511 of the next and ``KALMAN_Q`` written at s - 1 and at s
