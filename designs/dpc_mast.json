@@ -39,7 +39,9 @@
       "+test=short",
       "+test=slot",
       "+test=slot0",
-      "+test=meet"
+      "+test=meet",
+      "+test=order",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -454,6 +454,11 @@ class Case:
         else:
             self.tb_tick = 2
 
+    def stop(self):
+        self.emit("stop")
+        self.tb_on = False
+        self.port_tick = 0
+
     def arm(self, increments):
         value = dl.pack_increments(increments)
         self.emit(f"inc {value:032x}")
@@ -565,6 +570,18 @@ class Case:
         while probe.model.drops == drops:
             probe.step()
         return probe.cycle - 1
+
+    def next_credit(self):
+        """Cycle of the next dl_credit pulse, found on a copy of the mirror."""
+        probe = copy.deepcopy(self)
+        probe.lines = []
+        while not probe.model.dl_credit:
+            probe.step()
+        return probe.cycle
+
+    def next_tick(self):
+        """Cycle of the next port tick, this cycle included."""
+        return self.port_tick_cycles(1)[0][0]
 
     def end(self, drain=400):
         self.emit(f"end {drain}")
@@ -881,6 +898,29 @@ def run_resets():
     return case
 
 
+def run_restart():
+    """A beat in the first cycle after resets of 1 to 3 cycles is written, credited and read 21 cycles later."""
+    case = Case("restart", seed=22)
+    case.reset(4)
+    case.cycles(4)
+    for length in (1, 2, 3):
+        for busy in (False, True):
+            if busy:
+                # both buffers still hold beats of the last segment when the reset comes
+                case.beat(4, 320, "now")
+                case.cycles(1)
+                case.beat(6, 320, "now")
+                case.cycles(2)
+            case.reset(length)
+            first = case.cycle
+            case.beat(2, 64, "now", shift=0)
+            case.sync(first + 21)
+            case.start(64, now=True)
+            case.tick_wait(20)
+    case.end()
+    return case
+
+
 def run_window():
     """Delay 0, then 192 from the slot switch, with beats at the earliest and the latest cycle of the window."""
     case = Case("window", seed=13)
@@ -1132,6 +1172,49 @@ def run_short():
     case.occasion(512, seed=202)
     case.settle()
     read_all(case)
+
+    def tick(air):
+        # one port tick, clear of the ticks before it
+        case.stop()
+        case.cycles(10)
+        case.start(air, now=True)
+        case.cycles(1)
+        case.stop()
+
+    def extreme_setup():
+        case.reset(4)
+        case.write(ADDR_PERIOD, 4095)
+        case.write(ADDR_RECIP, 0xFFFFFF)
+        case.write(ADDR_KALMAN_R, 0)
+        case.write(ADDR_KALMAN_Q, 0)
+        case.cycles(3)
+        case.occasion(512, seed=210)
+        case.settle()
+
+    # x0 = x1 = 2^27 - 1 predicts +2^20. The repeated occasion measures about 0 and leaves P00 at 0, so the
+    # predict at the switch makes P01 equal to P00 and the next update takes both states to the top
+    extreme_setup()
+    case.occasion(512, seed=210)
+    case.settle()
+    case.arm([0xFFF00000] * 4)
+    tick(LOAD_INDEX)
+    tick(0)
+    case.occasion(512, seed=211)
+    case.settle()
+    tick(0)
+    case.settle()
+
+    # measurements at both ends of the range, through references clamped at -2^19 and 2^19 - 1
+    extreme_setup()
+    for number, increment in enumerate((0x00100000, 0xFFF00000)):
+        case.arm([increment] * 4)
+        tick(LOAD_INDEX)
+        tick(0)
+        case.occasion(512, seed=212 + number)
+        case.settle()
+        tick(0)
+        case.settle()
+    read_all(case)
     case.end()
     return case
 
@@ -1215,6 +1298,49 @@ def run_meet():
     return case
 
 
+def run_order():
+    """Two beats of one user 1 to 9 cycles apart: the older one is written first, with and without reads."""
+    case = Case("order", seed=21)
+    case.reset(4)
+    case.cycles(4)
+
+    def pair(gap, offset=None):
+        # user 0 layer 0 into buffer 0, then layer 1 into buffer 1
+        if offset is not None:
+            case.sync(case.next_tick() + offset)
+        case.beat(0, 16, "now")
+        case.cycles(gap)
+        case.beat(1, 16, "now")
+        case.cycles(40)
+
+    def behind(lead, offset=None):
+        # a third beat of the user goes to buffer 0 while the beat in buffer 1 is still the older one
+        if offset is not None:
+            case.sync(case.next_tick() + offset)
+        case.beat(0, 32, "now")
+        case.cycles(1)
+        case.beat(1, 32, "now")
+        case.sync(case.next_credit() + lead)
+        case.beat(0, 48, "now")
+        case.cycles(50)
+
+    for gap in range(1, 10):
+        pair(gap)
+    for lead in range(1, 9):
+        behind(lead)
+
+    case.start(1000, now=True)
+    for offset in range(9):
+        for gap in range(1, 10):
+            pair(gap, offset)
+    for offset in range(9):
+        for lead in range(1, 9):
+            behind(lead, offset)
+    read_all(case)
+    case.end()
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "resets": run_resets,
@@ -1226,6 +1352,8 @@ RUNS = {
     "unaligned": run_unaligned,
     "short": run_short,
     "meet": run_meet,
+    "order": run_order,
+    "restart": run_restart,
 }
 
 
