@@ -117,7 +117,7 @@ module mast_kalman (
   logic signed [29:0] product_rounded;
   logic signed [30:0] corrected;
 
-  logic [20:0] prediction [4];
+  logic [21:0] prediction [4];
 
   function automatic logic signed [27:0] saturate(input logic signed [31:0] value);
     if (value > 32'(STATE_MAX)) begin
@@ -518,10 +518,10 @@ module mast_kalman (
     if (!rst_n) begin
       pred_valid <= 4'd0;
       for (int u = 0; u < 4; u++) begin
-        prediction[u] <= 21'd0;
+        prediction[u] <= 22'd0;
       end
     end else if (state == OUTPUT && step == 5'd2) begin
-      prediction[user] <= temp[28:8];
+      prediction[user] <= temp[29:8];
       if (!op_predict) begin
         pred_valid[user] <= 1'b1;
       end
