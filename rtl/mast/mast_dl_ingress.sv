@@ -25,6 +25,7 @@ module mast_dl_ingress (
   logic [1:0]        grant;
   logic [1:0]        done;
   logic              older;
+  logic              older_now;
   logic [1:0][2:0]   word;
   logic [1:0]        owed;
   logic [1:0]        owed_total;
@@ -41,6 +42,7 @@ module mast_dl_ingress (
   // a buffer that captured last cycle is taken but not busy yet
   assign captured = {2{valid_q & rst_n}} & target_q;
   assign occupied = busy | captured;
+  assign older_now = captured[0] | (~captured[1] & older);
   assign target[0] = ~occupied[0];
   assign target[1] = occupied[0] & ~occupied[1];
 
@@ -87,8 +89,8 @@ module mast_dl_ingress (
   end
 
   // beats of one user drain in arrival order
-  assign blocked[0] = occupied[1] & (buffer_user[0] == buffer_user[1]) & older;
-  assign blocked[1] = occupied[0] & (buffer_user[0] == buffer_user[1]) & ~older;
+  assign blocked[0] = occupied[1] & (buffer_user[0] == buffer_user[1]) & older_now;
+  assign blocked[1] = occupied[0] & (buffer_user[0] == buffer_user[1]) & ~older_now;
   assign request = occupied & ~blocked;
   assign grant = request & {2{~read_request}};
   assign done[0] = grant[0] & (word[0] == 3'd7);
