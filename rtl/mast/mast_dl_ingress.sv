@@ -40,8 +40,10 @@ module mast_dl_ingress (
   logic [1:0]        buffer_clk;
 
   // a buffer that captured last cycle is taken but not busy yet
+  // rst_n is the port reset a cycle late, so a beat in its low cycle after the port reset is taken
+  // into a buffer that the reset leaves free
   assign captured = {2{valid_q & rst_n}} & target_q;
-  assign occupied = busy | captured;
+  assign occupied = ({2{rst_n}} & busy) | captured;
   assign older_now = captured[0] | (~captured[1] & older);
   assign target[0] = ~occupied[0];
   assign target[1] = occupied[0] & ~occupied[1];
@@ -51,11 +53,7 @@ module mast_dl_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      target_q <= 2'b00;
-    end else begin
-      target_q <= target;
-    end
+    target_q <= target;
   end
 
   // beat buffers load straight from the port
