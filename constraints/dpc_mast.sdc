@@ -41,6 +41,10 @@ if {![info exists ::abstract_views]} {
 }
 set_load 5 [all_outputs]
 
+# slew limit
+# the cells' own limit, stated for the flow's long-net and design repair
+set_max_transition 320 [current_design]
+
 # port budgets
 # the top takes 60% of each cycle into the partition and 40% of each cycle out of it
 source /opt/signoff/sdc.tcl
