@@ -10,6 +10,7 @@
   logic cfg_ack_prev = 1'b0;
   longint cfg_request_cycle = 0;
   longint cfg_ack_cycle = 0;
+  longint cfg_done_cycle = 0;
 
   always @(posedge clk_cfg) begin
     if (!rst_cfg_n) begin
@@ -103,6 +104,7 @@
     end
     cfg_busy = 1'b0;
     cfg_transfers++;
+    cfg_done_cycle = cycle;
     done = 1'b1;
   endtask
 

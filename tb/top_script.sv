@@ -103,6 +103,158 @@
     cfg_read_check(SWEEP_ADDRESS, ~old_value, 32'hffff_ffff);
   endtask
 
+  // a core reset over every cycle of one access, each after an access to another address
+  localparam int ACCESS_SWEEP_POINTS = 300;
+  localparam int CORE_RELEASE_EDGES = 6;
+
+  logic [15:0] other_address = 16'h0;
+  logic [31:0] other_value = 32'h0;
+  logic [31:0] access_old = 32'h0;
+  logic [31:0] access_new = 32'h0;
+  logic [31:0] access_reset = 32'h0;
+
+  // place: 0 requested after the core left reset, 1 requested during the reset, 2 reset during the
+  // access, 3 reset after the access
+  task automatic access_point(input logic write, input logic [15:0] address, input int length, input int offset,
+                              output int place, output logic performed_after);
+    logic [31:0] value;
+    logic done;
+    logic read_back;
+    realtime request_time;
+    realtime fall_time;
+    longint fall;
+    longint rise;
+    longint request;
+    longint acknowledge;
+    int lead;
+    string kind;
+    string name;
+
+    place = -1;
+    performed_after = 1'b0;
+    kind = write ? "write" : "read";
+    name = $sformatf("%s of %04h with a core reset of %0d cycles falling %0d cycles after the request", kind, address,
+                     length, offset);
+    cfg_write(address, access_old);
+    cfg_read_check(other_address, other_value, 32'hffff_ffff);
+
+    // the request rises a tenth of a period after the clk_cfg edge that follows lead more edges, late enough
+    // for the first point's reset, which falls length + 8 cycles before it
+    lead = 1;
+    while ((lead + 1.1) * cfg_period < (length + CORE_RELEASE_EDGES + 4) * core_period) begin
+      lead++;
+    end
+    @(posedge clk_cfg);
+    request_time = $realtime + (lead + 1.1) * cfg_period;
+    fall_time = core_period * ($floor(request_time / core_period - 0.5) + 0.5 + offset + 0.31);
+    if (fall_time <= $realtime) begin
+      fail({name, ": the reset would fall before the point starts"});
+      return;
+    end
+    fork
+      begin
+        repeat (lead) @(posedge clk_cfg);
+        cfg_transfer(write, address, access_new, value, done);
+      end
+      begin
+        #(fall_time - $realtime);
+        rst_core_n = 1'b0;
+        fall = cycle;
+        release_core_after(length);
+        rise = cycle;
+      end
+    join
+    if (!done) begin
+      fail({name, ": the access did not complete"});
+      return;
+    end
+    request = cfg_request_cycle;
+    acknowledge = cfg_ack_cycle;
+    if (fall - request != longint'(offset)) begin
+      fail($sformatf("%s: the reset fell in cycle %0d and the request rose in cycle %0d", name, fall, request));
+      return;
+    end
+    if (request > rise + CORE_RELEASE_EDGES) begin
+      place = 0;
+    end else if (request >= fall) begin
+      place = 1;
+    end else if (fall <= cfg_done_cycle) begin
+      place = 2;
+    end else begin
+      place = 3;
+    end
+
+    if (write) begin
+      cfg_transfer(1'b0, address, 32'h0, value, read_back);
+      if (!read_back) begin
+        fail({name, ": the read back did not complete"});
+        return;
+      end
+    end
+    if (value == (write ? access_new : access_reset)) begin
+      performed_after = 1'b1;
+    end else if (value != (write ? access_reset : access_old)) begin
+      fail($sformatf("%s: read %08h, expected %08h if performed before the reset or %08h after it", name, value,
+                     write ? access_reset : access_old, write ? access_new : access_reset));
+      return;
+    end
+
+    if (place <= 1 && !performed_after) begin
+      fail($sformatf("%s: requested in cycle %0d, after the reset fell in cycle %0d, but performed before it", name,
+                     request, fall));
+    end
+    if (acknowledge < fall && performed_after) begin
+      fail($sformatf("%s: acknowledged in cycle %0d, before the reset fell in cycle %0d, but performed after it",
+                     name, acknowledge, fall));
+    end
+    if (performed_after && acknowledge <= rise + CORE_RELEASE_EDGES) begin
+      fail($sformatf("%s: performed after the reset but acknowledged in cycle %0d, before the core left reset after cycle %0d",
+                     name, acknowledge, rise + CORE_RELEASE_EDGES));
+    end
+  endtask
+
+  // one point per core cycle, from a reset released before the request until a reset after the access
+  task automatic access_sweep(input logic write, input logic [15:0] address, input int length);
+    int place;
+    int places [4];
+    int performed [2];
+    logic performed_after;
+    int first;
+    int offset;
+    int errors_before;
+    string kind;
+    string name;
+
+    kind = write ? "write" : "read";
+    name = $sformatf("core reset of %0d cycles against a %s of %04h", length, kind, address);
+    places = '{0, 0, 0, 0};
+    performed = '{0, 0};
+    errors_before = errors;
+    first = -(length + CORE_RELEASE_EDGES + 2);
+    place = -1;
+    for (offset = first; offset < first + ACCESS_SWEEP_POINTS; offset++) begin
+      access_point(write, address, length, offset, place, performed_after);
+      if (place < 0 || errors != errors_before) begin
+        break;
+      end
+      places[place]++;
+      performed[performed_after]++;
+      if (offset == first && place != 0) begin
+        fail($sformatf("%s: the first point, %0d cycles after the request, is not requested after the reset", name,
+                       offset));
+        break;
+      end
+      if (place == 3) begin
+        break;
+      end
+    end
+    if (errors == errors_before && place != 3) begin
+      fail($sformatf("%s: no reset after the access within %0d points", name, ACCESS_SWEEP_POINTS));
+    end
+    $display("%s: reset from %0d to %0d cycles after the request, %0d points requested after the reset, %0d during it, %0d reset during the access, %0d after it, %0d performed before the reset and %0d after it",
+             name, first, offset, places[0], places[1], places[2], places[3], performed[0], performed[1]);
+  endtask
+
   // the run's script: one command per line with up to four decimal or 0x numbers
   function automatic longint number(input string token);
     if (token.len() > 2 && token.substr(0, 1) == "0x") begin
@@ -191,6 +343,16 @@
           $display("reset kind %0d against a write: %0d after cfg_ack, %0d before the request was taken, %0d in between",
                    arg[0], sweep_outcomes[0], sweep_outcomes[1], sweep_outcomes[2]);
         end
+        "sweep_other": begin
+          other_address = 16'(arg[0]);
+          other_value = 32'(arg[1]);
+        end
+        "sweep_values": begin
+          access_old = 32'(arg[0]);
+          access_new = 32'(arg[1]);
+          access_reset = 32'(arg[2]);
+        end
+        "access_sweep": access_sweep(arg[0] != 0, 16'(arg[1]), int'(arg[2]));
         "end": break;
         default: fail($sformatf("%s line %0d: unknown command %s", path, line_number, op));
       endcase

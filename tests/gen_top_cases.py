@@ -940,10 +940,29 @@ def run_cfg_sweep():
     case.read(MAST_OFFSET + 5, 16)
     for kind in range(3):
         case.command("sweep", kind, 0, 95)
+
+    # a core reset over every cycle of top and partition reads and writes, each after an access to another
+    # address, and a longer reset against a read of SPEED_CONTROL
+    registers = top_model.TopRegisters(top_model.SlotEngine())
+    kalman_r = partition_register(5, downlink.ADDR_KALMAN_R)
+    srs_period = partition_register(5, downlink.ADDR_SRS_PERIOD)
+    sweeps = [
+        (SPEED_CONTROL, MAST_OFFSET + 2, registers.read(MAST_OFFSET + 2), registers.read(SPEED_CONTROL),
+         0x005, 0x106, ((0, 40), (0, CORE_RESET_MIN), (1, CORE_RESET_MIN))),
+        (kalman_r, srs_period, downlink.CONFIG_FIELDS[downlink.ADDR_SRS_PERIOD][0],
+         downlink.CONFIG_FIELDS[downlink.ADDR_KALMAN_R][0], 0x0ABCDE, 0x012345,
+         ((0, CORE_RESET_MIN), (1, CORE_RESET_MIN))),
+    ]
+    for address, other, other_value, reset_value, old, new, accesses in sweeps:
+        assert len({old, new, reset_value}) == 3
+        case.command("sweep_other", hex(other), hex(other_value))
+        case.command("sweep_values", hex(old), hex(new), hex(reset_value))
+        for write, length in accesses:
+            case.command("access_sweep", write, hex(address), length)
     case.read(SLOT_COUNT, 0)
     case.read(STATUS, 0, 0xFFFF)
     case.simulate(200)
-    case.cycles = 300000
+    case.cycles = 420000
     return case
 
 

@@ -84,6 +84,37 @@ Drivers and checks
 
 The workload run prints ``FIGURE ru_msps``, the lowest over the eight RUs of four times the number of output samples that matched the model and were made entirely from accepted beats, over one window of 3,125 cycles in the steady state.
 
+Core reset against an access
+----------------------------
+
+An ``access_sweep WRITE ADDRESS LENGTH`` line applies a core reset of ``LENGTH`` cycles at each cycle of one access to ``ADDRESS``, one point per cycle.
+``sweep_values OLD NEW RESET`` gives the value written before each point, the value of a swept write and the register's reset value from the model, and ``sweep_other ADDRESS VALUE`` gives a register and its value.
+Each point writes ``OLD``, reads the other register and checks it, and then issues the swept access, so that the access address changes also when the request reaches the core during the reset.
+The testbench computes from the clocks the cycle in which ``cfg_req`` will rise, lets ``rst_core_n`` fall a given number of cycles after it (0.31 ns after an edge), and checks that number after the access.
+The first point lets the reset fall ``LENGTH`` + 8 cycles before the request, so that the top's logic has left reset when the request rises, and each further point one cycle later, until the reset falls after ``cfg_ack`` has fallen.
+A sweep fails when its first point is not requested after the core has left reset, when a reset does not fall in the cycle aimed at, or when the sweep has not passed the access after 300 points.
+
+A write is read back after the reset.
+The value then tells whether the access was performed before the reset (a read returns ``OLD``, a write is cleared to ``RESET``) or after it (a read returns ``RESET``, a write reads ``NEW``), and any other value fails.
+Cycles are the testbench's cycle counts at the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Passes when
+   * - every point
+     - the access is acknowledged and completes
+   * - ``cfg_req`` rises in or after the cycle in which ``rst_core_n`` falls
+     - the access is performed after the reset
+   * - the master sees ``cfg_ack`` before ``rst_core_n`` falls
+     - the access is performed before the reset
+   * - the access is performed after the reset
+     - the master sees ``cfg_ack`` after the sixth edge after ``rst_core_n`` rises, the edge after which the top's logic leaves reset
+
+Each sweep prints how many points were requested after the reset, during it, cut by it and ended before it, and how many were performed before and after it.
+The outcome of a point whose reset falls between the request and the acknowledge depends on whether the core had set its acknowledge level, which the testbench does not see, so either passes there.
+
 Runs
 ----
 
@@ -116,9 +147,9 @@ Runs
      - every sample, counters and ``SRS_SHORT`` after the last reset
      - R7
    * - ``cfg_sweep``, seed 6
-     - a register write interrupted by ``rst_core_n`` alone, ``rst_cfg_n`` alone and both, at each ``clk_core`` cycle from 0 to 95 after ``cfg_req`` rises, each reset at its minimum length, then a write and read back; reads of the empty spaces and of a partition register with ``cfg_addr[11]`` set
-     - outcome of the interrupted write as the interface chapter states (core reset: written value if the request was not yet taken, reset value if ``cfg_ack`` was seen, else either; configuration reset: old value if not taken, new value if acknowledged, else either; both: reset value), every transfer completes afterwards
-     - access against each reset
+     - a register write interrupted by ``rst_core_n`` alone, ``rst_cfg_n`` alone and both, at each ``clk_core`` cycle from 0 to 95 after ``cfg_req`` rises, each reset at its minimum length, then a write and read back; reads of the empty spaces and of a partition register with ``cfg_addr[11]`` set. Then core reset sweeps (see Core reset against an access) of 40 cycles over a read of ``SPEED_CONTROL``, and of 16 cycles over a read and a write of ``SPEED_CONTROL`` and of ``KALMAN_R`` of partition 5, each access after a read of ``MAST_OFFSET[2]`` or of ``SRS_PERIOD`` of partition 5
+     - outcome of the interrupted write as the interface chapter states (core reset: written value if the request was not yet taken, reset value if ``cfg_ack`` was seen, else either; configuration reset: old value if not taken, new value if acknowledged, else either; both: reset value), every transfer completes afterwards. In the sweeps, every access completes, is performed after the reset when requested after it fell, and is acknowledged only after the core has left reset when performed after it
+     - access against each reset, access requested during a core reset
    * - ``trains``, seed 7
      - masts 1.5 km apart with offsets of 10 to 40 m and one below the 1 m minimum, four trains (two at 83.3 m/s in opposite directions between masts 3 and 4, one at 27.8 m/s exactly at mast 3, one at -27.8 m/s past mast 6), predictions on RUs 1 and 6 from two SRS occasions each, one slot start. During the pass, a read aimed at each increment write, of the field for even RUs and of ``MAST_POSITION`` for odd RUs, the last one at the end of the pass, then three fields back to back
      - ``STATUS`` with the pending reports, all 32 ``INCREMENT`` values after the pass, tracked positions and refined speeds, ``MAST_OFFSET`` clamp. Increment reads 0 until the end of the pass and the new value after it, mast reads unchanged by the longer access
@@ -149,6 +180,7 @@ Assertions
 
 The RTL's assertions are compiled into every run, and Verilator stops a run at the first one that fails.
 Each checks only once its reset has been high for 16 cycles.
+The ones in ``top_cfg.sv`` follow the configuration reset, so they also check during a core reset.
 Three of them stand for the two-cycle paths of the top's constraints and state that the sources of a register did not change at the edge before the register takes them:
 
 .. list-table::
@@ -226,7 +258,6 @@ No SRS occasion follows that switch, so an unwrap reference other than zero is c
 
 The testbench sees the length of an access only in ``clk_cfg`` cycles, so it does not check whether a top access took 4 or 5 core cycles.
 The aimed reads reach the 5-cycle access only where the ``clk_cfg`` phase allows it, which is 4 times in ``trains`` and 6 times in ``slots``.
-No run resets the core while a partition access waits for its answer or is being collected, so the reset arms of those two states are not reached.
 
 The load of ``air_last`` at alignment is never 1 for any input at the pins.
 Index 61439 would need ``align_index`` 26 or 61466, and a beat only aligns the time base when it passes the index check, which requires a multiple of 16 no greater than 61424 (Top level, section "Arrival checks").
