@@ -233,8 +233,9 @@ module top_cfg (
   end
 
   // held request fields are stable while the synchronized request is high
+  // they load only as the state leaves CORE_IDLE, so the address is steady while the core is in reset
   always_ff @(posedge clk_core) begin
-    if (core_state == CORE_IDLE && request_sync) begin
+    if (core_state == CORE_IDLE && request_sync && core_reset_n) begin
       access_we <= hold_we;
       access_addr <= hold_addr;
       access_wdata <= hold_wdata;
