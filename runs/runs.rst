@@ -261,6 +261,16 @@ Area is standard cells, taps and macros.
      - not run
      - not read
      - port registers on global route parasitics -18.5 to +49.7 ps at SS, -12.7 to +39.9 ps at FF; the region trees' try: 1,255 beyond at FF
+   * - mast-pass8
+     - ``dpc_mast`` from an empty build folder with the RTL mends (ingress order and reset, prediction width) and the SDC's slew limit, 8 threads
+     - GDS and a whole sign-off run, recorded: SIGNOFF PASS
+     - +15.5
+     - 0
+     - +2.9 (SS, ``dl_stream[2]`` into the buffer bank)
+     - 0
+     - 0 judged markers
+     - not read (sign-off cell area 9,074.4 um2)
+     - both downlink buffer gates LVT, 14 hold cells in the trim stage; ECO route restarted twice after DRT-1231
 
 Records of the runs that decided something:
 
@@ -278,3 +288,4 @@ Records of the runs that decided something:
 - ``top_pass5.rst``: the top's fifth pass: detailed route, the ECO stage's tries (GRT-0703 in the setup repair, the route after a DRT-1231 stop), the late port registers below the tree's long-wire buffers and the trim stage that feeds them
 - ``mast_pass7.rst``: the clock gate Vt swap in the trim stage, the mis-oriented hold cells of its first run, and the partition's first SIGNOFF PASS
 - ``top_pass6.rst``: the top's sixth pass: clock tree trials (region trees, the tree builder's obstruction moves), the region trees' lateness at FF on global route parasitics, and the second clock tree and global route
+- ``mast_pass8.rst``: the partition rebuilt from a clean checkout with the RTL mends, its ECO route's DRT-1231 restarts, and its second SIGNOFF PASS (picture: ``img/dpc_mast_routed_pass8.png``)
