@@ -451,3 +451,40 @@ The partition runs never reach the gain limit of the Kalman divider (``mast_kalm
 The top runs reach the negative limit and negative gains, but no run reaches the positive limit.
 At the top, the time base can be aligned neither at air index 0 nor onto index 61439, because both need an index that fails the index check (27, and 26 or 61466).
 The increment of ``slot_count`` at alignment (``top_timebase.sv`` line 61) is therefore not covered, and neither a mutant there nor a fault in the load of ``air_last`` at alignment can be caught at the pins (see Alignment onto the last index).
+
+Runs for the four mended faults
+-------------------------------
+
+Run bench-mends is ``make bench-dpc_top`` (``--only lock,design,bench,coverage,mutants``, 3 jobs) at commit 677f342, and the partition's figures come from mast-pass8's whole sign-off run at the same commit.
+
+The partition bench gained two runs, ``order`` (two beats of one user 1 to 9 cycles apart, with and without ticks, and a third beat behind the older one) and ``restart`` (resets of 1, 2 and 3 cycles with a beat in the first cycle after, with both buffers free and both busy), and ``short`` gained a segment that drives the Kalman state to x0 = x1 = 2^27 - 1 and expects ``pred_doppler`` = +1,048,576 for all four users.
+The top's ``cfg_sweep`` run sweeps a 40-cycle core reset over a ``SPEED_CONTROL`` read and a 16-cycle core reset over every cycle of a read and a write of ``SPEED_CONTROL`` and of a partition's ``KALMAN_R``, each after an access to another address.
+
+On the RTL before the mends, eleven of the twelve partition runs fail (``order`` at cycle 17 on ``dl_credit``, ``restart`` at cycle 18 on ``dl_credit``, ``short`` at cycle 11,548 on user 0's prediction ``fff00000`` against ``00100000``, and eight older runs on the credit of their first pair of same-user beats), and the top's ``cfg_sweep`` stops on the ``increment_load`` assertion of ``top_cfg.sv`` (line 416).
+All runs of both benches pass on the mended RTL.
+
+The literal sequence of the prediction fault, with the slot start after the tick that switches the increments, does not reach the top of the range, because a tick with ``bc_index`` 0 is itself a slot start and predicts first; ``short`` checks that sequence's clamps (expecting +523,776) and reaches +2^20 by a legal variant with the first occasion sent twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dpc_mast`` (mast-pass8)
+     - ``dpc_top`` (bench-mends)
+   * - lines
+     - 99.4%, 897 of 902
+     - 99.5%, 1,638 of 1,646
+   * - branches
+     - 97.6%, 409 of 419
+     - 98.6%, 748 of 759
+   * - mutants, all
+     - 28 of 30, survivors 8 and 29
+     - 28 of 30, survivors 13 and 22
+   * - mutants, control
+     - 17 of 20, survivors 103, 109 and 110
+     - 19 of 20, survivor 101
+   * - RTL simulation of all runs
+     - 2.2 s
+     - 12.0 s
+
+The partition's survivors 103 and 109 are the mutants numbered 102 and 108 in the table above, drawn again after the edits.

@@ -271,6 +271,16 @@ Area is standard cells, taps and macros.
      - 0 judged markers
      - not read (sign-off cell area 9,074.4 um2)
      - both downlink buffer gates LVT, 14 hold cells in the trim stage; ECO route restarted twice after DRT-1231
+   * - top-preview
+     - ``dpc_top`` on views of mast-pass8's clock tree stage, RTL at 677f342, 6 threads (a trial, not kept)
+     - global route
+     - -81.2 after detailed placement, -126.1 after the tree, -190.9 on global routing (flow's; ``slot_count``)
+     - not read
+     - +13.6 after the tree, -6.8 on global routing (flow's)
+     - 0
+     - not run
+     - not read
+     - every failing endpoint at global route in ``slot_count`` (10)
 
 Records of the runs that decided something:
 
@@ -289,3 +299,4 @@ Records of the runs that decided something:
 - ``mast_pass7.rst``: the clock gate Vt swap in the trim stage, the mis-oriented hold cells of its first run, and the partition's first SIGNOFF PASS
 - ``top_pass6.rst``: the top's sixth pass: clock tree trials (region trees, the tree builder's obstruction moves), the region trees' lateness at FF on global route parasitics, and the second clock tree and global route
 - ``mast_pass8.rst``: the partition rebuilt from a clean checkout with the RTL mends, its ECO route's DRT-1231 restarts, and its second SIGNOFF PASS (picture: ``img/dpc_mast_routed_pass8.png``)
+- ``top_pass7.rst``: the top rebuilt from a clean checkout on mast-pass8's views, and the trial on the partition's clock-tree views that showed the slot counter's path

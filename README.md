@@ -5,28 +5,28 @@ Each of eight partitions (`dpc_mast`) estimates every user's Doppler shift from 
 A shared top (`dpc_top`) tracks the trains, blends each mast's geometric Doppler with the prediction, and broadcasts the corrections so that every mast switches on the same sample.
 The target is ASAP7 at 1.0 GHz with 48 SRAM macros.
 
-![routed partition, mast-pass7](runs/img/dpc_mast_routed.png)
+![routed partition, mast-pass8](runs/img/dpc_mast_routed_pass8.png)
 
 The design is **not signed off** as a whole.
 
-- The partition is signed off: its seventh pass (mast-pass7, recorded in `runs/signoff.csv`) ends its whole sign-off run in SIGNOFF PASS, with setup +10.2 ps and hold +0.7 ps at SS (runs/mast_pass7.rst).
-- The top is not signed off. Its recorded whole sign-off run (`runs/signoff.csv`) read top-pass5's database after three trim steps that followed its trim stage, run by hand with the committed trim script: SIGNOFF OPEN, 27 checks pass (clocks with port skew within 50 ps at every corner, hold, drc, routing, lvs, ir, structure, crossings, gatesim, equiv and rtl among them), and two stay open in `signoff/pending`: slack, with one output at -10.3 ps (`ub_out_data[191]`) where every register path meets setup, and electrical, with 3 pins over the 320 ps slew limit (runs/top_pass5.rst).
-- Those slew pins sit on two-pin wire-buffer nets of 100 to 156 um, which the trim stage's design repair counts on the extraction but does not rebuffer. A fourth trim step with a repeater halfway along each of the 97 such nets routed to 0 markers; on the flow's extraction it read -26.71 ps on one path (three more such nets, at 183 to 227 ps of slew), -1.42 ps at that output and one pin over the limit. A fifth step with repeaters also on such nets of paths short of the setup margin (36 nets) read +2.97 ps on its estimate before its route and -78.27 ps on the extraction after it, so that rule was taken out again (runs/top_pass5.rst). Neither step has had a sign-off run. The split nets were timed with no wire before their route: the trim stage reads the extraction without them after the placement estimate, and that read drops the estimate of every net it does not hold (a probe: 12.4 to 12.7 fF of wire on the estimate alone, 0.00 fF after the read); the fed clock nets of the earlier trim steps were timed the same way. The trim stage now inserts the repeaters after that read, so that the resizer estimates their nets (12.3 to 12.7 fF); a trial of it on the third step's database read +30.09 ps before its route (runs/top_pass5.rst). The fed clock nets still take the old way.
-- `make` from this commit builds the top's sixth pass (top-pass6: top-pass5's placement, one clock tree without the tree builder's branch point moves) with five trim steps; top-pass6 stands at its ECO stage, whose repairs reached +18.72 ps on the estimate before its route (runs/top_pass6.rst).
+- The partition is signed off: its eighth pass (mast-pass8), built by `make dpc_mast-final dpc_mast-abstract` from an empty build folder at commit 677f342, with the RTL mends below, ends its whole sign-off run in SIGNOFF PASS (recorded in `runs/signoff.csv`), with setup +15.5 ps and hold +2.9 ps at SS (runs/mast_pass8.rst).
+- The top is not signed off. Its recorded whole sign-off run (`runs/signoff.csv`) read top-pass5's database after three trim steps made by hand, which was built before the RTL mends and on mast-pass7's views: SIGNOFF OPEN, 27 checks pass, with one output at -10.3 ps (`ub_out_data[191]`) and 3 pins over the 320 ps slew limit open in `signoff/pending` (runs/top_pass5.rst). It does not stand for this RTL.
+- `make` from this commit builds the top's seventh pass (top-pass7) from an empty build folder on mast-pass8's views; it has reached its design repair after global placement (runs/top_pass7.rst), so the top of this RTL has no routed database, views or sign-off run yet.
 
-How the top got here, pass by pass (the power grid and bump file, the port registers' clock trees, the crossing bus, the ECO stage's estimate for new nets, its route in processes of its own, the trim stage's feed of late clock subtrees): runs/top_pass3.rst to runs/top_pass6.rst.
+How the top got here, pass by pass (the power grid and bump file, the port registers' clock trees, the crossing bus, the ECO stage's estimate for new nets, its route in processes of its own, the trim stage's feed of late clock subtrees): runs/top_pass3.rst to runs/top_pass7.rst.
 runs/runs.rst lists every earlier pass and its record.
 
 ## RTL freeze
 
 The RTL was frozen at commit 1052aa1.
 From there on an RTL change needs a reason from a report, a review or a failing test, and names it in its commit.
-Six changes have been made since.
+Ten changes have been made since.
 The lane scheduler registers its switch decision and step increments a cycle early, and the SRS accumulators are split, called for by the worst setup path of mast-pass2 (-8.2 ps, runs/mast_pass2.rst).
 At the top, each column of partitions takes the SRS word and start flag from a copy of the output register of its own, and the blend selects the current user's word of each RU a cycle ahead of the pair select, called for by the worst setup paths of top-pass2's global route (-185.2 ps and -181.6 ps, runs/top_pass2.rst); top-pass2 itself was built before this change.
 The configuration port then loads its readback of the increments only after an edge that left them and the address unchanged, and collects a partition's answer a cycle after its register loads, called for by the worst paths of the short global route of run top-copies (-169.9 ps and -106.5 ps, runs/top_pass3.rst); both are two-cycle paths in the constraints, as is the blend's new bank, each with assertions beside its registers.
 Increment writes then pass a register stage for each RU group next to its partitions, called for by the worst setup path of top-pass3's final database and sign-off run (`inc_select[3]` to `bc_inc[556]`, -116.4 ps, runs/top_pass4.rst), and the slot counter's enable compares the alignment index alone, called for by top-pass3's global route (-88.6 ps, runs/top_pass3.rst).
 The time base then registers the compare of the air index with its last value (`air_last`), loaded together with the index, for the slot counter's enable, called for by the worst setup path of top-pass4's clock tree and global route stages (`air[13]` to `slot_count[31]`, -32.1 ps and -63.5 ps, runs/top_pass4.rst).
+Four faults seen at the ports were then mended, each with a bench run that failed before its change and passes after it: the partition drains two beats of one user in arrival order from the cycle in which the younger one is captured (run `order`), takes a beat in the first cycle after its reset (run `restart`), and keeps its prediction in 22 bits so that `pred_doppler` reaches +2^20 (run `short`); the top's configuration port loads an access only as its core state leaves idle, so that the two-cycle increment readback holds during a core reset (run `cfg_sweep`, with a 16-cycle core reset swept over every cycle of top and partition accesses).
 
 ## Targets and results
 
@@ -35,12 +35,12 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | throughput `ru_msps` | at least 983 | 983.04 at both levels | bench runs of the sign-off command |
-| partition setup at SS, routed | met, 30 ps kept for the kit update | +10.2 ps at sign-off, +15.4 ps in the flow's timing (`dl_valid` into a buffer clock gate), so the 30 ps kept for the kit update is not reached; mast-pass6 -5.9 ps | mast-pass7 |
-| partition hold | met | +0.7 ps at SS, one scan input (mast-pass6 +1.3 ps) | mast-pass7 |
-| partition clock slew and port skew | 60 ps at TT, 50 ps at SS | 53.5 ps, port skew 30.1 ps (103.5 ps and 33.1 ps in mast-pass2) | mast-pass7 |
-| partition static IR drop | at most 1.0% | 0.48% VDD, 0.50% VSS (3.5 mV) | mast-pass7 |
-| partition DRC, LVS, routing, rtl | clean, equivalent | 0 judged markers, LVS pass, 0 router markers, rtl check pass; whole sign-off run SIGNOFF PASS | mast-pass7 |
-| partition power | | 40.2 mW (workload, TT) | mast-pass7 |
+| partition setup at SS, routed | met, 30 ps kept for the kit update | +15.5 ps at sign-off, +23.5 ps in the flow's timing (`dl_valid` into a buffer clock gate's enable), so the 30 ps kept for the kit update is not reached; mast-pass7 +10.2 ps | mast-pass8 |
+| partition hold | met | +2.9 ps at SS (`dl_stream[2]` into the buffer bank), +3.8 ps at FF; mast-pass7 +0.7 ps | mast-pass8 |
+| partition clock slew and port skew | 60 ps at TT, 50 ps at SS | 32.0 ps, port skew 25.8 ps (mast-pass7 53.5 ps and 30.1 ps) | mast-pass8 |
+| partition static IR drop | at most 1.0% | 0.42% VDD, 0.50% VSS (3.5 mV) | mast-pass8 |
+| partition DRC, LVS, routing, rtl | clean, equivalent | 0 judged markers, LVS pass, 0 router markers, rtl check pass; whole sign-off run SIGNOFF PASS | mast-pass8 |
+| partition power | | 40.3 mW (workload, TT) | mast-pass8 |
 | top setup at SS | met | every register path met at sign-off; one output -10.3 ps (`ub_out_data[191]`); hold met at every corner (after the second trim step: -49.3 ps on 9 endpoints; trim stage alone: -41.3 ps on 63, hold -51.8 ps at FF on the SRS inputs; top-pass4: -148.3 ps) | top-pass5 with three more trim steps, whole sign-off run recorded |
 | top routing, DRC, LVS | see the specification | routing, lvs and drc checks pass, 0 router markers (top-pass4: 12 markers, 3 LVS shorts) | top-pass5 with two and three more trim steps, whole sign-off runs recorded |
 | top static IR drop | at most 2.0% | `ir` check passes on the final database (top-pass3: 16.4% VDD, 24.7% VSS) | top-pass4, top-pass5 |
@@ -48,21 +48,23 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 | top crossings | every crossing listed | `crossings` check passes, 7 of 7 items | top-pass4 |
 | partition cells | locked planned size 56,000 (1.5 times allowed in synthesis) | 55,158 cells in the final netlist, buffers and ties aside; 60,102 synthesized | mast-pass3 |
 | top cells | locked planned size 36,000 | 67,844 placed own cells, 11,676 flops | top-pass3 |
-| partition utilization | 53% | 52.1% routed at the frozen outline 187.488 x 137.43 um; placed 49.8% after the scan stitch (12,780 of 25,665 um2), within the 3.3 points that a database without wires is allowed | mast-pass7 (routed), the partition's current rebuild (placed), `scripts/check_floorplan.py` |
+| partition utilization | 53% | 52.5% routed at the frozen outline 187.488 x 137.43 um; 49.8% placed after the scan stitch (12,780 of 25,665 um2), within the 3.3 points that a database without wires is allowed | mast-pass8, `scripts/check_floorplan.py` |
 | die aspect | 2.5:1, long side east-west | 815.40 x 326.16 um (2.50), the frozen outline | top-pass2 floorplan report |
 | plain channels | at most 12 um | 11.664 um | top-pass2 |
-| SLVT share | at most 35%, no SLVT flop | partition 13.4% routed, top 6.8% routed (5,552 of 81,124 cells, after the second trim step; 6.2% after the trim stage alone), no SLVT flop | mast-pass7, top-pass5 with two more trim steps, own floorplan checks |
+| SLVT share | at most 35%, no SLVT flop | partition 13.3% routed (mast-pass8), top 6.8% routed (5,552 of 81,124 cells, after the second trim step; 6.2% after the trim stage alone), no SLVT flop | mast-pass8, top-pass5 with two more trim steps, own floorplan checks |
 | scan chains | at most 400 flops, one clock each | partition 22 of at most 369 (mast-pass3), top 30 of at most 384 (29 on `clk_core`, one on `clk_cfg`, top-pass2) | own floorplan check, scan stitch log |
-| scan shift through every chain | pass | partition 22 chains (8,109 flops) pass on the final database (mast-pass7); top 208 chains over 76,840 flops pass on the final database (top-pass5 with three more trim steps, 645 s on one CPU; through the trim stage, 461 s; top-pass4: 76,839) | `scripts/scan_shift.sh` |
-| line and branch coverage | 90% | partition 99.4% and 97.6% (mast-pass3 and mast-pass7), top 1,637 of 1,649 lines and 748 of 761 branches (bench-align) | mast-pass7, bench_mutants |
-| mutants caught | 26 of 30, 14 of 20 | partition 28 and 17 (mast-pass7), top 28 and 19 (bench-align; survivor 101 in the increment write stage's reset) | mast-pass7, bench_mutants |
+| scan shift through every chain | pass | partition 22 chains (8,117 flops) pass on the final database (mast-pass8); top 208 chains over 76,840 flops pass on the final database (top-pass5 with three more trim steps, 645 s on one CPU; through the trim stage, 461 s; top-pass4: 76,839) | `scripts/scan_shift.sh` |
+| line and branch coverage | 90% | partition 99.4% and 97.6% (897 of 902 lines, 409 of 419 branches), top 1,638 of 1,646 lines and 748 of 759 branches (bench-mends) | mast-pass8, bench_mutants |
+| mutants caught | 26 of 30, 14 of 20 | partition 28 and 17 (mast-pass8), top 28 and 19 (bench-mends; survivor 101 in the increment write stage's reset) | mast-pass8, bench_mutants |
 | flat timing | met in both modes at SS and FF | register to register: func SS setup -41.3 ps, hold +12.4 ps; func FF hold -18.3 ps (`u_cfg.window_drops[18]_reg` to `u_cfg.status_read[18]_reg`, captured below the trim stage's feed); shift SS +556.7 and +21.6 ps, shift FF hold -18.3 ps (top-pass4: func SS -144.2 ps, func FF hold +3.3 ps) | top-pass5 through the trim stage with mast-pass7, `scripts/flat_timing.sh` |
 
 ## Open
 
-- The partition meets setup by 10.2 ps at sign-off and 15.4 ps in the flow's timing, short of the 30 ps that the frozen design keeps for the kit update, and hold by 0.7 ps on one scan input (`scan_in[11]` into `dl_credit_reg/SI`, -4.8 ps in the flow's timing, which its hold repair does not mend). mast-pass7 was built before the ECO and trim stages gained their parasitic estimate, so the next `make` builds the partition again from its ECO stage.
-- Top sign-off (signoff/pending): SIGNOFF OPEN on top-pass5 with three more trim steps, made by hand with the committed trim script on the trim stage's database (the first two without the size-up): every check passes but slack, with one output at -10.3 ps (`ub_out_data[191]`), and electrical, with 3 pins over the slew limit. The fourth and fifth trim steps (long-net repeaters) on that database read -26.71 ps and -78.27 ps in the flow and have no sign-off run. That database is not what `make` builds from this commit: top-pass6 starts from the same placement with the changed clock tree, ECO route and trim stages, and its own sign-off run is to replace this one. The scan shift simulation passes on the third step's database (208 chains); flat timing was not run again on it (its figures above are from the trim stage's database).
-- Top-pass6's first clock tree gave every register outside the spine a tree of its region; on global route parasitics those registers arrived 21 to 73 ps after the mean at FF (1,255 port registers beyond the window), as their latency is mostly wire, so the top now builds one tree and leaves its branch points where they fall (runs/top_pass6.rst). Top-pass6's detailed route ended with 12 markers after its bounded passes, and its ECO stage, whose repairs reached +18.72 ps on the estimate, was stopped at the start of its route and runs again with the changed ECO route.
+- The partition meets setup by 15.5 ps at sign-off and 23.5 ps in the flow's timing, short of the 30 ps that the frozen design keeps for the kit update; the path is `dl_valid` into a buffer clock gate's enable, whose clock pin is reached at about 142 ps against the 336 ps mean arrival from which the port budget counts. Its trim stage's hold repair stops short of the 8 ps margin on `dl_stream` into the buffer banks (+2.9 ps at sign-off, -4.0 ps in the flow's timing).
+- The partition's ECO route stopped on DRT-1231 in the second pass of its first two attempts, each time at a pin of another cell, and routed to 0 markers in the third (runs/mast_pass8.rst); the cause is not known, and the ECO route gives up after four stops.
+- Top sign-off (signoff/pending): the recorded SIGNOFF OPEN run is of top-pass5 with three more trim steps, built before the RTL mends; its two open items (one output at -10.3 ps, 3 slew pins) are what stands in the pending list until top-pass7 has a whole sign-off run. Top-pass5's fourth and fifth trim steps (long-net repeaters) read -26.71 ps and -78.27 ps in the flow and have no sign-off run. The top's LEF and Liberty views (`make dpc_top-abstract`) have not been built yet, since no top final database of this RTL exists.
+- A trial of the top on the partition's clock-tree views (top-preview, runs/top_pass7.rst) read its worst setup path from `u_dl_ingress.skid_count[0]_reg` into the slot counter (`slot_count[26]`) at -81.2 ps after detailed placement, -126.1 ps after the clock tree stage's repair and -190.9 ps on global route parasitics: the alignment compare and the counter's 32-bit carry run through five wire buffers between the ingress and the time base. top-pass7 will show whether its own placement repeats it.
+- Top-pass6's first clock tree gave every register outside the spine a tree of its region; on global route parasitics those registers arrived 21 to 73 ps after the mean at FF (1,255 port registers beyond the window), as their latency is mostly wire, so the top now builds one tree and leaves its branch points where they fall (runs/top_pass6.rst). Top-pass6's detailed route ended with 12 markers after its bounded passes, and its ECO stage's repairs reached +18.72 ps on the estimate before it was stopped; its databases went with the build machine, and top-pass7 builds the top from an empty build folder.
 - The partition clock pins' input slew reaches 181 ps at `u_mast6/clk_core` and `u_mast7/clk_core` (top-pass5 with three more trim steps, flow's extraction): both hang on one net from the tree's wire buffer `wire18598` (BUFx16f) 80 um west of them, and `u_mast0` and `u_mast1` read 113 ps on the like net from `wire18597`; sign-off's clock slew limit leaves partition clock pins out, and the trim stage's repeaters leave clock nets alone, so these stand.
 - The slot counter flag's load at alignment can never be 1 from the pins: index 61439 would need an alignment beat of index 26 or 61466, which the index check refuses, so a fault in that load is invisible (bench run `window` checks that such beats are dropped and leave the time base unaligned). The slot counter's increment at alignment (index 27) is unreachable for the same reason.
 - The routes that began from far more markers after a stop on DRT-1231 (top-pass4's second ECO stage: 49,973 after three passes against 6,516; top-pass5's fourth and fifth ECO tries: 86,597 and 49,293 after the first pass) started from a database saved after the stop, which held no wires, since the router takes them into its own structures: top-pass5's fourth trim step's was 132 MB against 189 MB. The ECO route now keeps the repaired database, and a new process tears up the stopping pin's net and routes from it (0 markers in that step).
