@@ -27,6 +27,11 @@ module top_timebase (
   // the two ways of reaching a slot's first sample agree (checked at every alignment)
   assert property (@(posedge clk) !(rst_n && !aligned && align) || ((align_air == 16'd0) == (align_index == ALIGN_OFFSET)));
 
+  // the ingress aligns only on a valid index, a multiple of 16, so the alignment tick is never at air index 0
+  // and counts no slot start. The count's enable therefore holds registers alone: through the alignment
+  // compare it was the top's worst path on global route parasitics, -190.9 ps in the trial top-preview
+  assert property (@(posedge clk) !(rst_n && !aligned && align) || align_index != ALIGN_OFFSET);
+
   // air_last is loaded together with air, so the slot counter's enable needs no compare of air (slot_count was the top's
   // worst setup path at cts in top-pass4, -32.1 ps)
   assign air_next = air_last ? 16'd0 : air + 16'd1;
@@ -55,12 +60,6 @@ module top_timebase (
         phase <= '0;
         air <= align_air;
         air_last <= align_air == LAST_INDEX;
-        // align_air is zero only for align_index == ALIGN_OFFSET (below it, the sum lies in 61413..61439), so the
-        // count's enable compares the index alone and skips the subtraction (the slot counter's enable path was the
-        // top's worst at global route in top-pass3, -88.6 ps)
-        if (align_index == ALIGN_OFFSET) begin
-          slot_count <= slot_count + 32'd1;
-        end
       end
     end else if (wrap) begin
       phase <= phase_sum - PHASE_MODULO;
