@@ -2,7 +2,7 @@
 Top, seventh pass: rebuilt from a clean checkout
 =================================================
 
-Top-pass7 builds the top with ``make dpc_top-final dpc_top-abstract TOP_THREADS=10 TOP_CPUS=0-9`` from an empty build folder, on the routed views of mast-pass8 and with the RTL mends of the configuration port (commit 677f342 for its inputs).
+Top-pass7 builds the top with ``make dpc_top-final dpc_top-abstract TOP_THREADS=10 TOP_CPUS=0-9`` from an empty build folder, on the routed views of mast-pass8, with the RTL mend of the configuration port and the slot counter change below (commit eb64c77 for its inputs).
 The earlier passes' databases went with the build machine, so every stage runs from synthesis.
 The top's SDC now leaves the driving cell out when the timing views are written (``abstract_views``), as the partition's does, so the timing model does not count it into every arc; the flow and sign-off are unchanged by it.
 
@@ -48,4 +48,13 @@ Every failing endpoint at global route is a bit of the time base's ``slot_count`
     slot_count[26]_reg/D                   1023.3   slack -81.2
 
 The path is the check stage's credit select, ``pop`` and ``align``, the alignment index compare, and the counter's increment, whose carry runs behind the enable; five wire buffers of about 43 ps each carry it from the ingress to the time base.
-The trial's placement is not top-pass7's, which runs at 10 threads, so whether the path repeats there is read from top-pass7's own stages.
+A first start of top-pass7 at 10 threads read the same path at the start of its timing repair after placement (-570.0 ps against the trial's -570.6 ps, 1,705 endpoints in both), so the placement repeats it.
+
+The slot counter at alignment
+=============================
+
+The only way from the ingress into ``slot_count`` is the count at alignment, taken when the aligning beat's index is 27, which puts the alignment tick on air index 0.
+The ingress aligns only on a beat that passes the index check, whose index is a multiple of 16 no greater than 61424, so that count can never happen (the record of the testbench runs already listed its line as unreachable).
+The count at alignment was taken out of ``top_timebase`` (commit eb64c77), and an assertion now states that no alignment comes with index 27; the counter's enable then comes from the time base's own registers.
+All twelve top bench runs pass on it.
+The first start was stopped in its design repair and top-pass7 was started again from synthesis.

@@ -104,6 +104,7 @@ A tick with air index 0 is a slot start, and the slot counter counts slot starts
 After a core reset the time base is unaligned and makes no ticks.
 The first beat taken at the downlink port with a valid index (see Arrival checks) aligns it.
 If that beat is taken in cycle ``C`` with index ``n``, the time base holds air index ``(n - 27) mod 61440`` with phase 0 and a tick in cycle ``C + 2``, and the accumulator runs from there.
+A valid index is a multiple of 16, so that air index is never 0 and the alignment tick is not a slot start.
 This places the aligning beat at the centre of the arrival window.
 Later beats never realign the time base, and neither does a configuration reset.
 
