@@ -450,12 +450,12 @@ Not covered
 The partition runs never reach the gain limit of the Kalman divider (``mast_kalman.sv`` lines 436 and 437) or a negative gain below it (line 439).
 The top runs reach the negative limit and negative gains, but no run reaches the positive limit.
 At the top, the time base can be aligned neither at air index 0 nor onto index 61439, because both need an index that fails the index check (27, and 26 or 61466).
-The increment of ``slot_count`` at alignment (``top_timebase.sv`` line 61) is therefore not covered, and neither a mutant there nor a fault in the load of ``air_last`` at alignment can be caught at the pins (see Alignment onto the last index).
+The slot counter therefore does not count at alignment (it did up to commit eb64c77, on a line that no run could reach), and a fault in the load of ``air_last`` at alignment cannot be caught at the pins (see Alignment onto the last index).
 
 Runs for the four mended faults
 -------------------------------
 
-Run bench-mends is ``make bench-dpc_top`` (``--only lock,design,bench,coverage,mutants``, 3 jobs) at commit 677f342, and the partition's figures come from mast-pass8's whole sign-off run at the same commit.
+Run bench-mends is ``make bench-dpc_top`` (``--only lock,design,bench,coverage,mutants``, 3 jobs) at commit 677f342, and run bench-timebase the same at commit eb64c77, which takes the count at alignment out of the slot counter; the partition's figures come from mast-pass8's whole sign-off run at 677f342.
 
 The partition bench gained two runs, ``order`` (two beats of one user 1 to 9 cycles apart, with and without ticks, and a third beat behind the older one) and ``restart`` (resets of 1, 2 and 3 cycles with a beat in the first cycle after, with both buffers free and both busy), and ``short`` gained a segment that drives the Kalman state to x0 = x1 = 2^27 - 1 and expects ``pred_doppler`` = +1,048,576 for all four users.
 The top's ``cfg_sweep`` run sweeps a 40-cycle core reset over a ``SPEED_CONTROL`` read and a 16-cycle core reset over every cycle of a read and a write of ``SPEED_CONTROL`` and of a partition's ``KALMAN_R``, each after an access to another address.
@@ -471,20 +471,26 @@ The literal sequence of the prediction fault, with the slot start after the tick
    * - Figure
      - ``dpc_mast`` (mast-pass8)
      - ``dpc_top`` (bench-mends)
+     - ``dpc_top`` (bench-timebase)
    * - lines
      - 99.4%, 897 of 902
      - 99.5%, 1,638 of 1,646
+     - 99.6%, 1,638 of 1,644
    * - branches
      - 97.6%, 409 of 419
      - 98.6%, 748 of 759
+     - 98.7%, 747 of 757
    * - mutants, all
      - 28 of 30, survivors 8 and 29
      - 28 of 30, survivors 13 and 22
+     - 28 of 30, survivors 13 and 20
    * - mutants, control
      - 17 of 20, survivors 103, 109 and 110
+     - 19 of 20, survivor 101
      - 19 of 20, survivor 101
    * - RTL simulation of all runs
      - 2.2 s
      - 12.0 s
+     - 10.8 s
 
-The partition's survivors 103 and 109 are the mutants numbered 102 and 108 in the table above, drawn again after the edits.
+The partition's survivors 103 and 109 are the mutants numbered 102 and 108 in the table above, and the top's survivor 20 is the one numbered 22 there (bit 13 of ``slot_count``), drawn again after the edits.

@@ -55,8 +55,8 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 | SLVT share | at most 35%, no SLVT flop | partition 13.3% routed (mast-pass8), top 6.8% routed (5,552 of 81,124 cells, after the second trim step; 6.2% after the trim stage alone), no SLVT flop | mast-pass8, top-pass5 with two more trim steps, own floorplan checks |
 | scan chains | at most 400 flops, one clock each | partition 22 of at most 369 (mast-pass3), top 30 of at most 384 (29 on `clk_core`, one on `clk_cfg`, top-pass2) | own floorplan check, scan stitch log |
 | scan shift through every chain | pass | partition 22 chains (8,117 flops) pass on the final database (mast-pass8); top 208 chains over 76,840 flops pass on the final database (top-pass5 with three more trim steps, 645 s on one CPU; through the trim stage, 461 s; top-pass4: 76,839) | `scripts/scan_shift.sh` |
-| line and branch coverage | 90% | partition 99.4% and 97.6% (897 of 902 lines, 409 of 419 branches), top 1,638 of 1,646 lines and 748 of 759 branches (bench-mends) | mast-pass8, bench_mutants |
-| mutants caught | 26 of 30, 14 of 20 | partition 28 and 17 (mast-pass8), top 28 and 19 (bench-mends; survivor 101 in the increment write stage's reset) | mast-pass8, bench_mutants |
+| line and branch coverage | 90% | partition 99.4% and 97.6% (897 of 902 lines, 409 of 419 branches), top 1,638 of 1,644 lines and 747 of 757 branches (bench-timebase) | mast-pass8, bench_mutants |
+| mutants caught | 26 of 30, 14 of 20 | partition 28 and 17 (mast-pass8), top 28 and 19 (bench-timebase; survivor 101 in the increment write stage's reset) | mast-pass8, bench_mutants |
 | flat timing | met in both modes at SS and FF | register to register: func SS setup -41.3 ps, hold +12.4 ps; func FF hold -18.3 ps (`u_cfg.window_drops[18]_reg` to `u_cfg.status_read[18]_reg`, captured below the trim stage's feed); shift SS +556.7 and +21.6 ps, shift FF hold -18.3 ps (top-pass4: func SS -144.2 ps, func FF hold +3.3 ps) | top-pass5 through the trim stage with mast-pass7, `scripts/flat_timing.sh` |
 
 ## Open
