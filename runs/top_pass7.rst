@@ -58,3 +58,35 @@ The ingress aligns only on a beat that passes the index check, whose index is a 
 The count at alignment was taken out of ``top_timebase`` (commit eb64c77), and an assertion now states that no alignment comes with index 27; the counter's enable then comes from the time base's own registers.
 All twelve top bench runs pass on it.
 The first start was stopped in its design repair and top-pass7 was started again from synthesis.
+
+Top-pass7 to its clock tree
+===========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (10 threads)
+     - Worst setup (flow's)
+     - Failing endpoints
+   * - ``1_synth`` to ``6_scan_stitch``
+     - 410 s
+     -
+     -
+   * - ``7_repair``
+     - 2,709 s
+     - -835.7 ps before the timing repair, -69.9 ps after it (TNS -49.4 ns)
+     - 1,827
+   * - ``8_detail_place``
+     - 33 s
+     - -65.5 ps
+     -
+   * - ``9_cts``
+     - 962 s
+     - -136.1 ps before the repair, -115.5 ps after it (TNS -83.6 ns), -120.0 ps at the stage's end; hold +14.7 ps (6,923 hold cells)
+     - 2,553
+
+Without the count at alignment the slot counter is off the list, and the placement changed with the netlist: the worst paths now run from the check stage (``u_dl_ingress.check_dest[1]_reg``) through the credit select, ``pop`` and the skid buffer's write select into the 1,024 ``skid_data`` registers.
+The path crosses the die twice: the check stage, the skid buffer and the input register sit at the west edge (x = 1 to 102 um), while the eight credit counters (``u_dl_ingress.credits``) were placed at x = 219 to 347 um, towards the partitions' credit returns, so the select goes out and back over about 250 um (seven wire buffers on the worst path after placement).
+The placed top is ``img/dpc_top_placed_pass7.png``.
+A per-RU credit flag registered from the counters' next value would give the check stage the same select in the same cycle from a register beside it; that is the next change to try, with its own bench runs, before the top is routed.

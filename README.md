@@ -11,7 +11,7 @@ The design is **not signed off** as a whole.
 
 - The partition is signed off: its eighth pass (mast-pass8), built by `make dpc_mast-final dpc_mast-abstract` from an empty build folder at commit 677f342, with the RTL mends below, ends its whole sign-off run in SIGNOFF PASS (recorded in `runs/signoff.csv`), with setup +15.5 ps and hold +2.9 ps at SS (runs/mast_pass8.rst).
 - The top is not signed off. Its recorded whole sign-off run (`runs/signoff.csv`) read top-pass5's database after three trim steps made by hand, which was built before the RTL mends and on mast-pass7's views: SIGNOFF OPEN, 27 checks pass, with one output at -10.3 ps (`ub_out_data[191]`) and 3 pins over the 320 ps slew limit open in `signoff/pending` (runs/top_pass5.rst). It does not stand for this RTL.
-- `make` from this commit builds the top's seventh pass (top-pass7) from an empty build folder on mast-pass8's views; it has reached its design repair after global placement (runs/top_pass7.rst), so the top of this RTL has no routed database, views or sign-off run yet.
+- `make` from this commit builds the top's seventh pass (top-pass7) from an empty build folder on mast-pass8's views. It has reached its clock tree stage, where setup is -120.0 ps (2,553 failing endpoints, on the check stage's credit select into the skid buffer, whose credit counters were placed about 250 um from it) and hold +14.7 ps (runs/top_pass7.rst); the top of this RTL has no routed database, views or sign-off run yet.
 
 How the top got here, pass by pass (the power grid and bump file, the port registers' clock trees, the crossing bus, the ECO stage's estimate for new nets, its route in processes of its own, the trim stage's feed of late clock subtrees): runs/top_pass3.rst to runs/top_pass7.rst.
 runs/runs.rst lists every earlier pass and its record.
@@ -64,7 +64,7 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 - The partition meets setup by 15.5 ps at sign-off and 23.5 ps in the flow's timing, short of the 30 ps that the frozen design keeps for the kit update; the path is `dl_valid` into a buffer clock gate's enable, whose clock pin is reached at about 142 ps against the 336 ps mean arrival from which the port budget counts. Its trim stage's hold repair stops short of the 8 ps margin on `dl_stream` into the buffer banks (+2.9 ps at sign-off, -4.0 ps in the flow's timing).
 - The partition's ECO route stopped on DRT-1231 in the second pass of its first two attempts, each time at a pin of another cell, and routed to 0 markers in the third (runs/mast_pass8.rst); the cause is not known, and the ECO route gives up after four stops.
 - Top sign-off (signoff/pending): the recorded SIGNOFF OPEN run is of top-pass5 with three more trim steps, built before the RTL mends; its two open items (one output at -10.3 ps, 3 slew pins) are what stands in the pending list until top-pass7 has a whole sign-off run. Top-pass5's fourth and fifth trim steps (long-net repeaters) read -26.71 ps and -78.27 ps in the flow and have no sign-off run. The top's LEF and Liberty views (`make dpc_top-abstract`) have not been built yet, since no top final database of this RTL exists.
-- The top trial on the partition's clock-tree views (top-preview, runs/top_pass7.rst) failed setup only in the time base's `slot_count` (-190.9 ps on global route parasitics), through the count at alignment; that count is gone from the RTL (commit eb64c77), and top-pass7, started again from synthesis with it, has not yet reached a stage that shows the result.
+- The top trial on the partition's clock-tree views (top-preview, runs/top_pass7.rst) failed setup only in the time base's `slot_count` (-190.9 ps on global route parasitics), through the count at alignment; that count is gone from the RTL (commit eb64c77). Top-pass7's own placement then put the downlink ingress's credit counters at x = 219 to 347 um, against the check stage and skid buffer at the west edge, and its worst paths (-115.5 ps after the clock tree stage's repair) run out to them and back into the 1,024 skid buffer registers; a credit flag registered beside the check stage is the next change to try before the top is routed.
 - Top-pass6's first clock tree gave every register outside the spine a tree of its region; on global route parasitics those registers arrived 21 to 73 ps after the mean at FF (1,255 port registers beyond the window), as their latency is mostly wire, so the top now builds one tree and leaves its branch points where they fall (runs/top_pass6.rst). Top-pass6's detailed route ended with 12 markers after its bounded passes, and its ECO stage's repairs reached +18.72 ps on the estimate before it was stopped; its databases went with the build machine, and top-pass7 builds the top from an empty build folder.
 - The partition clock pins' input slew reaches 181 ps at `u_mast6/clk_core` and `u_mast7/clk_core` (top-pass5 with three more trim steps, flow's extraction): both hang on one net from the tree's wire buffer `wire18598` (BUFx16f) 80 um west of them, and `u_mast0` and `u_mast1` read 113 ps on the like net from `wire18597`; sign-off's clock slew limit leaves partition clock pins out, and the trim stage's repeaters leave clock nets alone, so these stand.
 - The slot counter flag's load at alignment can never be 1 from the pins: index 61439 would need an alignment beat of index 26 or 61466, which the index check refuses, so a fault in that load is invisible (bench run `window` checks that such beats are dropped and leave the time base unaligned). The slot counter's increment at alignment (index 27) is unreachable for the same reason.
