@@ -281,6 +281,16 @@ Area is standard cells, taps and macros.
      - not run
      - not read
      - every failing endpoint at global route in ``slot_count`` (10)
+   * - top-pass7
+     - ``dpc_top`` from synthesis at eb64c77 (no count at alignment) on mast-pass8's routed views, 10 threads
+     - global route; stopped at the start of the first detailed route stage
+     - -65.5 after detailed placement, -120.0 after the tree, -181.6 on global routing (flow's; the ingress credit select into ``skid_data``)
+     - -83.6 ns after the tree's repair (2,553 endpoints)
+     - +14.7 after the tree, -7.7 on global routing (flow's)
+     - 0
+     - not run
+     - not read
+     - credit counters placed at x = 219 to 347 um, the check stage and skid buffer at x below 102 um
 
 Records of the runs that decided something:
 

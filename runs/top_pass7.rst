@@ -59,8 +59,8 @@ The count at alignment was taken out of ``top_timebase`` (commit eb64c77), and a
 All twelve top bench runs pass on it.
 The first start was stopped in its design repair and top-pass7 was started again from synthesis.
 
-Top-pass7 to its clock tree
-===========================
+Top-pass7 to its global route
+=============================
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +85,13 @@ Top-pass7 to its clock tree
      - 962 s
      - -136.1 ps before the repair, -115.5 ps after it (TNS -83.6 ns), -120.0 ps at the stage's end; hold +14.7 ps (6,923 hold cells)
      - 2,553
+   * - ``10_global_route``
+     - 1,819 s
+     - -188.2 ps on the global routes, -176.7 ps after the setup repair, -181.6 ps at the stage's end; hold -7.7 ps
+     - 2,920
+
+Global route had no overflow on any layer (2,062,134 um of wire).
+The first detailed route stage was stopped at its start to end the working period, so top-pass7 goes on from ``11_detail_route_start`` once the credit loop is settled.
 
 Without the count at alignment the slot counter is off the list, and the placement changed with the netlist: the worst paths now run from the check stage (``u_dl_ingress.check_dest[1]_reg``) through the credit select, ``pop`` and the skid buffer's write select into the 1,024 ``skid_data`` registers.
 The path crosses the die twice: the check stage, the skid buffer and the input register sit at the west edge (x = 1 to 102 um), while the eight credit counters (``u_dl_ingress.credits``) were placed at x = 219 to 347 um, towards the partitions' credit returns, so the select goes out and back over about 250 um (seven wire buffers on the worst path after placement).

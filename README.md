@@ -11,7 +11,7 @@ The design is **not signed off** as a whole.
 
 - The partition is signed off: its eighth pass (mast-pass8), built by `make dpc_mast-final dpc_mast-abstract` from an empty build folder at commit 677f342, with the RTL mends below, ends its whole sign-off run in SIGNOFF PASS (recorded in `runs/signoff.csv`), with setup +15.5 ps and hold +2.9 ps at SS (runs/mast_pass8.rst).
 - The top is not signed off. Its recorded whole sign-off run (`runs/signoff.csv`) read top-pass5's database after three trim steps made by hand, which was built before the RTL mends and on mast-pass7's views: SIGNOFF OPEN, 27 checks pass, with one output at -10.3 ps (`ub_out_data[191]`) and 3 pins over the 320 ps slew limit open in `signoff/pending` (runs/top_pass5.rst). It does not stand for this RTL.
-- `make` from this commit builds the top's seventh pass (top-pass7) from an empty build folder on mast-pass8's views. It has reached its clock tree stage, where setup is -120.0 ps (2,553 failing endpoints, on the check stage's credit select into the skid buffer, whose credit counters were placed about 250 um from it) and hold +14.7 ps (runs/top_pass7.rst); the top of this RTL has no routed database, views or sign-off run yet.
+- `make` from this commit builds the top's seventh pass (top-pass7) from an empty build folder on mast-pass8's views. It has reached its global route (no overflow), where setup is -181.6 ps (2,920 failing endpoints after the repair, on the check stage's credit select into the skid buffer, whose credit counters were placed about 250 um from it) and hold -7.7 ps, after -120.0 ps and +14.7 ps at the clock tree stage (runs/top_pass7.rst); the top of this RTL has no routed database, views or sign-off run yet.
 
 How the top got here, pass by pass (the power grid and bump file, the port registers' clock trees, the crossing bus, the ECO stage's estimate for new nets, its route in processes of its own, the trim stage's feed of late clock subtrees): runs/top_pass3.rst to runs/top_pass7.rst.
 runs/runs.rst lists every earlier pass and its record.
