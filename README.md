@@ -67,7 +67,7 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 - The top trial on the partition's clock-tree views (top-preview, runs/top_pass7.rst) failed setup only in the time base's `slot_count` (-190.9 ps on global route parasitics), through the count at alignment; that count is gone from the RTL (commit eb64c77). Top-pass7's own placement then put the downlink ingress's credit counters at x = 219 to 347 um, against the check stage and skid buffer at the west edge, and its worst paths (-115.5 ps after the clock tree stage's repair) run out to them and back into the 1,024 skid buffer registers; a credit flag registered beside the check stage is the next change to try before the top is routed.
 - Top-pass6's first clock tree gave every register outside the spine a tree of its region; on global route parasitics those registers arrived 21 to 73 ps after the mean at FF (1,255 port registers beyond the window), as their latency is mostly wire, so the top now builds one tree and leaves its branch points where they fall (runs/top_pass6.rst). Top-pass6's detailed route ended with 12 markers after its bounded passes, and its ECO stage's repairs reached +18.72 ps on the estimate before it was stopped; its databases went with the build machine, and top-pass7 builds the top from an empty build folder.
 - The partition clock pins' input slew reaches 181 ps at `u_mast6/clk_core` and `u_mast7/clk_core` (top-pass5 with three more trim steps, flow's extraction): both hang on one net from the tree's wire buffer `wire18598` (BUFx16f) 80 um west of them, and `u_mast0` and `u_mast1` read 113 ps on the like net from `wire18597`; sign-off's clock slew limit leaves partition clock pins out, and the trim stage's repeaters leave clock nets alone, so these stand.
-- The slot counter flag's load at alignment can never be 1 from the pins: index 61439 would need an alignment beat of index 26 or 61466, which the index check refuses, so a fault in that load is invisible (bench run `window` checks that such beats are dropped and leave the time base unaligned). The slot counter's increment at alignment (index 27) is unreachable for the same reason.
+- The slot counter flag's load at alignment can never be 1 from the pins: index 61439 would need an alignment beat of index 26 or 61466, which the index check refuses, so a fault in that load is invisible (bench run `window` checks that such beats are dropped and leave the time base unaligned). The slot counter no longer counts at alignment, since only index 27 could have placed the alignment tick on air index 0.
 - The routes that began from far more markers after a stop on DRT-1231 (top-pass4's second ECO stage: 49,973 after three passes against 6,516; top-pass5's fourth and fifth ECO tries: 86,597 and 49,293 after the first pass) started from a database saved after the stop, which held no wires, since the router takes them into its own structures: top-pass5's fourth trim step's was 132 MB against 189 MB. The ECO route now keeps the repaired database, and a new process tears up the stopping pin's net and routes from it (0 markers in that step).
 - The ECO stage's setup repair stops with GRT-0703 (no routing segment reaches the pin position) on top-pass5's routed database whenever its buffer removal move is on; the stage now repairs without it first. The net it stops on is not known.
 - The router's 12 markers in top-pass4's spine (x = 417 to 433 um, y = 148 to 152 um) are not traced; the ECO stage now routes again where its route leaves markers. The clock slew of 101.8 ps at `u_dl_ingress.credit_return[3]_reg/CLK` came from a register hung on a tree net far from its driver; the ECO stage now buffers such clock pins (on top-pass4's final database it found exactly the three pins that sign-off failed).
