@@ -83,6 +83,7 @@ module top_dl_ingress (
   logic [15:0]  check_index;
 
   logic [1:0]   credits [8];
+  logic [1:0]   credits_next [8];
   logic [7:0]   credit_return;
   logic [7:0]   has_credit;
 
@@ -124,12 +125,6 @@ module top_dl_ingress (
       head_index_ok = input_index_ok;
       head_in_window = input_in_window;
       head_last_ok = input_last_ok;
-    end
-  end
-
-  always_comb begin
-    for (int ru = 0; ru < 8; ru++) begin
-      has_credit[ru] = credits[ru] != 2'd0;
     end
   end
 
@@ -212,16 +207,26 @@ module top_dl_ingress (
   end
 
   // credits
+  // has_credit is registered from the next count, so the check stage's select reads a flop beside it and
+  // not the counters, which are placed towards the partitions' credit pins; it equals credits != 0 in every cycle
+  always_comb begin
+    for (int ru = 0; ru < 8; ru++) begin
+      credits_next[ru] = credits[ru] + {1'b0, credit_return[ru]} - {1'b0, dispatch && (check_dest == 3'(ru))};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_return <= '0;
       for (int ru = 0; ru < 8; ru++) begin
         credits[ru] <= CREDITS;
+        has_credit[ru] <= CREDITS != 2'd0;
       end
     end else begin
       credit_return <= dl_credit;
       for (int ru = 0; ru < 8; ru++) begin
-        credits[ru] <= credits[ru] + {1'b0, credit_return[ru]} - {1'b0, dispatch && (check_dest == 3'(ru))};
+        credits[ru] <= credits_next[ru];
+        has_credit[ru] <= credits_next[ru] != 2'd0;
       end
     end
   end
@@ -254,6 +259,7 @@ module top_dl_ingress (
   // checked from 16 cycles after reset was seen, because the reset registers down the tree start unknown
   for (genvar ru = 0; ru < 8; ru++) begin : g_credit_check
     assert property (@(posedge clk) !($past(rst_n, 16) && rst_n) || (credits[ru] <= CREDITS));
+    assert property (@(posedge clk) !($past(rst_n, 16) && rst_n) || (has_credit[ru] == (credits[ru] != 2'd0)));
   end
 
   // at most two beats wait for the check stage, and ready is high only with room for one more
