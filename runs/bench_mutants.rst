@@ -494,3 +494,31 @@ The literal sequence of the prediction fault, with the slot start after the tick
      - 10.8 s
 
 The partition's survivors 103 and 109 are the mutants numbered 102 and 108 in the table above, and the top's survivor 20 is the one numbered 22 there (bit 13 of ``slot_count``), drawn again after the edits.
+
+Registered credit flag
+----------------------
+
+Run bench-credit is ``make bench-dpc_top`` (5 jobs) at commit 5ded6d4, in which the ingress loads its per-RU credit flag from the counters' next value in place of comparing the counters in the check stage's cycle.
+The flag equals ``credits != 0`` in every cycle, and an assertion beside the counters states it; every run of the top bench passes with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bench-timebase
+     - bench-credit
+   * - lines
+     - 99.6%, 1,638 of 1,644
+     - 99.6%, 1,640 of 1,646
+   * - branches
+     - 98.7%, 747 of 757
+     - 98.7%, 747 of 757
+   * - mutants, all
+     - 28 of 30, survivors 13 and 20
+     - 28 of 30, survivors 13 and 20
+   * - mutants, control
+     - 19 of 20, survivor 101
+     - 19 of 20, survivor 101
+   * - RTL simulation of all runs
+     - 10.8 s
+     - 11.2 s
