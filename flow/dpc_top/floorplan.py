@@ -384,6 +384,35 @@ for index in range(8):
         x += cell
         egress_count += 1
 
+# the downlink ingress's credit loop (check stage, credit flags and counters, skid buffer control) stands
+# together in the spine beside the skid buffer: left to the placer, the counters and flags went towards
+# the partitions' credit pins, and the check stage's credit select crossed about 250 um twice (top-pass7,
+# and -46.2 ps after top-pass8's first clock tree stage with the registered flags)
+loop_names = ("check_valid", "check_drop_window", "check_drop_last", "check_dest", "has_credit", "credits",
+              "skid_count", "skid_read", "skid_write")
+loop_flops = sorted(
+    (inst for inst in block.getInsts()
+     if is_flop(inst) and inst.getName().replace("\\", "").split("[")[0].removesuffix("_reg")
+     in {f"u_dl_ingress.{name}" for name in loop_names}),
+    key=lambda inst: inst.getName(),
+)
+if len(loop_flops) != 34:
+    sys.exit(f"floorplan: expected 34 credit loop registers, found {len(loop_flops)}")
+loop_left = um(columns[0] + 20.0)
+loop_right = um(columns[0] + 36.0)
+row = int(um((spine_bottom + spine_top) / 2) // row_dbu) - 2
+x = loop_left
+for flop in loop_flops:
+    cell = flop.getMaster().getWidth() + 4 * site_dbu
+    if x + cell > loop_right:
+        row += 1
+        x = loop_left
+    flop.setOrient("R0" if row % 2 == 0 else "MX")
+    flop.setLocation(x, row * row_dbu + um(inset) % row_dbu)
+    flop.setPlacementStatus("FIRM")
+    odb.dbStringProperty_create(flop, "placement_group", "credit_loop")
+    x += cell
+
 report = {"die_um": [round(width, 3), round(height, 3)], "columns_um": [round(c, 3) for c in columns],
           "south_row_um": round(south_y, 3), "north_row_um": round(north_y, 3),
           "spine_um": [round(spine_bottom, 3), round(spine_top, 3)], "margin_ew_um": round(margin_ew, 3),
@@ -391,6 +420,7 @@ report = {"die_um": [round(width, 3), round(height, 3)], "columns_um": [round(c,
 for name, (members, _) in lined_up.items():
     report["lined_up"][name] = len(members)
 report["lined_up"]["ru_egress"] = egress_count
+report["lined_up"]["credit_loop"] = len(loop_flops)
 
 report_dir = os.path.join(os.path.dirname(os.environ["STAGE_OUT"]), "reports")
 os.makedirs(report_dir, exist_ok=True)

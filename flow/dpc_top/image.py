@@ -23,6 +23,7 @@ colours = {
     "crossing_bus_3": (230, 150, 30),
     "downlink_input": (40, 90, 220),
     "ru_egress": (60, 170, 90),
+    "credit_loop": (150, 40, 170),
     "pin": (0, 0, 0),
 }
 
