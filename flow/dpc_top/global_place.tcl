@@ -45,6 +45,80 @@ foreach net [$block getNets] {
 }
 puts "drivers of wide nets moved to their loads: $moved"
 
+# a register that drives every partition (the beat distribution, broadcast and partition configuration
+# registers) moves to the middle of its loads, with the inverter or buffer behind it, so that its
+# farthest partition pin is half the row away; the placer had drawn the beat distribution register to
+# the west end beside the ingress, and its paths into u_mast6 and u_mast7 read -95.0 ps on global route
+# parasitics (top-pass8's first start)
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set centred 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+
+    # loads behind one inverter or buffer count as the register's own
+    set repeaters {}
+    set loads {}
+    foreach load [net_loads [$output getNet]] {
+      set next [$load getInst]
+      set name [[$next getMaster] getName]
+      if {![string match INV* $name] && ![string match BUF* $name]} {
+        lappend loads $load
+        continue
+      }
+      foreach pin [$next getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend repeaters $next
+          lappend loads {*}[net_loads [$pin getNet]]
+        }
+      }
+    }
+
+    set partitions {}
+    set xs {}
+    set ys {}
+    foreach load $loads {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        lappend partitions [[$load getInst] getName]
+      }
+      lassign [$load getAvgXY] found x y
+      if {!$found} {
+        lassign [[$load getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength [lsort -unique $partitions]] < 8} {
+      continue
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    foreach cell [concat [list $inst] $repeaters] {
+      $cell setLocation $x $y
+    }
+    incr centred
+  }
+}
+puts "registers driving every partition moved to the middle of their loads: $centred"
+if {$centred < 512} {
+  error "global_place: only $centred registers drive every partition, where the beat alone has 512"
+}
+
 # the registers that the floorplan lined up in the channels were held there; legalization may now move them
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
