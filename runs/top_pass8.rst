@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Top, eighth pass: the credit loop and the beat
-=============================================
+==============================================
 
 Top-pass8 builds the top with ``make dpc_top-final dpc_top-abstract`` on the routed views of mast-pass8, from the build folder of top-pass7.
 It takes the two changes that top-pass7's global route called for, and a third that its own first start called for.
@@ -97,7 +97,74 @@ The beat distribution register (``dl_data``, 512 flops), which drives all eight 
 With placement parasitics the same paths meet (``mast_srs_data`` +53.9 ps, ``ru5_tdata`` +1.3 ps, ``u_srs_ingress.input_data`` +3.1 ps).
 After global placement each register that drives all eight partitions now moves with its inverter to the middle of its loads (592 registers, commit 5651d2b), which puts its farthest partition pin about 300 um away.
 
-Second start
-============
+Second start: the registers moved after global placement
+=========================================================
 
-The second start runs at 12 threads on CPUs 0 to 11 from the floorplan stage, with both placement changes.
+The second start ran at 12 threads from the floorplan stage with both placement changes (the credit loop held in the floorplan, and the 592 registers moved after global placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (12 threads)
+     - Worst setup (flow's)
+     - Hold
+   * - ``7_repair``
+     - 2,323 s
+     - -245.3 ps before the timing repair (``mast_position[218]``), +30.5 ps after it, +29.0 ps at the end (TNS 0)
+     -
+   * - ``8_detail_place``
+     - 22 s
+     - +31.9 ps
+     -
+   * - ``9_cts``
+     - 209 s
+     - -40.1 ps before the repair, +3.3 ps after it, -7.5 ps after the hold repair
+     - +14.7 ps (6,633 hold cells)
+   * - ``10_global_route``, stopped in its design repair
+     -
+     - -235.1 ps on the first global routes
+     - -146.0 ps before repair
+
+The credit loop is gone from every list, and the timing repair after placement met every endpoint (top-pass5: +28.6 ps there).
+The global route, however, overflowed by 683 (M2 281, M4 147, M6 255) in 575 regions, 402 of them in the spine at x = 280 to 340 um, among the nets of the beat, the increments (``bc_inc``) and the RU egress; it took 2,342,149 um of wire against 2,064,191 um in the first start.
+The moved registers had been legalized into the spine's centre, where the cells placed before them already stood, so the stage was stopped and the move taken back (commit d92d564).
+
+Third start: the credit loop alone
+==================================
+
+The third start runs from global placement (``5_global_place`` to ``10_global_route`` at 7 threads on CPUs 0 to 6) with the credit loop held in the floorplan and the registers that drive every partition left where global placement puts them, at commit d92d564; the floorplan, scan swap and power grid stages of the second start stand, since their inputs did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (7 threads)
+     - Worst setup (flow's)
+     - Hold
+   * - ``7_repair``
+     - 2,188 s
+     - -253.6 ps before the timing repair (``u_timebase.air_last``), +30.6 ps after it and at the end (TNS 0)
+     -
+   * - ``8_detail_place``
+     - 37 s
+     - +32.8 ps
+     -
+   * - ``9_cts``
+     - 310 s
+     - -50.9 ps before the repair (``u_mast7/dl_data[492]``), +25.0 ps after it, -0.8 ps after the hold repair
+     - +13.4 ps (6,987 hold cells)
+   * - ``10_global_route``
+     - 1,097 s
+     - -68.2 ps on the global routes (``u_cfg.read_data[28]``, 914 endpoints), +19.7 ps after the setup repair, +2.0 ps at the end (TNS 0)
+     - -10.4 ps (TNS -53.6 ps, the SRS input registers)
+
+Global route had no overflow on any layer (20.9% of the resources, M4 47.9% and M2 43.3% of theirs, 2,064,209 um of wire).
+Its repairs inserted 488 buffers for slew and 33 for setup and resized 731 cells (652 of them to another Vt); the hold repair left the SRS input registers up to 4.3 ps short in its own table (7 hold cells).
+The credit loop's 34 registers stand at x = 35 to 50 um after legalization; the beat register stays at x = 5 to 106 um.
+After the clock tree, 40 of 2,254 port registers are beyond 50 ps of the mean at SS (-46.0 to +61.5 ps) and none at FF.
+The placed top is ``img/dpc_top_placed_pass8.png``.
+
+A trial of the broadcast registers held in the spine at the middle of their partition pins by the floorplan (591 registers in a build folder of its own, 7 threads on CPUs 7 to 13) was stopped in its timing repair after placement once the third start had met setup at global route.
+
+The detailed route runs at 14 threads from the global route stage's database.

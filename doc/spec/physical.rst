@@ -72,7 +72,7 @@ The north row is placed R0 and the south row MX, so every partition's pin edge f
    * - west margin
      - downlink input register beside the ``dl_*`` pins, skid buffer
    * - spine
-     - ``top_dl_ingress`` at the west end, ``top_dl_dist`` and ``top_bcast`` at the centre, ``top_srs_ingress``, ``top_ru_egress``, ``top_cfg``, ``top_tracker``, ``top_blend``, ``top_timebase``, reset distribution
+     - ``top_dl_ingress`` and ``top_dl_dist`` at the west end, ``top_bcast``, ``top_srs_ingress``, ``top_ru_egress``, ``top_cfg``, ``top_tracker``, ``top_blend``, ``top_timebase``, reset distribution
    * - channel 1 (x about 208 um)
      - crossing-bus stage 1
    * - channel 2 (die centre)
@@ -101,9 +101,9 @@ The bus then runs straight across the partitions on M6, which they leave free, a
 Each partition's ``scan_in`` and ``scan_out`` pins lie on the south edge directly below the partition's own scan pins, so that a chain rises over the partitions on M7 instead of running along the 6 um margin.
 The top's own chains have their pins in four groups from west to east, in the order in which they are stitched.
 The ingress's credit loop (the check stage, the per-RU credit flags and counters, and the skid buffer's count and pointers, 34 registers) is held together in the spine at x = 35 to 51 um until legalization, beside the skid buffer that its select drives.
-After global placement, each register that drives all eight partitions (the beat distribution, the broadcast controls, the partition configuration bus and the partition reset) is moved with its inverter to the middle of its loads, so that its farthest partition pin is about 300 um away.
-Because the ``dl_data`` pins lie 4.5 to 92.6 um from each partition's west edge, the middles of the beat register's bits spread from x = 318 to 406 um.
-A fence of 40 x 37 um for these registers drew every downlink net into one box and overflowed around it (run ``top-pass2``).
+The distribution and broadcast registers are left to the placer.
+It puts the beat register (``dl_data``) beside the check stage that loads it, at x = 5 to 106 um, so that its nets to ``u_mast6`` and ``u_mast7`` are about 700 um long and are buffered by the repairs.
+Registers that draw the beat's nets together overflow the spine: a fence of 40 x 37 um did (run ``top-pass2``), and so did moving each register that drives all eight partitions to the middle of its loads after global placement (683 on global route, run ``top-pass8``).
 
 Routing layers
 --------------

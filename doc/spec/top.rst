@@ -17,7 +17,7 @@ The uplink crossing bus passes through the top on its own two registers.
    * - ``top_dl_ingress``
      - downlink input register, two-entry skid buffer, arrival checks, credits per partition
    * - ``top_dl_dist``
-     - one register at the spine centre that sends each beat to all partitions with a one-hot valid
+     - one register that sends each beat to all partitions with a one-hot valid
    * - ``top_ub_pipe``
      - the two registers of the uplink crossing bus
    * - ``top_srs_ingress``
@@ -187,7 +187,7 @@ No beat is lost and the order is kept, but a beat can then reach its partition a
 Beat distribution
 -----------------
 
-``top_dl_dist`` registers the beat once at the spine centre and drives ``dl_data``, ``dl_stream`` and ``dl_index`` of all eight partitions from that register, with ``dl_valid`` high at exactly one of them.
+``top_dl_dist`` registers the beat once and drives ``dl_data``, ``dl_stream`` and ``dl_index`` of all eight partitions from that register, with ``dl_valid`` high at exactly one of them.
 A beat taken in cycle ``t`` that does not wait is at the partitions' ports in cycle ``t + 3``.
 The valid bits are reset and the beat fields are not.
 
