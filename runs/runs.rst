@@ -291,6 +291,36 @@ Area is standard cells, taps and macros.
      - not run
      - not read
      - credit counters placed at x = 219 to 347 um, the check stage and skid buffer at x below 102 um
+   * - top-pass8, first start
+     - ``dpc_top`` from synthesis at 5ded6d4 (registered credit flag) on mast-pass8's routed views, 10 threads
+     - global route; stopped at the start of the first detailed route stage
+     - -15.3 after detailed placement, -46.2 after the tree, -77.2 on global routing (flow's; the credit select, the flags placed at x = 175 to 353 um)
+     - -34.4 ns on global routing (1,856 endpoints)
+     - +14.5 after the tree, +8.4 on global routing (flow's)
+     - 0
+     - not run
+     - not read
+     - beat register at x = 5 to 106 um, -95.0 into ``u_mast7`` on global route parasitics
+   * - top-pass8, second start
+     - the same from the floorplan at 5651d2b (credit loop held in the floorplan, registers that drive every partition moved to the middle of their loads), 12 threads
+     - global route, stopped in its design repair
+     - +31.9 after detailed placement, -7.5 after the tree, -235.1 on the first global routes (flow's)
+     - 0 after the tree's setup repair
+     - +14.7 after the tree (flow's)
+     - 683 (M2, M4, M6; 402 of 575 regions in the spine at x = 280 to 340 um)
+     - not run
+     - not read
+     - the move taken back (d92d564)
+   * - top-pass8, third start
+     - the same from global placement at d92d564 (credit loop held in the floorplan), 7 threads to global route, 14 from the detailed route
+     - global route; detailed route running
+     - +32.8 after detailed placement, -0.8 after the tree, +2.0 on global routing (flow's)
+     - 0 on global routing
+     - +13.4 after the tree, -10.4 on global routing (flow's; SRS input registers)
+     - 0
+     - not run
+     - not read
+     - 6,987 hold cells after the tree, mostly on scan inputs
 
 Records of the runs that decided something:
 
@@ -310,3 +340,4 @@ Records of the runs that decided something:
 - ``top_pass6.rst``: the top's sixth pass: clock tree trials (region trees, the tree builder's obstruction moves), the region trees' lateness at FF on global route parasitics, and the second clock tree and global route
 - ``mast_pass8.rst``: the partition rebuilt from a clean checkout with the RTL mends, its ECO route's DRT-1231 restarts, and its second SIGNOFF PASS (picture: ``img/dpc_mast_routed_pass8.png``)
 - ``top_pass7.rst``: the top rebuilt from a clean checkout on mast-pass8's views, and the trial on the partition's clock-tree views that showed the slot counter's path
+- ``top_pass8.rst``: the registered credit flag, the credit loop held beside the skid buffer, the registers that drive every partition and the spine overflow their move caused, and the top meeting setup on global route (picture: ``img/dpc_top_placed_pass8.png``)

@@ -20,7 +20,7 @@ runs/runs.rst lists every earlier pass and its record.
 
 The RTL was frozen at commit 1052aa1.
 From there on an RTL change needs a reason from a report, a review or a failing test, and names it in its commit.
-Eleven changes have been made since.
+Twelve changes have been made since.
 The lane scheduler registers its switch decision and step increments a cycle early, and the SRS accumulators are split, called for by the worst setup path of mast-pass2 (-8.2 ps, runs/mast_pass2.rst).
 At the top, each column of partitions takes the SRS word and start flag from a copy of the output register of its own, and the blend selects the current user's word of each RU a cycle ahead of the pair select, called for by the worst setup paths of top-pass2's global route (-185.2 ps and -181.6 ps, runs/top_pass2.rst); top-pass2 itself was built before this change.
 The configuration port then loads its readback of the increments only after an edge that left them and the address unchanged, and collects a partition's answer a cycle after its register loads, called for by the worst paths of the short global route of run top-copies (-169.9 ps and -106.5 ps, runs/top_pass3.rst); both are two-cycle paths in the constraints, as is the blend's new bank, each with assertions beside its registers.
@@ -28,6 +28,7 @@ Increment writes then pass a register stage for each RU group next to its partit
 The time base then registers the compare of the air index with its last value (`air_last`), loaded together with the index, for the slot counter's enable, called for by the worst setup path of top-pass4's clock tree and global route stages (`air[13]` to `slot_count[31]`, -32.1 ps and -63.5 ps, runs/top_pass4.rst).
 Four faults seen at the ports were then mended, each with a bench run that failed before its change and passes after it: the partition drains two beats of one user in arrival order from the cycle in which the younger one is captured (run `order`), takes a beat in the first cycle after its reset (run `restart`), and keeps its prediction in 22 bits so that `pred_doppler` reaches +2^20 (run `short`); the top's configuration port loads an access only as its core state leaves idle, so that the two-cycle increment readback holds during a core reset (run `cfg_sweep`, with a 16-cycle core reset swept over every cycle of top and partition accesses).
 The slot counter then stopped counting at alignment, which no valid beat can place on air index 0, called for by the worst setup path of the top trial on the partition's clock-tree views (`u_dl_ingress.skid_count[0]_reg` to `slot_count[26]_reg`, -190.9 ps on global route parasitics, runs/top_pass7.rst); an assertion states that alignment never lands there.
+The downlink ingress then registered each RU's credit flag from its counter's next value, called for by every failing path of top-pass7's global route (`u_dl_ingress.check_dest` through the credit select into the skid buffer, -181.6 ps, runs/top_pass7.rst); an assertion states that the flag equals a nonzero count in every cycle.
 
 ## Targets and results
 
@@ -55,16 +56,17 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 | SLVT share | at most 35%, no SLVT flop | partition 13.3% routed (mast-pass8), top 6.8% routed (5,552 of 81,124 cells, after the second trim step; 6.2% after the trim stage alone), no SLVT flop | mast-pass8, top-pass5 with two more trim steps, own floorplan checks |
 | scan chains | at most 400 flops, one clock each | partition 22 of at most 369 (mast-pass3), top 30 of at most 384 (29 on `clk_core`, one on `clk_cfg`, top-pass2) | own floorplan check, scan stitch log |
 | scan shift through every chain | pass | partition 22 chains (8,117 flops) pass on the final database (mast-pass8); top 208 chains over 76,840 flops pass on the final database (top-pass5 with three more trim steps, 645 s on one CPU; through the trim stage, 461 s; top-pass4: 76,839) | `scripts/scan_shift.sh` |
-| line and branch coverage | 90% | partition 99.4% and 97.6% (897 of 902 lines, 409 of 419 branches), top 1,638 of 1,644 lines and 747 of 757 branches (bench-timebase) | mast-pass8, bench_mutants |
-| mutants caught | 26 of 30, 14 of 20 | partition 28 and 17 (mast-pass8), top 28 and 19 (bench-timebase; survivor 101 in the increment write stage's reset) | mast-pass8, bench_mutants |
+| line and branch coverage | 90% | partition 99.4% and 97.6% (897 of 902 lines, 409 of 419 branches), top 1,640 of 1,646 lines and 747 of 757 branches (bench-credit) | mast-pass8, bench_mutants |
+| mutants caught | 26 of 30, 14 of 20 | partition 28 and 17 (mast-pass8), top 28 and 19 (bench-credit; survivor 101 in the increment write stage's reset) | mast-pass8, bench_mutants |
 | flat timing | met in both modes at SS and FF | register to register: func SS setup -41.3 ps, hold +12.4 ps; func FF hold -18.3 ps (`u_cfg.window_drops[18]_reg` to `u_cfg.status_read[18]_reg`, captured below the trim stage's feed); shift SS +556.7 and +21.6 ps, shift FF hold -18.3 ps (top-pass4: func SS -144.2 ps, func FF hold +3.3 ps) | top-pass5 through the trim stage with mast-pass7, `scripts/flat_timing.sh` |
 
 ## Open
 
 - The partition meets setup by 15.5 ps at sign-off and 23.5 ps in the flow's timing, short of the 30 ps that the frozen design keeps for the kit update; the path is `dl_valid` into a buffer clock gate's enable, whose clock pin is reached at about 142 ps against the 336 ps mean arrival from which the port budget counts. Its trim stage's hold repair stops short of the 8 ps margin on `dl_stream` into the buffer banks (+2.9 ps at sign-off, -4.0 ps in the flow's timing).
 - The partition's ECO route stopped on DRT-1231 in the second pass of its first two attempts, each time at a pin of another cell, and routed to 0 markers in the third (runs/mast_pass8.rst); the cause is not known, and the ECO route gives up after four stops.
-- Top sign-off (signoff/pending): the recorded SIGNOFF OPEN run is of top-pass5 with three more trim steps, built before the RTL mends; its two open items (one output at -10.3 ps, 3 slew pins) are what stands in the pending list until top-pass7 has a whole sign-off run. Top-pass5's fourth and fifth trim steps (long-net repeaters) read -26.71 ps and -78.27 ps in the flow and have no sign-off run. The top's LEF and Liberty views (`make dpc_top-abstract`) have not been built yet, since no top final database of this RTL exists.
-- The top trial on the partition's clock-tree views (top-preview, runs/top_pass7.rst) failed setup only in the time base's `slot_count` (-190.9 ps on global route parasitics), through the count at alignment; that count is gone from the RTL (commit eb64c77). Top-pass7's own placement then put the downlink ingress's credit counters at x = 219 to 347 um, against the check stage and skid buffer at the west edge, and its worst paths (-115.5 ps after the clock tree stage's repair) run out to them and back into the 1,024 skid buffer registers; a credit flag registered beside the check stage is the next change to try before the top is routed.
+- Top sign-off (signoff/pending): the recorded SIGNOFF OPEN run is of top-pass5 with three more trim steps, built before the RTL mends; its two open items (one output at -10.3 ps, 3 slew pins) are what stands in the pending list until top-pass8 has a whole sign-off run. Top-pass5's fourth and fifth trim steps (long-net repeaters) read -26.71 ps and -78.27 ps in the flow and have no sign-off run. The top's LEF and Liberty views (`make dpc_top-abstract`) have not been built yet, since no top final database of this RTL exists.
+- The top trial on the partition's clock-tree views (top-preview, runs/top_pass7.rst) failed setup only in the time base's `slot_count`, through the count at alignment, which is gone from the RTL (commit eb64c77). Top-pass7's worst paths then ran from the check stage out to the credit counters, placed about 250 um away, and back into the skid buffer; with the registered credit flag and the credit loop's 34 registers held together beside the skid buffer, top-pass8 meets setup after placement (+30.6 ps) and on global route (+2.0 ps), where hold is -10.4 ps on the SRS input registers (runs/top_pass8.rst).
+- The top's beat register (`dl_data`, 512 flops, driving all eight partitions) is placed beside the check stage at the west end of the spine, so its nets into `u_mast6` and `u_mast7` are about 700 um long; they are the worst endpoints after top-pass8's clock tree (-50.9 ps before its repair) and are met by repair. Drawing the registers that drive every partition to the middle of their loads after global placement overflowed the spine (683 on global route, top-pass8's second start), as a fence had in top-pass2; holding them there in the floorplan was tried in a build folder of its own and stopped before its global route, so it is not judged.
 - Top-pass6's first clock tree gave every register outside the spine a tree of its region; on global route parasitics those registers arrived 21 to 73 ps after the mean at FF (1,255 port registers beyond the window), as their latency is mostly wire, so the top now builds one tree and leaves its branch points where they fall (runs/top_pass6.rst). Top-pass6's detailed route ended with 12 markers after its bounded passes, and its ECO stage's repairs reached +18.72 ps on the estimate before it was stopped; its databases went with the build machine, and top-pass7 builds the top from an empty build folder.
 - The partition clock pins' input slew reaches 181 ps at `u_mast6/clk_core` and `u_mast7/clk_core` (top-pass5 with three more trim steps, flow's extraction): both hang on one net from the tree's wire buffer `wire18598` (BUFx16f) 80 um west of them, and `u_mast0` and `u_mast1` read 113 ps on the like net from `wire18597`; sign-off's clock slew limit leaves partition clock pins out, and the trim stage's repeaters leave clock nets alone, so these stand.
 - The slot counter flag's load at alignment can never be 1 from the pins: index 61439 would need an alignment beat of index 26 or 61466, which the index check refuses, so a fault in that load is invisible (bench run `window` checks that such beats are dropped and leave the time base unaligned). The slot counter no longer counts at alignment, since only index 27 could have placed the alignment tick on air index 0.
