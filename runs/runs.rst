@@ -313,7 +313,7 @@ Area is standard cells, taps and macros.
      - the move taken back (d92d564)
    * - top-pass8, third start
      - the same from global placement at d92d564 (credit loop held in the floorplan), 7 threads to global route, 14 from the detailed route
-     - global route; detailed route running
+     - first detailed route stage (11,623 router markers after its two passes); stopped there
      - +32.8 after detailed placement, -0.8 after the tree, +2.0 on global routing (flow's)
      - 0 on global routing
      - +13.4 after the tree, -10.4 on global routing (flow's; SRS input registers)

@@ -167,4 +167,9 @@ The placed top is ``img/dpc_top_placed_pass8.png``.
 
 A trial of the broadcast registers held in the spine at the middle of their partition pins by the floorplan (591 registers in a build folder of its own, 7 threads on CPUs 7 to 13) was stopped in its timing repair after placement once the third start had met setup at global route.
 
-The detailed route runs at 14 threads from the global route stage's database.
+Detailed route
+==============
+
+``11_detail_route_start`` ran at 14 threads on CPUs 0 to 13 from the global route stage's database (3,229 s, about 20 GB): 43,798 router markers after its first pass and 11,623 after its second, where top-pass5's first stage left 11,222 and top-pass6's 12,079; 1,917,069 um of wire and 1,042,551 vias.
+The make was stopped after it to end the working period, so top-pass8 goes on from ``11_detail_route_start.odb`` with the second detailed route stage, the ECO stage, the trim steps, the final database and views, and a whole sign-off run.
+None of the stages after global route has been judged on extraction yet.

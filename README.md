@@ -11,9 +11,9 @@ The design is **not signed off** as a whole.
 
 - The partition is signed off: its eighth pass (mast-pass8), built by `make dpc_mast-final dpc_mast-abstract` from an empty build folder at commit 677f342, with the RTL mends below, ends its whole sign-off run in SIGNOFF PASS (recorded in `runs/signoff.csv`), with setup +15.5 ps and hold +2.9 ps at SS (runs/mast_pass8.rst).
 - The top is not signed off. Its recorded whole sign-off run (`runs/signoff.csv`) read top-pass5's database after three trim steps made by hand, which was built before the RTL mends and on mast-pass7's views: SIGNOFF OPEN, 27 checks pass, with one output at -10.3 ps (`ub_out_data[191]`) and 3 pins over the 320 ps slew limit open in `signoff/pending` (runs/top_pass5.rst). It does not stand for this RTL.
-- `make` from this commit builds the top's seventh pass (top-pass7) from an empty build folder on mast-pass8's views. It has reached its global route (no overflow), where setup is -181.6 ps (2,920 failing endpoints after the repair, on the check stage's credit select into the skid buffer, whose credit counters were placed about 250 um from it) and hold -7.7 ps, after -120.0 ps and +14.7 ps at the clock tree stage (runs/top_pass7.rst); the top of this RTL has no routed database, views or sign-off run yet.
+- `make` from this commit builds the top's eighth pass (top-pass8), whose stages ran on the inputs of commit d92d564 and mast-pass8's views (`make dpc_top-final dpc_top-abstract` at 7 threads, then 14 from the detailed route). It meets setup after placement (+30.6 ps) and on global route (+2.0 ps, no overflow), with hold -10.4 ps on the SRS input registers there, after the registered credit flag and the credit loop held beside the skid buffer took top-pass7's -181.6 ps away (runs/top_pass8.rst). Its first detailed route stage (14 threads) ended with 11,623 router markers after its two passes, and the build was stopped there; the second route stage, the ECO stage, the trim steps and the extraction's timing are still to come. The top of this RTL has no final database, views or sign-off run yet.
 
-How the top got here, pass by pass (the power grid and bump file, the port registers' clock trees, the crossing bus, the ECO stage's estimate for new nets, its route in processes of its own, the trim stage's feed of late clock subtrees): runs/top_pass3.rst to runs/top_pass7.rst.
+How the top got here, pass by pass (the power grid and bump file, the port registers' clock trees, the crossing bus, the ECO stage's estimate for new nets, its route in processes of its own, the trim stage's feed of late clock subtrees): runs/top_pass3.rst to runs/top_pass8.rst.
 runs/runs.rst lists every earlier pass and its record.
 
 ## RTL freeze
