@@ -313,10 +313,10 @@ Area is standard cells, taps and macros.
      - the move taken back (d92d564)
    * - top-pass8, third start
      - the same from global placement at d92d564 (credit loop held in the floorplan), 7 threads to global route, 14 from the detailed route
-     - first detailed route stage (11,623 router markers after its two passes); stopped there
-     - +32.8 after detailed placement, -0.8 after the tree, +2.0 on global routing (flow's)
-     - 0 on global routing
-     - +13.4 after the tree, -10.4 on global routing (flow's; SRS input registers)
+     - detailed route (0 router markers), ECO stage (74 markers left to the trim steps); first trim step routing
+     - +32.8 after detailed placement, -0.8 after the tree, +2.0 on global routing (flow's); -132.4 on the routed database's extraction, -82.2 after the ECO stage (``u_mast6/dl_data``)
+     - 0 on global routing, -31.6 ns on the routed database's extraction
+     - +13.4 after the tree, -10.4 on global routing (flow's; SRS input registers); -28.4 on the routed database's extraction, -21.8 after the ECO stage
      - 0
      - not run
      - not read

@@ -171,5 +171,58 @@ Detailed route
 ==============
 
 ``11_detail_route_start`` ran at 14 threads on CPUs 0 to 13 from the global route stage's database (3,229 s, about 20 GB): 43,798 router markers after its first pass and 11,623 after its second, where top-pass5's first stage left 11,222 and top-pass6's 12,079; 1,917,069 um of wire and 1,042,551 vias.
-The make was stopped after it to end the working period, so top-pass8 goes on from ``11_detail_route_start.odb`` with the second detailed route stage, the ECO stage, the trim steps, the final database and views, and a whole sign-off run.
-None of the stages after global route has been judged on extraction yet.
+The make was stopped after it to end the working period.
+
+``11_detail_route`` ran in the next working period at 14 threads on CPUs 0 to 13 (``make dpc_top-final dpc_top-abstract``, 4,967 s): its first three passes route only the nets without wires and leave the count at 11,208, then 1,479, 646, 426, 173, 93, 14, 14, 13 and 13 markers, and the last pass of the stubborn tiles none; 1,918,807 um of wire and 1,051,645 vias.
+Top-pass6's stage had ended at 12 markers, which its ECO stage's route was left to clear.
+
+ECO stage
+=========
+
+On the extraction of the routed database, before any repair (``12_eco``, 14 threads): setup -132.4 ps at SS (TNS -31,580 ps), hold -28.4 ps (TNS -1,521 ps); 51 pins over the 320 ps slew limit, the worst ``wire18294/A`` at 393.6 ps; port registers from -39.5 to +86.4 ps of the mean clock arrival at SS (44 of 2,253 beyond 50 ps) and -26.0 to +70.5 ps at FF (40).
+Global route had read +2.0 ps (TNS 0) with its own parasitics; which paths the routed wires made slower was not traced on this database.
+
+Failing endpoints by register bus (``scripts/endpoint_groups.tcl`` on ``11_detail_route.odb`` and the SPEF that the ECO stage's extraction wrote beside it, and on ``12_eco.odb`` with the trim step's SPEF; one CPU each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Routed database: failing, worst (ps)
+     - ECO stage's database: failing, worst (ps)
+   * - ``u_mast6/dl_data``, ``u_mast7/dl_data``
+     - 341 and 339, -102.1 and -101.6
+     - 168 and 165, -82.2 and -81.7
+   * - ``mast_srs_data`` (the column copies)
+     - 29, -132.4
+     - 24, -73.0
+   * - ``u_mast6/bc_index``, ``u_mast7/bc_index``
+     - 5 and 5, -82.4 and -82.9
+     - 2 and 2, -23.1 and -23.5
+   * - ``mast_position``
+     - 68, -53.4
+     - 7, -3.7
+   * - ``u_cfg.read_data``
+     - 9, -53.1
+     - 4, -37.1
+   * - all
+     - 915 in 29 groups
+     - 393 in 14 groups
+
+The worst path of the ECO stage's database runs from ``dl_data[10]_reg`` through an inverter and six wire buffers and a slew buffer (``BUFx16f``; 786 ps from the register's clock pin to ``u_mast6/dl_data[10]``), the beat register's nets that global route had met by repair.
+
+The stage's repairs, on the extraction with the estimate for changed nets: 110 delay cells traded on setup paths, 8 padding buffers on early port registers, 547 buffers and 33 resized cells for 597 slew misses; the setup repair, with buffer removal skipped, took 1,459 endpoints from -132.4 ps (``mast_srs_data[224]_reg/D``) to +30.1 ps (957 cells resized, 889 of them to another Vt, 14 buffers, 12 pin swaps); the hold repair left -22.5 ps at ``u_srs_ingress.input_data[30]_reg/D`` (TNS -547.5 ps, 1 hold buffer, 8 resized cells, RSZ-0064), from -28.4 ps at ``u_ru_egress2.entries[5][17]_reg/D``; one register clock pin above 55 ps (``u_cfg.partition_data[1][1]_reg/CLK``, 59.2 ps) got a buffer of its own.
+
+Its route (``eco_route.sh``, one process, no DRT-1231 stop) went 52,503, 8,263, 6,195, 3,532 ... 1,132, 759, 470, 249, 92 markers in its 12 passes and ended at 70; the second bounded route, from those wires, stayed at 140 through its first three passes (the router's incremental mode, about 30 minutes each), came down to 108 by its eighth and ended at 74, and its database is the stage's output.
+The stage took 11,864 s at 14 threads, most of it in the two routes.
+Routed picture: ``img/dpc_top_routed_pass8_eco.png`` (``flow/common/image.tcl`` at ``IMAGE_WIDTH`` = 640 on ``12_eco.odb``, reduced to 64 colours with ImageMagick).
+
+First trim step
+===============
+
+On the extraction of the ECO stage's database (``13_trim``, 14 threads): setup -82.2 ps at SS, hold -21.8 ps; port registers from -30.6 to +89.0 ps at SS (44 of 2,252 beyond 50 ps) and -20.6 to +71.7 ps at FF (40).
+The ECO stage's estimate had read +30.1 ps, so it was about 112 ps short on the extraction.
+The feed moved one subtree (``wire18594``, 40 port registers at +83.1 to +89.0 ps) two levels up to ``clknet_4_3_0_clk_core_regs``, which left every port register inside 50 ps at both corners (-49.5 to +48.0 ps at SS, -28.1 to +38.9 ps at FF); two port registers were reclocked.
+The trim's own table then read -32.0 ps on 49 endpoints (worst ``scan_out[205]``) before its size-up and +30.4 ps after it; hold -58.0 ps (``u_cfg.access_addr[14]_reg/SI``) before its repair and -5.6 ps after it (``u_srs_ingress.input_data[6]_reg/D``, RSZ-0064); 174 long nets had load pins above 240 ps (worst 383.4 ps) and got one repeater each.
+After the cells were legalized the estimate read -1.3 ps and hold -5.6 ps.
+Its route stopped on DRT-1231 at the partition pins ``u_mast3/pcfg_rdata[0]`` and then ``u_mast3/srs_data[46]``, each at the start of its first pass, and was running in its third process, with those two nets torn up, when this record was written.

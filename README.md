@@ -11,7 +11,7 @@ The design is **not signed off** as a whole.
 
 - The partition is signed off: its eighth pass (mast-pass8), built by `make dpc_mast-final dpc_mast-abstract` from an empty build folder at commit 677f342, with the RTL mends below, ends its whole sign-off run in SIGNOFF PASS (recorded in `runs/signoff.csv`), with setup +15.5 ps and hold +2.9 ps at SS (runs/mast_pass8.rst).
 - The top is not signed off. Its recorded whole sign-off run (`runs/signoff.csv`) read top-pass5's database after three trim steps made by hand, which was built before the RTL mends and on mast-pass7's views: SIGNOFF OPEN, 27 checks pass, with one output at -10.3 ps (`ub_out_data[191]`) and 3 pins over the 320 ps slew limit open in `signoff/pending` (runs/top_pass5.rst). It does not stand for this RTL.
-- `make` from this commit builds the top's eighth pass (top-pass8), whose stages ran on the inputs of commit d92d564 and mast-pass8's views (`make dpc_top-final dpc_top-abstract` at 7 threads, then 14 from the detailed route). It meets setup after placement (+30.6 ps) and on global route (+2.0 ps, no overflow), with hold -10.4 ps on the SRS input registers there, after the registered credit flag and the credit loop held beside the skid buffer took top-pass7's -181.6 ps away (runs/top_pass8.rst). Its first detailed route stage (14 threads) ended with 11,623 router markers after its two passes, and the build was stopped there; the second route stage, the ECO stage, the trim steps and the extraction's timing are still to come. The top of this RTL has no final database, views or sign-off run yet.
+- `make` from this commit builds the top's eighth pass (top-pass8), whose stages ran on the inputs of commit d92d564 and mast-pass8's views (`make dpc_top-final dpc_top-abstract` at 7 threads, then 14 from the detailed route). It meets setup after placement (+30.6 ps) and on global route (+2.0 ps, no overflow), with hold -10.4 ps on the SRS input registers there, after the registered credit flag and the credit loop held beside the skid buffer took top-pass7's -181.6 ps away (runs/top_pass8.rst). Its detailed route ended with no router marker; on the extraction of the routed database setup is -132.4 ps and hold -28.4 ps, and after the ECO stage (its route ended at 74 markers) -82.2 ps and -21.8 ps, where the beat register's nets into `u_mast6` and `u_mast7` fail on 333 endpoints. The first of the five trim steps was routing when this commit was made; the trim steps, the final database, the views and a whole sign-off run are still to come. The top of this RTL has no final database, views or sign-off run yet.
 
 How the top got here, pass by pass (the power grid and bump file, the port registers' clock trees, the crossing bus, the ECO stage's estimate for new nets, its route in processes of its own, the trim stage's feed of late clock subtrees): runs/top_pass3.rst to runs/top_pass8.rst.
 runs/runs.rst lists every earlier pass and its record.
@@ -66,7 +66,7 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 - The partition's ECO route stopped on DRT-1231 in the second pass of its first two attempts, each time at a pin of another cell, and routed to 0 markers in the third (runs/mast_pass8.rst); the cause is not known, and the ECO route gives up after four stops.
 - Top sign-off (signoff/pending): the recorded SIGNOFF OPEN run is of top-pass5 with three more trim steps, built before the RTL mends; its two open items (one output at -10.3 ps, 3 slew pins) are what stands in the pending list until top-pass8 has a whole sign-off run. Top-pass5's fourth and fifth trim steps (long-net repeaters) read -26.71 ps and -78.27 ps in the flow and have no sign-off run. The top's LEF and Liberty views (`make dpc_top-abstract`) have not been built yet, since no top final database of this RTL exists.
 - The top trial on the partition's clock-tree views (top-preview, runs/top_pass7.rst) failed setup only in the time base's `slot_count`, through the count at alignment, which is gone from the RTL (commit eb64c77). Top-pass7's worst paths then ran from the check stage out to the credit counters, placed about 250 um away, and back into the skid buffer; with the registered credit flag and the credit loop's 34 registers held together beside the skid buffer, top-pass8 meets setup after placement (+30.6 ps) and on global route (+2.0 ps), where hold is -10.4 ps on the SRS input registers (runs/top_pass8.rst).
-- The top's beat register (`dl_data`, 512 flops, driving all eight partitions) is placed beside the check stage at the west end of the spine, so its nets into `u_mast6` and `u_mast7` are about 700 um long; they are the worst endpoints after top-pass8's clock tree (-50.9 ps before its repair) and are met by repair. Drawing the registers that drive every partition to the middle of their loads after global placement overflowed the spine (683 on global route, top-pass8's second start), as a fence had in top-pass2; holding them there in the floorplan was tried in a build folder of its own and stopped before its global route, so it is not judged.
+- The top's beat register (`dl_data`, 512 flops, driving all eight partitions) is placed beside the check stage at the west end of the spine, so its nets into `u_mast6` and `u_mast7` are about 700 um long; they are the worst endpoints after top-pass8's clock tree (-50.9 ps before its repair), are met by repair on global route, and fail on the extraction: -102.1 ps on 680 endpoints of the routed database, and -82.2 ps on 333 after the ECO stage, whose estimate had read +30.1 ps (runs/top_pass8.rst). Drawing the registers that drive every partition to the middle of their loads after global placement overflowed the spine (683 on global route, top-pass8's second start), as a fence had in top-pass2; holding them there in the floorplan was tried in a build folder of its own and stopped before its global route, so it is not judged.
 - Top-pass6's first clock tree gave every register outside the spine a tree of its region; on global route parasitics those registers arrived 21 to 73 ps after the mean at FF (1,255 port registers beyond the window), as their latency is mostly wire, so the top now builds one tree and leaves its branch points where they fall (runs/top_pass6.rst). Top-pass6's detailed route ended with 12 markers after its bounded passes, and its ECO stage's repairs reached +18.72 ps on the estimate before it was stopped; its databases went with the build machine, and top-pass7 builds the top from an empty build folder.
 - The partition clock pins' input slew reaches 181 ps at `u_mast6/clk_core` and `u_mast7/clk_core` (top-pass5 with three more trim steps, flow's extraction): both hang on one net from the tree's wire buffer `wire18598` (BUFx16f) 80 um west of them, and `u_mast0` and `u_mast1` read 113 ps on the like net from `wire18597`; sign-off's clock slew limit leaves partition clock pins out, and the trim stage's repeaters leave clock nets alone, so these stand.
 - The slot counter flag's load at alignment can never be 1 from the pins: index 61439 would need an alignment beat of index 26 or 61466, which the index check refuses, so a fault in that load is invisible (bench run `window` checks that such beats are dropped and leave the time base unaligned). The slot counter no longer counts at alignment, since only index 27 could have placed the alignment tick on air index 0.
