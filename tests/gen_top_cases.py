@@ -1284,6 +1284,18 @@ def run_slots():
     reads_after_pass(case, probe.passes[0], [(7, 3), (6, 3), (0, 0)])
     read_pass(case, update + PASS_CYCLES + 200)
 
+    # a report for user 1 alone, then a second one that replaces it, between the slot starts: STATUS shows
+    # only user 1 pending, and at the second slot start user 1 takes the second report while the other
+    # users advance by their speeds
+    cycle = case.script_end + 100
+    for position, speed in [(700.0, -9.0), (655.5, -8.75)]:
+        case.top_write(cycle, REPORT_POSITION, round(position * metre), cycle + 150)
+        case.top_write(cycle + 200, REPORT_SPEED, (1 << 16) | (round(speed * speed_unit) & 0xFFFF), cycle + 350)
+        case.read_later(cycle + 400, STATUS, status_value, 0xFFFF)
+        cycle += 600
+    case.read_later(cycle, REPORT_POSITION, lambda s: s["top"][REPORT_POSITION])
+    case.read_later(cycle, REPORT_SPEED, lambda s: s["top"][REPORT_SPEED])
+
     # increments loaded at air index 30,720, pending until each read index 0
     loaded = update + SLOT_CYCLES // 2 + 100
     for ru in range(RU_COUNT):

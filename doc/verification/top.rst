@@ -171,9 +171,9 @@ Runs
      - every sample with the exact cycle of listed ones, held samples, ``DL_DROPS`` of every RU, clearing of ``DL_DROPS`` by a write
      - R8, no sample lost or repeated between partition and egress
    * - ``slots``, seed 12
-     - ``delay_r`` from 0 to 192 on RUs 0 to 7, a 1 ms SRS period on RU 1 and ``KALMAN_R`` of 20,000 on RU 6, ``DOPPLER_SCALE`` for 60 GHz and masts and trains placed so that every pair has a cosine of at most 0.95. Three SRS occasions on every RU before the first slot start and two after it, weak and strong estimates, each user's Doppler changing from occasion to occasion. ``KALMAN_Q`` of RU 2 written just after the first slot start. Two slot starts 500,000 cycles apart, and five blocks of beats around the second. Reads aimed at the increment writes of both passes as in ``trains``, in the second pass of the written field at every write except five that give way to the ``DL_STATUS`` reads, then three fields back to back after each pass
-     - every aimed read by its window (28 across a change), ``REPORT_SPEED`` after later writes, all 32 ``INCREMENT`` values, tracked positions and refined speeds after both passes (the refinement divides by more than 2\ :sup:`24`), ``DL_STATUS`` with the increments pending after ``bc_inc_load`` and active after each read index 0, every sample around the second slot start, derotated with the increments of the first pass, ``SLOT_COUNT``
-     - predictions of every partition, increment switch at the top level, increment readback against the pass
+     - ``delay_r`` from 0 to 192 on RUs 0 to 7, a 1 ms SRS period on RU 1 and ``KALMAN_R`` of 20,000 on RU 6, ``DOPPLER_SCALE`` for 60 GHz and masts and trains placed so that every pair has a cosine of at most 0.95. Three SRS occasions on every RU before the first slot start and two after it, weak and strong estimates, each user's Doppler changing from occasion to occasion. ``KALMAN_Q`` of RU 2 written just after the first slot start. Two slot starts 500,000 cycles apart, and five blocks of beats around the second. Between the slot starts, a position report for user 1 alone and then a second one for user 1 that replaces it. Reads aimed at the increment writes of both passes as in ``trains``, in the second pass of the written field at every write except five that give way to the ``DL_STATUS`` reads, then three fields back to back after each pass
+     - every aimed read by its window (28 across a change), ``REPORT_SPEED`` after later writes, ``STATUS`` with user 1 alone pending after each of its reports, ``REPORT_POSITION`` and ``REPORT_SPEED`` of the second, all 32 ``INCREMENT`` values, tracked positions and refined speeds after both passes, the refinement dividing by more than 2\ :sup:`24` (after the second slot start, user 1 on its second report and the other users advanced by their speeds), ``DL_STATUS`` with the increments pending after ``bc_inc_load`` and active after each read index 0, every sample around the second slot start, derotated with the increments of the first pass, ``SLOT_COUNT``
+     - predictions of every partition, increment switch at the top level, increment readback against the pass, a position report for one user between slot starts
 
 Assertions
 ----------
