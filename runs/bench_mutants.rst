@@ -522,3 +522,70 @@ The flag equals ``credits != 0`` in every cycle, and an assertion beside the cou
    * - RTL simulation of all runs
      - 10.8 s
      - 11.2 s
+
+Position report for one user
+----------------------------
+
+A copy of the RTL in which ``top_tracker`` sets the pending flag of every user except the one reported (``top_tracker.sv`` line 51, ``report_user == 2'(user)`` turned into ``!=``) passed every run.
+Each run that reports positions, ``trains`` and ``slots``, reported all four users before its first slot start, so the flags ended set for all four users, and the reported positions and speeds, which are written into their own registers under the right condition, were taken at the update as the specification requires.
+``slots`` now reports a position for user 1 alone between its two slot starts (700.0 m at -9.0 m/s) and then a second one for user 1 that replaces it (655.5 m at -8.75 m/s), reads ``STATUS`` after each and ``REPORT_POSITION`` and ``REPORT_SPEED`` after the second.
+At the second slot start user 1 must take the second report while users 0, 2 and 3 advance by their speeds, and the second pass's ``INCREMENT`` values and the tracked positions read after it follow from that.
+The case files were regenerated with ``tests/gen_top_cases.py slots`` (8 minutes 33 seconds), which changed only ``top_slots.txt``: 19 new script lines and, after the second slot start, the expected values of user 1's fields: three aimed reads, eight ``INCREMENT`` reads and its position and speed; the expected samples did not change, as the second pass's increments are loaded after the run ends.
+
+Each fault below was put into a copy of the repository under ``build/``, and ``signoff run signoff/dpc_top.toml -j 4 --only design,bench`` was made on it with its own output folder, once with the earlier ``top_slots.txt`` and once with the new one.
+The repository's RTL was left unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Earlier case files
+     - New case files
+   * - line 51, pending flag set for every other user
+     - 16 of 16 items pass
+     - ``slots`` fails, 62 ``BENCH FAIL`` lines
+   * - line 62, reported position and speed written for every other user
+     - ``trains`` and ``slots`` fail
+     - ``trains`` and ``slots`` fail
+
+The first failures of the line 51 fault are the two ``STATUS`` reads, which show users 0, 2 and 3 pending in place of user 1, then the aimed reads of the second pass, and at the end the tracked positions: users 0, 2 and 3 back on their first reports and user 1 advanced from its old position.
+
+::
+
+    BENCH FAIL at 25950.609 ns: read of 0000 at cycle 25951: expected 00000027, got 055300d7 (mask 0000ffff)
+    BENCH FAIL at 26550.849 ns: read of 0000 at cycle 26551: expected 00000027, got 059d00d7 (mask 0000ffff)
+    BENCH FAIL at 515066.177 ns: read of 0040 in cycles 514986 to 515026, across the change in cycle 514998: expected fffffccc or ffffe405, got fffff1f8
+    BENCH FAIL at 524519.957 ns: read of 0020 at cycle 524520: expected 00644dd5, got 00644ccd (mask ffffffff)
+    BENCH FAIL at 524700.029 ns: read of 0021 at cycle 524700: expected 028f8000, got 026ce5b7 (mask ffffffff)
+
+The line 62 fault was already caught by the earlier files, since the last of the four reports wrote its position into the other users' registers; it was run to see that the new stimulus does not lose it.
+
+Run bench-report is ``signoff run signoff/dpc_top.toml -j 8 --only lock,design,bench,coverage,mutants`` (the command of ``make bench-dpc_top``) on the RTL and testbench of commit 0349e4f, which adds these reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bench-credit
+     - bench-report
+   * - bench items
+     - 16 of 16
+     - 16 of 16
+   * - lines
+     - 99.6%, 1,640 of 1,646
+     - 99.6%, 1,640 of 1,646
+   * - branches
+     - 98.7%, 747 of 757
+     - 98.7%, 747 of 757
+   * - mutants, all
+     - 28 of 30, survivors 13 and 20
+     - 28 of 30, survivors 13 and 20
+   * - mutants, control
+     - 19 of 20, survivor 101
+     - 19 of 20, survivor 101
+   * - RTL simulation of all runs
+     - 11.2 s
+     - 37.4 s
+
+The RTL simulation time of bench-report does not compare with earlier runs: it ran at 8 jobs on 15 cores while the runs on the faulty copies took 4 more.
+The sign-off command's draw holds one mutant of ``top_tracker`` (number 21, a stuck bit in the position adder, caught by ``srs_reset``) and none in its pending logic, so its figures do not count the new reports.

@@ -9,7 +9,7 @@ A run passes when its last line is ``BENCH PASS``, and every error prints a ``BE
 Case files
 ----------
 
-``tests/gen_top_cases.py`` writes the case files (``python3 tests/gen_top_cases.py [RUN ...]``, about 5 minutes for all runs, most of it for ``slots``).
+``tests/gen_top_cases.py`` writes the case files (``python3 tests/gen_top_cases.py [RUN ...]``); most of the time goes to ``slots``, which took 8 minutes 33 seconds alone when its files were last written (run bench-report in the run record Testbenches, coverage, mutants).
 It steps a cycle mirror of the whole top: the testbench's own drivers, the cycle models of the time base, downlink ingress and distribution, SRS framing and RU egress from ``dpc_model.top``, eight partitions of ``dpc_model.mast_downlink``, the tracker and blend pass, and ``dpc_model.mast_srs`` for the predictions that the pass samples.
 The connections between these models follow the latencies of the Top level chapter of the specification: a beat taken in cycle t is at the partitions in t + 3, the broadcast register repeats the time base one cycle later, an egress pop returns a credit through one register, and the resets release as given in its Clocks and resets section.
 The broadcast register also carries ``bc_inc_load`` at air index 30,720 of a slot whose pass has ended, with the increments of that pass.

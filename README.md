@@ -57,8 +57,8 @@ Figures are from the runs named in the last column (runs/runs.rst has the table 
 | SLVT share | at most 35%, no SLVT flop | partition 13.3% routed (mast-pass8), top 5.2% routed (4,121 of 79,716 cells), no SLVT flop | mast-pass8, top-pass8 from its first trim step, own floorplan checks |
 | scan chains | at most 400 flops, one clock each | partition 22 of at most 369 (mast-pass3), top 30 of at most 384 (29 on `clk_core`, one on `clk_cfg`, top-pass2) | own floorplan check, scan stitch log |
 | scan shift through every chain | pass | partition 22 chains (8,117 flops) pass on the final database (mast-pass8); top 208 chains over 76,912 flops pass on the final database (top-pass8 from its first trim step, 1,391 s on one CPU) | `scripts/scan_shift.sh` |
-| line and branch coverage | 90% | partition 99.4% and 97.6% (897 of 902 lines, 409 of 419 branches), top 1,640 of 1,646 lines and 747 of 757 branches (bench-credit) | mast-pass8, bench_mutants |
-| mutants caught | 26 of 30, 14 of 20 | partition 28 and 17 (mast-pass8), top 28 and 19 (bench-credit; survivor 101 in the increment write stage's reset) | mast-pass8, bench_mutants |
+| line and branch coverage | 90% | partition 99.4% and 97.6% (897 of 902 lines, 409 of 419 branches), top 1,640 of 1,646 lines and 747 of 757 branches (bench-report) | mast-pass8, bench_mutants |
+| mutants caught | 26 of 30, 14 of 20 | partition 28 and 17 (mast-pass8), top 28 and 19 (bench-report; survivor 101 in the increment write stage's reset) | mast-pass8, bench_mutants |
 | flat timing | met in both modes at SS and FF | register to register: func SS setup -100.5 ps (`dl_data[10]_reg` to `u_mast6/u_dl_ingress.buffer_data[10]_reg`), hold +10.9 ps; func FF hold -20.8 ps; shift SS +516.6 and +19.4 ps, shift FF hold -20.8 ps (top-pass5 through the trim stage: func SS -41.3 ps) | top-pass8 from its first trim step with mast-pass8, `scripts/flat_timing.sh` |
 
 ## Open
